@@ -1,0 +1,394 @@
+module model_selftest;
+  import acq_model_pkg::*;
+
+  localparam real PI = 3.141592653589793;
+
+  int passed = 0;
+  int failed = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic void check(bit condition, string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int lo, int hi);
+    return lo + int'(next_random() % word_t'(hi - lo + 1));
+  endfunction
+
+  function automatic int largest_bin(int unsigned power[512]);
+    int best = 0;
+    for (int k = 1; k < 512; k++)
+      if (power[k] > power[best])
+        best = k;
+    return best;
+  endfunction
+
+  // roms
+
+  task automatic test_roms();
+    int re;
+    int im;
+    int c;
+    int s;
+
+    model_twiddle(0, re, im);
+    check(re == 16384 && im == 0, "twiddle 0");
+    model_twiddle(128, re, im);
+    check(re == 11585 && im == -11585, "twiddle 128");
+    model_twiddle(256, re, im);
+    check(re == 0 && im == -16384, "twiddle 256");
+    model_twiddle(384, re, im);
+    check(re == -11585 && im == -11585, "twiddle 384");
+
+    model_sincos(0, c, s);
+    check(c == 127 && s == 0, "sincos 0");
+    model_sincos(32, c, s);
+    check(c == 90 && s == 90, "sincos 32");
+    model_sincos(64, c, s);
+    check(c == 0 && s == 127, "sincos 64");
+    model_sincos(192, c, s);
+    check(c == 0 && s == -127, "sincos 192");
+  endtask
+
+  // fft against a direct dft
+
+  task automatic test_fft_direct();
+    int unsigned x[1024];
+    int zr[512];
+    int zi[512];
+    real input_re[512];
+    real input_im[512];
+    real cosine[512];
+    real sine[512];
+    int worst = 0;
+
+    for (int n = 0; n < 512; n++) begin
+      int value_re = random_range(-16000, 16000);
+      int value_im = random_range(-16000, 16000);
+      x[2 * n] = word_t'(value_re) & 32'hFFFF;
+      x[2 * n + 1] = word_t'(value_im) & 32'hFFFF;
+      input_re[n] = value_re;
+      input_im[n] = value_im;
+    end
+    model_fft(x, zr, zi);
+
+    for (int n = 0; n < 512; n++) begin
+      cosine[n] = $cos(2.0 * PI * n / 512.0);
+      sine[n] = $sin(2.0 * PI * n / 512.0);
+    end
+
+    for (int k = 0; k < 512; k++) begin
+      real sum_re = 0.0;
+      real sum_im = 0.0;
+      int error_re;
+      int error_im;
+      for (int n = 0; n < 512; n++) begin
+        int phase = (n * k) & 511;
+        sum_re += input_re[n] * cosine[phase] + input_im[n] * sine[phase];
+        sum_im += input_im[n] * cosine[phase] - input_re[n] * sine[phase];
+      end
+      error_re = zr[k] - int'(sum_re / 512.0);
+      error_im = zi[k] - int'(sum_im / 512.0);
+      if (error_re < 0)
+        error_re = -error_re;
+      if (error_im < 0)
+        error_im = -error_im;
+      if (error_re > worst)
+        worst = error_re;
+      if (error_im > worst)
+        worst = error_im;
+    end
+    check(worst <= 4, $sformatf("fft within 4 lsb of the direct dft (worst %0d)", worst));
+  endtask
+
+  // pure cosine
+
+  task automatic test_cosine(int k0);
+    int unsigned x[1024];
+    int unsigned power[512];
+    int others = 0;
+
+    for (int n = 0; n < 1024; n++)
+      x[n] = word_t'(int'($floor(12000.0 * $cos(2.0 * PI * k0 * n / 1024.0) + 0.5))) & 32'hFFFF;
+    model_spectrum(x, power);
+
+    for (int k = 0; k < 512; k++)
+      if (k != k0 && longint'(power[k]) * 100 > longint'(power[k0]))
+        others++;
+    check(largest_bin(power) == k0 && others == 0, $sformatf("cosine at bin %0d", k0));
+  endtask
+
+  // parseval on a zero-mean random frame
+
+  task automatic test_parseval();
+    int unsigned x[1024];
+    int unsigned power[512];
+    real energy = 0.0;
+    real dc = 0.0;
+    real nyquist = 0.0;
+    real expected;
+    real measured = 0.0;
+
+    for (int n = 0; n < 1024; n++) begin
+      int value = random_range(-16000, 16000);
+      x[n] = word_t'(value) & 32'hFFFF;
+      energy += $itor(value) * value;
+      dc += value;
+      nyquist += (n % 2 == 0) ? value : -value;
+    end
+    model_spectrum(x, power);
+
+    for (int k = 0; k < 512; k++)
+      measured += power[k];
+    expected = (1024.0 * energy + dc * dc - nyquist * nyquist) / 2.0 / 67108864.0;
+    check(measured > 0.98 * expected && measured < 1.02 * expected,
+          $sformatf("parseval (%0.0f against %0.0f)", measured, expected));
+  endtask
+
+  // constant frame
+
+  task automatic test_constant_frame();
+    int unsigned x[1024];
+    int unsigned power[512];
+    bit pass;
+    int bin;
+    int unsigned peak;
+    longint unsigned sum;
+
+    for (int n = 0; n < 1024; n++)
+      x[n] = 20000;
+    model_spectrum(x, power);
+    model_peak(power, 0, 511, 48, pass, bin, peak, sum);
+    check(pass && bin == 0 && peak == 6250000 && sum == 6250000, "constant frame peaks at bin 0");
+  endtask
+
+  // cic
+
+  task automatic test_cic_constant();
+    int unsigned e = model_envelope(-2048, -2048);
+    int unsigned y;
+
+    check(e == 8388608, "envelope of the full-scale corner");
+    check(model_envelope('hFFF, 'h001) == 2, "envelope of 12-bit patterns");
+
+    for (int log2r = 1; log2r <= 8; log2r++) begin
+      acq_cic_model cic = new(log2r);
+      int first = -1;
+      int outputs = 0;
+      int wrong = 0;
+      int samples = (log2r == 1) ? 40000 : 24 << log2r;
+      for (int n = 1; n <= samples; n++)
+        if (cic.push(e, y)) begin
+          if (first < 0)
+            first = n;
+          outputs++;
+          if (y != 16384)
+            wrong++;
+        end
+      check(first == (5 << log2r) && wrong == 0 && outputs == samples / (1 << log2r) - 4,
+            $sformatf("cic constant at log2 R = %0d", log2r));
+    end
+  endtask
+
+  task automatic test_cic_response();
+    localparam int LOG2R = 2;
+    localparam int RATIO = 4;
+    localparam int TAPS = 4 * (RATIO - 1) + 1;
+    acq_cic_model cic = new(LOG2R);
+    longint response[TAPS];
+    longint stage[TAPS];
+    int unsigned e[2000];
+    int outputs = 0;
+    int wrong = 0;
+    int unsigned y;
+
+    for (int j = 0; j < TAPS; j++)
+      response[j] = (j < RATIO) ? 1 : 0;
+    for (int pass = 1; pass < 4; pass++) begin
+      for (int j = 0; j < TAPS; j++) begin
+        stage[j] = 0;
+        for (int i = 0; i < RATIO && i <= j; i++)
+          stage[j] += response[j - i];
+      end
+      response = stage;
+    end
+
+    for (int n = 0; n < 2000; n++) begin
+      e[n] = model_envelope(random_range(-2048, 2047), random_range(-2048, 2047));
+      if (cic.push(e[n], y)) begin
+        longint direct = 0;
+        for (int j = 0; j < TAPS && j <= n; j++)
+          direct += response[j] * e[n - j];
+        direct = direct >>> (4 * LOG2R + 9);
+        outputs++;
+        if ((n + 1) % RATIO != 0 || longint'(y) != direct)
+          wrong++;
+      end
+    end
+    check(outputs == 2000 / RATIO - 4 && wrong == 0, "cic equals the direct sinc^4 filter");
+  endtask
+
+  // reconfiguration
+
+  task automatic test_reconfig();
+    int log2d;
+    int unsigned step;
+    int taps[17];
+    int count;
+    int addr[32];
+    int unsigned data[32];
+    bit order_ok;
+
+    model_reconfig(256, 1, 0, log2d, step, taps);
+    check(log2d == 1 && step == 32'h8000_0000, "reconfig b = 256, log2 R = 1");
+    model_reconfig(185, 1, 0, log2d, step, taps);
+    check(log2d == 2 && step == 32'd1485826524, "reconfig b = 185, log2 R = 1");
+    model_reconfig(420, 7, 0, log2d, step, taps);
+    check(log2d == 7 && step == 32'd1308942414, "reconfig b = 420, log2 R = 7");
+
+    model_cfg_words(300, 3, 2, count, addr, data);
+    order_ok = count == 20 && addr[0] == 'h00 && addr[1] == 'h01 && addr[19] == 'h3F && data[19] == 1;
+    for (int i = 0; i < 17; i++)
+      order_ok &= addr[2 + i] == 'h10 + i;
+    check(order_ok && data[0] == 3 && data[18] == 16384 && data[16] == 32'hFFFF_FB0E,
+          "configuration words");
+  endtask
+
+  // rrc taps
+
+  task automatic test_taps();
+    int expected[4][17] = '{
+      '{-45, 113, -18, -106, 123, 20, -264, 190, 425, -589, -586, 1319, 724, -2870, -816, 9742, 16384},
+      '{-77, 45, 82, -116, -23, 143, -115, -45, 325, -281, -575, 1001, 814, -2612, -985, 9536, 16384},
+      '{46, -59, 4, 56, -88, 41, 112, -174, 31, 143, -381, 383, 854, -2021, -1266, 9089, 16384},
+      '{-36, 31, 3, -36, 64, -59, -9, 72, -146, 154, 44, -216, 612, -1081, -1529, 8341, 16384}};
+
+    for (int rolloff = 0; rolloff < 4; rolloff++) begin
+      int taps[17];
+      real beta = model_rolloff(rolloff);
+      real centre = model_rrc_response(0.0, beta);
+      int mirrored = 0;
+      model_rrc_taps(rolloff, taps);
+      for (int i = 17; i < 33; i++)
+        if (int'($floor(16384.0 * model_rrc_response((i - 16) / 2.0, beta) / centre + 0.5)) == taps[32 - i])
+          mirrored++;
+      check(mirrored == 16, $sformatf("taps of roll-off %0d mirror about the centre", rolloff));
+      check(taps == expected[rolloff], $sformatf("taps of roll-off %0d", rolloff));
+    end
+  endtask
+
+  // average and peak search
+
+  task automatic test_average_and_peak();
+    int unsigned avg[512];
+    bit pass;
+    int bin;
+    int unsigned peak;
+    longint unsigned sum;
+
+    check(model_accumulate(5, 7, 1) == 7, "first frame writes the power");
+    check(model_accumulate(5, 7, 0) == 12, "later frames add");
+    check(model_accumulate(32'hFFFF_FFF0, 100, 0) == 32'hFFFF_FFFF, "average saturates");
+
+    foreach (avg[k])
+      avg[k] = 1000;
+    avg[10] = 10;
+    avg[11] = 5;
+    avg[12] = 5;
+    avg[13] = 0;
+    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
+    check(pass && bin == 10 && peak == 10 && sum == 20, "peak passes at equality");
+    avg[12] = 6;
+    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
+    check(!pass && sum == 21, "peak fails one below equality");
+    avg[12] = 10;
+    model_peak(avg, 10, 13, 0, pass, bin, peak, sum);
+    check(pass && bin == 10, "lowest bin wins a tie");
+    foreach (avg[k])
+      avg[k] = 0;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(!pass && bin == 185, "empty spectrum fails");
+  endtask
+
+  // lock lane
+
+  function automatic int unsigned lane_score(real residual, int unsigned increment, int symbols);
+    acq_lane_model lane = new(increment);
+    for (int n = 0; n < symbols; n++) begin
+      real angle = 2.0 * PI * (residual * n + 0.125 + 0.25 * (next_random() % 4));
+      lane.push(int'($floor(100.0 * $cos(angle) + 0.5)), int'($floor(100.0 * $sin(angle) + 0.5)));
+    end
+    return lane.score();
+  endfunction
+
+  task automatic test_lane();
+    acq_lane_model lane = new(0);
+    int unsigned still;
+    int unsigned drifting;
+    int unsigned tracked;
+    int unsigned quarter;
+
+    lane.push(100, 0);
+    check(lane.score() == 91, "lane value of one symbol");
+    lane.clear();
+    check(lane.score() == 0, "lane clear");
+
+    still = lane_score(0.0, 0, 256);
+    drifting = lane_score(1.0 / 16.0, 0, 256);
+    tracked = lane_score(1.0 / 16.0, 'h1000, 256);
+    // a quarter turn per symbol is a full turn after the fourth power, so that
+    // residual scores like zero and a 1/16 turn is used as the wrong offset
+    quarter = lane_score(0.25, 0, 256);
+    check(still > 4 * drifting, $sformatf("zero residual beats 1/16 turn per symbol (%0d, %0d)", still, drifting));
+    check(tracked > still - still / 10, $sformatf("matching lane recovers the score (%0d, %0d)", tracked, still));
+    check(quarter > still - still / 10, $sformatf("quarter turn aliases to zero at the fourth power (%0d, %0d)", quarter, still));
+  endtask
+
+  // sweep words
+
+  task automatic test_sweep();
+    check(model_step_word('hFFFF00, 'h000400, 1) == 'h000300, "step word wraps at 2^24");
+    check(model_step_word('h000010, 'h000400, 255) == 'h03FC10, "step word of step 255");
+    check(model_dwells(2) == 128 && model_dwells(3) == 86 && model_dwells(4) == 64 && model_dwells(5) == 52,
+          "dwell counts");
+    check(model_frame_stride(1) == 4 && model_frame_stride(2) == 2 && model_frame_stride(3) == 1
+          && model_frame_stride(8) == 1, "frame strides");
+  endtask
+
+  initial begin
+    test_roms();
+    test_fft_direct();
+    test_cosine(1);
+    test_cosine(37);
+    test_cosine(256);
+    test_cosine(300);
+    test_cosine(511);
+    test_parseval();
+    test_constant_frame();
+    test_cic_constant();
+    test_cic_response();
+    test_reconfig();
+    test_taps();
+    test_average_and_peak();
+    test_lane();
+    test_sweep();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,205 @@
+==========================
+Clinker-ACQ design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+finding below was shown with its failing case, and the plan was fixed. The
+frame budget, the retune pipeline, the port widths, the uncertainty figures,
+the pin counts against the edges, the macro fit at 1.6:1, scan shift at 50 ns,
+the power grid reaching each SRAM ring and a single live switch with a stable
+select were checked and found sound.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With R of 8 or more, the envelope rate in mode W is at most 9.84 MHz.
+       A 15 MBd line reaches the FFT only as an alias 52 dB down and a 10 MBd
+       line sits on a CIC null, so 4 to 15 MBd cannot be found.
+     - serious
+     - R runs from 2 to 256. R = 2 is the top envelope rate (15 MHz passes at
+       -6.6 dB), and the frame writer takes one frame in four there, so a
+       frame still comes every 8,192 cycles.
+     - bench runs ``test=rates_w`` (2, 7, 10, 15 MBd) and ``test=rates_n``
+       (0.1, 2 MBd), and ``frame_cycles`` at R = 2 in ``test=workload``
+   * - DR-2
+     - At ss an OR join and a mux cell fall 0.2 to 0.5 ns slower than they
+       rise, so the 6.349 ns low phase of ``clk_w`` reaches the registers at
+       5.6 to 5.9 ns, under the 6 ns bound, on every cycle.
+     - serious
+     - Inverting join and NAND-built test mux, at most 0.25 ns of duty-cycle
+       distortion from pin to sink, 6.0 ns minimum pulse width on the core
+       clock pins in every mode's constraints.
+     - sign-off pulse-width slack at every corner, and the 200-switch netlist
+       simulation with slow-corner delays
+   * - DR-3
+     - The host selects N and then W again 40 ns later. The N leg has
+       committed its enable from the old select while the W leg re-enables,
+       so both gates pass a pulse: two rising edges 6.8 ns apart and a
+       0.45 ns low phase.
+     - serious
+     - The live select takes a new value only after the previous switch has
+       completed (both synchronized enables agree with it), with a status bit
+       for the switch in progress.
+     - bench run ``test=switch`` (select writes during a switch), and the
+       200-switch netlist simulation, which includes back-to-back writes
+   * - DR-4
+     - A ring reset alone cleared the select to W. The core moved to ``clk_w``
+       mid-sweep while the symbol source and derotator stayed on ``clk_n``, so
+       ``sym_`` and ``nco_`` crossed unrelated clocks unsynchronized.
+     - serious
+     - ``ring_rst_n`` leaves the clock select alone. The select and the mux
+       legs are reset by ``clk_rst_n`` only.
+     - bench run ``test=resets`` (ring reset alone in mode N mid-sweep, core
+       stays on ``clk_n`` and the sweep goes on)
+   * - DR-5
+     - The mux legs were in the core reset domain, whose release synchronizer
+       runs on the mux output, so at power-up both gates closed and the core
+       never left reset. Resetting to "W on" instead put a 0.2 ns low phase on
+       the tree at a core reset in mode N.
+     - serious
+     - Legs reset by ``clk_rst_n`` and released by two-flop synchronizers on
+       the raw clocks, both enables reset low, select reset to W.
+       ``core_rst_n`` acts on a running clock.
+     - bench run ``test=resets`` (power-up order, core reset alone in mode N
+       mid-frame, access in the first cycle after release)
+   * - DR-6
+     - With ``LANES`` of 3 or 5 the last dwell runs to step 257 or 259. The
+       8-bit step index wraps and overwrites scores 0 to 3, and a carrier
+       above the range locks 256 steps away.
+     - moderate
+     - Lanes past step 255 write no score and take no part in the compare in
+       the last dwell.
+     - simulations at ``LANES`` = 3 and 5 with the carrier in step 255 (own
+       script, since the sign-off bench overrides no parameter)
+   * - DR-7
+     - A switch away from a clock that has stopped never completes, because
+       the leg's gate cannot close without clock edges, and the core clock
+       stays stopped.
+     - moderate
+     - None in logic: a gate needs its own clock to close cleanly. Stated as
+       an integration rule (both clocks run until the switch completes) and
+       listed as a limit. ``CLK_STATUS`` shows each leg.
+     - interface integration rules, and bench run ``test=switch`` reads the leg
+       status during switches
+   * - DR-8
+     - ``scan_en`` was held constant in every mode, so the paths into the scan
+       enable pins and the capture edge after shift were never timed, which
+       the sign-off constraint check rejects.
+     - moderate
+     - Mode ``shift`` fixes only ``test_mode``. ``scan_en`` is an input timed
+       against ``scan_clk``.
+     - sign-off ``constrained`` and ``slack`` in mode ``shift``
+   * - DR-9
+     - Port buffer, mux, trunk, datapath clock gate and leaf buffer bring a
+       gated register 2.85 mm from the mux to 3.6 to 4.1 ns at ss, over the
+       3.5 ns insertion target.
+     - serious
+     - The tree budget at ss is derived in the specification. Clock pins at
+       the middle of the north edge, core sinks within about 1.5 mm of wire,
+       datapath clock gates as the lowest tree level.
+     - ``make tree-estimate`` after the first placement (estimate), the tree
+       script after the tree (skew and insertion per mode and corner) and
+       sign-off ``clocks``
+   * - DR-10
+     - A 1.6:1 core with 10 µm margins all round gives a die of 1.594:1.
+     - moderate
+     - The die is exactly 1.6:1 and the core is derived inside it with 16 µm
+       margins west and east and 10 µm north and south.
+     - ``make check-floorplan`` in CI (die aspect within 0.1%)
+   * - DR-11
+     - The soft-bus band was sized for met1 and met3 (29 µm). Its 129 edge
+       pins need 88 µm on met3, and 2.8 mm of met1 has an RC of 1.2 ns.
+     - moderate
+     - The bus runs on met3 in a band 110 µm tall, with no cell rows between
+       the stage fences and its pins on met3 inside it.
+     - ``make check-floorplan`` (pin edges, order and layer), and sign-off
+       routing and ``clk_fec`` slack
+   * - DR-12
+     - The CI flow through global placement at 38,000 cells was estimated at
+       over 20 minutes from stock-flow placement times.
+     - moderate
+     - Not adopted as stated, because the installed placer took 80,000 cells to GDS
+       in about three minutes on this class of machine. CI's time is
+       measured, and above 20 minutes the CI placement drops its
+       timing-driven pass.
+     - CI run time recorded in runs/
+
+Second review
+=============
+
+A second review of the plan gave five further cases. Each held for the plan,
+and each is settled in the specification and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The host switches this block and its neighbours by separate writes. If
+       this block goes first, its ports reopen on ``clk_n`` while the
+       decimation chain still sends samples on ``clk_w``. If the neighbours go
+       first, a one-cycle ``cfg_valid`` on ``clk_w`` can fall between two
+       ``clk_n`` edges and is counted as sent but never received.
+     - serious
+     - ``PORT_HOLD`` ring register. The host sets it before switching any
+       block and clears it after the last. The ports stay quiet, and
+       acquisition restarts, only on its release.
+     - bench run ``test=port_hold``
+   * - R2-2
+     - A select change in mode W with ``cfg_valid`` high closes the W gate
+       before the core can drop ``cfg_valid``, so the demodulator takes the
+       same word four to six times. Forcing ``cfg_valid`` low instead would
+       withdraw an offered word.
+     - serious
+     - The live select changes only after the core has acknowledged quiet. A
+       quiet core completes a word already offered, offers no new one and
+       keeps ``nco_load`` low. The link never withdraws a word.
+     - bench run ``test=switch`` (switch with a word offered and
+       ``cfg_ready`` low)
+   * - R2-3
+     - After a retune the demodulator still sends symbols made with the old
+       NCO word. The plan gave no gap length or discard rule, so the lanes
+       could score old symbols under the new steps.
+     - serious
+     - ``DWELL.DWELL_GAP``: after each ``nco_load`` that many accepted
+       symbols are discarded before accumulation, and symbols before the
+       load are not counted.
+     - bench run ``test=link`` (dwell gap against a modelled decimation
+       delay)
+   * - R2-4
+     - With the core in reset, the ring still accepts a core access, which
+       never completes, so the host waits. After a reset of one side alone, a
+       toggle handshake repeats the last access or makes a false one.
+     - moderate
+     - Four-phase mailbox. Refused or aborted with an error while the core is
+       in reset. The core acts only after it has seen the request low since
+       its reset ended. Time-out after 256 ring cycles.
+     - bench runs ``test=mailbox`` and ``test=resets``
+   * - R2-5
+     - The half-cycle SRAM reads are signed off on the typical-only model
+       with no corner margin. A macro 1.5 times slower at ss would need
+       6.45 ns of the 6.35 ns half cycle, and sign-off would still pass.
+     - moderate
+     - The macros' arcs are derated at the slow and fast corners by the
+       standard cells' delay ratio (``dfxtp_1``: 1.93 and 0.646) on top of
+       the 10% for a typical-only view. Figures on that model are marked as
+       estimates.
+     - sign-off ``slack`` at the slow and fast corners with the derates, and
+       ``sdc`` for their stated reason

@@ -1,0 +1,1174 @@
+===========================
+Clinker-ACQ specification
+===========================
+
+Design
+======
+
+Clinker-ACQ finds the symbol rate and the carrier offset of an SCPC signal for
+a wide-range satellite demodulator. It squares the I/Q samples into an
+envelope, decimates the envelope with a CIC filter, transforms 1,024-sample
+envelope frames with a memory-based FFT and averages the bin power. A peak
+search finds the symbol-rate line for the current rate hypothesis. The
+reconfiguration unit turns the rate into a decimation ratio, a resampler step
+and root-raised-cosine taps, and sends them to the demodulator over the
+configuration link. A carrier sweep then steps the NCO word of the front-end
+derotator while the lock lanes derotate the matched-filter symbols by fine
+offsets and score them. The sequencer walks the hypotheses and the sweep
+steps. The host programs and reads the block over the register ring. The
+demapper-to-decoder soft bus passes through the block in two register stages
+that belong to the decoder.
+
+The block is one flat level, ``clinker_acq``, in sky130hd, closed at
+78.75 MHz at the slow corner (ss, 1.60 V, 100 C). It holds about 38,000
+instances and seven SRAMs. No unit repeats often enough to pay for a hardened
+copy, and a partition would split the IR-drop budget and need abstract views
+and flat timing of its own, so none is used.
+
+The sizing parameter ``LANES`` (2 to 5, 4 planned) sets the number of lock
+lanes. It is fixed after the first synthesis to the value that brings the
+synthesized cell count nearest 38,000.
+
+Units
+-----
+
+Every unit is in the core clock domain unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - unit
+     - instance
+     - function
+   * - clock mux
+     - ``u_clock_mux``
+     - glitch-free switch of ``clk_w`` and ``clk_n``, then the test mux to
+       ``scan_clk``, built from inverting stages (legs on the raw clocks)
+   * - envelope
+     - ``u_envelope``
+     - i² + q² of the 12-bit samples
+   * - CIC decimator
+     - ``u_cic``
+     - four stages, R = 2 to 256, output limited to 15 bits
+   * - frame writer
+     - ``u_frame_writer``
+     - packs output pairs into envelope words, starts a frame in a free buffer
+   * - FFT
+     - ``u_fft``
+     - 1,024-point real transform as a 512-point complex FFT and a split
+       pass, one radix-2 butterfly, twiddle ROM
+   * - averager
+     - ``u_averager``
+     - bin power, accumulated into the active average bank
+   * - peak search
+     - ``u_peak_search``
+     - largest bin in the hypothesis window, peak-to-mean test
+   * - reconfiguration
+     - ``u_reconfig``
+     - rate to decimation ratio, resampler step (sequential divider) and RRC
+       taps (ROM by roll-off)
+   * - configuration link
+     - ``u_cfg_link``
+     - valid/ready words to the demodulator
+   * - carrier sweep
+     - ``u_sweep``
+     - NCO word per dwell, 256 steps, ``LANES`` steps per dwell
+   * - lock lane
+     - ``gen_lane[l].u_lock_lane``
+     - phase accumulator and sin/cos ROM, derotation, fourth power, dwell
+       accumulation, score
+   * - score table
+     - ``u_score_table``
+     - writes each step's score and keeps the best step
+   * - sequencer
+     - ``u_sequencer``
+     - hypothesis and sweep control, lock decision, status
+   * - core registers
+     - ``u_regs``
+     - control and status registers, mailbox target, quiet handshake
+   * - ring interface
+     - ``u_ring_if``
+     - ring node, clock select and its interlock, port hold, mailbox (ring
+       domain)
+   * - soft bus
+     - ``u_soft_bus``
+     - two 129-bit register stages on ``clk_fec``
+   * - wrappers
+     - ``acq_sram_512x32``, ``acq_sram_256x32``, ``acq_clock_gate``,
+       ``acq_clock_inv``, ``acq_clock_nand2``, ``acq_sync``,
+       ``acq_reset_sync``
+     - the only modules that instantiate macros or kit cells
+
+Memories
+--------
+
+All seven SRAMs use port 0 alone. Port 1 is tied inactive (``csb1`` high,
+``clk1`` and ``addr1`` low) and ``dout1`` is left open. The wrapper drives
+address, data and control straight from its own registers and registers
+``dout0`` at the macro on the rising edge after the read, because the macro
+gives its read data after the falling edge. A request presented in cycle c is
+sampled by the macro at edge c+2, and its data is valid in cycle c+3. A write
+requested in cycle c is visible to a read requested in cycle c+1. ``wmask0`` is
+tied to all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 16 26
+
+   * - instances
+     - macro
+     - size (µm)
+     - contents
+   * - ``u_env0``, ``u_env1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.10 × 416.54
+     - envelope frames, written and transformed alternately
+   * - ``u_fft0``, ``u_fft1``
+     - same
+     - same
+     - FFT working banks, one read and the other written in each stage
+   * - ``u_avg0``, ``u_avg1``
+     - same
+     - same
+     - bin averages, one accumulating and one held for the peak search and
+       readback
+   * - ``u_score``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 × 397.50
+     - sweep scores, one word per step
+
+The seven macros cover 1,897,943 µm².
+
+Frequency plan
+==============
+
+A PSK or QAM signal filtered with a root-raised-cosine pulse has, in its
+squared envelope, a spectral line at the symbol rate. The envelope is
+decimated by R = 2^k and framed into 1,024 samples, so bin b of a frame lies at
+b · fs / (R · 1,024), where fs is the sample rate at the ``smp_`` inputs. The
+table assumes one sample on every core cycle (fs = 78.75 MHz in mode W and
+40 MHz in mode N). At a lower sample rate every figure scales with it.
+
+Every hypothesis searches bins 185 to 420 by default. Because 420 / 185 is
+2.27, neighbouring octaves of R overlap by about 13%, and the walk takes the
+first hypothesis of the live mode that passes.
+
+.. list-table:: Hypotheses at the reset values
+   :header-rows: 1
+
+   * - hypothesis
+     - mode
+     - R
+     - envelope rate (MHz)
+     - bin spacing (kHz)
+     - rates covered (MBd)
+   * - HYP0
+     - W
+     - 2
+     - 39.375
+     - 38.452
+     - 7.114 to 16.150
+   * - HYP1
+     - W
+     - 4
+     - 19.688
+     - 19.226
+     - 3.557 to 8.075
+   * - HYP2
+     - W
+     - 8
+     - 9.844
+     - 9.613
+     - 1.778 to 4.037
+   * - HYP3
+     - N
+     - 8
+     - 5.000
+     - 4.883
+     - 0.903 to 2.051
+   * - HYP4
+     - N
+     - 16
+     - 2.500
+     - 2.441
+     - 0.452 to 1.025
+   * - HYP5
+     - N
+     - 32
+     - 1.250
+     - 1.221
+     - 0.226 to 0.513
+   * - HYP6
+     - N
+     - 64
+     - 0.625
+     - 0.610
+     - 0.113 to 0.256
+   * - HYP7
+     - N
+     - 128
+     - 0.3125
+     - 0.305
+     - 0.056 to 0.128
+
+Mode W covers 1.78 to 16.15 MBd and mode N 0.056 to 2.05 MBd, which contain
+the required 2 to 15 MBd and 0.1 to 2 MBd. R = 2 is the top envelope rate. It
+keeps a 15 MBd line below the envelope's Nyquist frequency (19.69 MHz), where
+the CIC passes it at -6.6 dB. With R of 8 or more in mode W the Nyquist
+frequency falls to 4.92 MHz and the upper rates could only be found as
+aliases.
+
+.. list-table:: Where the test rates land
+   :header-rows: 1
+
+   * - rate (MBd)
+     - mode
+     - hypotheses missed (bin)
+     - found in
+     - bin
+     - CIC gain (dB)
+     - log2 D
+     - step word
+   * - 15
+     - W
+     -
+     - HYP0
+     - 390
+     - -6.6
+     - 1
+     - 0x54054054
+   * - 10
+     - W
+     -
+     - HYP0
+     - 260
+     - -2.8
+     - 1
+     - 0x7E07E07E
+   * - 7
+     - W
+     - HYP0 (182)
+     - HYP1
+     - 364
+     - -7.1
+     - 2
+     - 0x5A05A05A
+   * - 2
+     - W
+     - HYP0 (52), HYP1 (104)
+     - HYP2
+     - 208
+     - -2.4
+     - 4
+     - 0x4EC4EC4E
+   * - 2
+     - N
+     -
+     - HYP3
+     - 410
+     - -9.5
+     - 3
+     - 0x4FEC04FE
+   * - 0.1
+     - N
+     - HYP3 to HYP6 (20 to 164)
+     - HYP7
+     - 328
+     - -6.1
+     - 7
+     - 0x63E7063E
+
+The CIC gain shapes the noise floor in the same way as the line, so the
+peak-to-mean test is little affected by it. After decimation by D the signal
+has between 2 and 4 samples per symbol, and the resampler step in Q2.30
+brings it to exactly 2.
+
+Cycle budgets
+=============
+
+Frame budget
+------------
+
+At R = 2 a frame of 1,024 outputs fills in 2,048 cycles. The frame writer
+takes one frame in four (S = 4), one in two at R = 4, and every frame from
+R = 8 on, so a frame starts at most once every 8,192 cycles. The transform and
+the average of a frame must finish within that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - pass
+     - cycles
+   * - 9 butterfly stages of 256 butterflies, 2 cycles each (two reads from
+       one bank while the other bank is written)
+     - 4,608
+   * - split pass, 256 pairs of 4 cycles (two read-modify-writes on the
+       active average bank)
+     - 1,024
+   * - pipeline drain and SRAM latency, about 10 cycles between passes
+     - 100
+   * - total
+     - about 5,732 (70% of 8,192)
+
+No pass needs a read and a write on one macro port in the same cycle. The
+bench figure ``frame_cycles`` is the number of core cycles between
+consecutive averaged frames at R = 2 and must not exceed 8,192.
+
+Retune budget
+-------------
+
+The retune latency is counted from the edge that samples a dwell's last
+symbol at ``sym_`` (edge 0) to the edge that launches the next NCO word from
+its output register. It must not exceed 9 edges, because the demodulator's
+decimation chain uses the rest of the dwell gap. The lane pipeline uses 8,
+with at most one 12 × 12 multiplier in each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - register
+   * - 0
+     - symbol input register
+   * - 1, 2
+     - derotation
+   * - 3
+     - square
+   * - 4
+     - fourth power
+   * - 5
+     - accumulate
+   * - 6
+     - score and compare
+   * - 7
+     - word select
+   * - 8
+     - ``nco_word`` and ``nco_load`` output register
+
+The bench figure ``retune_cycles`` is the worst case over the workload run
+and must not exceed 9. A 256-step sweep takes ceil(256 / ``LANES``) dwells
+(64 at ``LANES`` = 4).
+
+Clocks and modes
+================
+
+All clocks are mutually asynchronous, and none is divided. Decimation and
+dwell timing use enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period (ns)
+     - drives
+   * - ``clk_w``
+     - 78.75 MHz
+     - 12.698
+     - core tree in mode W, W leg of the clock mux
+   * - ``clk_n``
+     - 40 MHz
+     - 25.000
+     - core tree in mode N, N leg of the clock mux
+   * - ``clk_fec``
+     - 90 MHz
+     - 11.111
+     - soft-bus stages
+   * - ``clk_ring``
+     - 25 MHz
+     - 40.000
+     - ring interface, clock select, lock outputs
+   * - ``scan_clk``
+     - 20 MHz
+     - 50.000
+     - core and ring trees in test mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - core tree
+     - ring tree
+     - ``scan_en``
+   * - ``func_w`` (main)
+     - ``test_mode`` 0, ``scan_en`` 0, N leg held at the join
+     - ``clk_w``
+     - ``clk_ring``
+     - 0
+   * - ``func_n``
+     - ``test_mode`` 0, ``scan_en`` 0, W leg held at the join
+     - ``clk_n``
+     - ``clk_ring``
+     - 0
+   * - ``shift``
+     - ``test_mode`` 1
+     - ``scan_clk``
+     - ``scan_clk``
+     - input timed against ``scan_clk``, so that shift and capture are both
+       checked
+
+Hold is repaired with the three modes loaded together, since one tree carries
+both functional clocks and the scan clock.
+
+Clock mux
+---------
+
+Each leg has a two-flop synchronizer on its own raw clock and an integrated
+clock gate (``sky130_fd_sc_hd__dlclkp``). The ring domain forms the leg
+requests from the live select ``sel_live`` and the leg enables synchronized
+back to ``clk_ring``::
+
+   req_w = ~sel_live & ~en_n_ring
+   req_n =  sel_live & ~en_w_ring
+
+so a leg opens only after the ring domain has seen the other leg closed, and
+the two gates are never open together. The gated legs pass through a clock
+inverter each and are joined by a NAND2, so ``func_clk`` is
+``gclk_w | gclk_n``. The test mux is built from three
+NAND2 cells::
+
+   core_clk = nand2(nand2(func_clk, ~test_mode), nand2(scan_clk, test_mode))
+
+and the ring tree gets ``scan_clk`` through a test mux of the same structure.
+Inside the mux the instance names are fixed, so that the constraints can name
+their pins: ``u_join_inv_w``, ``u_join_inv_n``, ``u_join_nand``,
+``u_test_nand_f``, ``u_test_nand_s``, ``u_test_nand_o``, ``u_gate_w``,
+``u_gate_n``, ``u_ring_nand_f``, ``u_ring_nand_s``, ``u_ring_nand_o``.
+
+The host writes the requested select ``CLK_SEL.sel``. A switch is in progress
+while the requested value differs from ``sel_live`` or while the two
+synchronized enables disagree with ``sel_live``. ``sel_live`` takes the
+requested value only when the previous switch has completed and the core has
+acknowledged quiet. The quiet request is::
+
+   quiet_req = PORT_HOLD.hold | switch_in_progress
+
+The core synchronizes ``quiet_req`` with two flops. While it is high the core
+ignores ``smp_`` and ``sym_``, keeps ``nco_load`` low, lets the configuration
+link complete a word that it has already offered (it never withdraws one),
+offers no new word and holds the sequencer. When all of that holds, the core
+sets ``quiet_ack``, which is synchronized back to ``clk_ring``. ``quiet_ack``
+resets to 1, so a core in reset counts as quiet. When ``quiet_req`` falls the
+core clears ``quiet_ack`` and, if ``CTRL.run`` is 1, the sequencer restarts
+from the first hypothesis of the now-live mode.
+
+A switch from W to N runs as follows: the select write raises ``quiet_req``,
+the core acknowledges quiet, ``sel_live`` changes, ``req_w`` falls, the W gate
+closes in a low phase of ``clk_w``, the ring domain sees ``en_w`` low,
+``req_n`` rises and the N gate opens in a low phase of ``clk_n``. The switch
+completes when ``en_n_ring`` is high. Both clocks must run until then, because
+a leg whose clock has stopped cannot close its gate. This is a limit of the
+block.
+
+The mux select paths into the clock gates are timed, with their clock-gating
+setup and hold checks, in every mode at the slow and fast corners.
+
+Clock-tree insertion budget
+---------------------------
+
+The core tree must have at most 0.6 ns of skew and 3.5 ns of insertion in each
+mode, from the clock port to every register and SRAM clock pin. The budget
+below is taken at the slow corner from the kit's Liberty (mean of rise and
+fall, 0.1 to 0.2 ns input slew, at the loads shown) before any tree is
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - stage
+     - cells
+     - ss delay (ns)
+   * - port buffer
+     - ``clkbuf_16`` at the pin, 50 fF
+     - 0.30
+   * - mux
+     - ``dlclkp_4`` 0.39, ``clkinv_4`` 0.15, join ``nand2_4`` 0.19, test mux
+       ``nand2_4`` 0.18 and ``nand2_8`` 0.18
+     - 1.10
+   * - trunk
+     - ``clkbuf_16`` about every 0.75 mm of met3 or met4 (about 0.16 pF,
+       0.45 ns each), 0.6 ns/mm over 1.5 mm
+     - 0.90
+   * - gate and leaf
+     - ``sdlclkp_4`` at 60 fF 0.51, leaf ``clkbuf_8`` at 60 fF 0.38
+     - 0.90
+   * - sum
+     -
+     - 3.20
+   * - reserve
+     - one further branching level or detours
+     - 0.30
+
+The sum reaches 3.5 ns at 1.5 mm of trunk, so every core sink must lie within
+about 1.5 mm of wire from the clock pins. The pins therefore sit at the middle
+of the north edge with the mux directly below them, the datapath clock gates
+act as the lowest tree level, and the core logic is kept in band N and the
+middle of the corridor. A register 2.85 mm from the mux would need about
+4.0 ns. The outer macros turn their control edges toward the middle of the
+die. Their clock pins are then the farthest sinks, at an estimated 1.4 to
+1.6 mm of Manhattan distance from the root for rows M1 and M2, so the reserve
+is needed there. The figure for each sink is set by the tree estimate after
+the first placement and by the tree script after the tree is built.
+
+The ``clk_fec`` tree has at most 0.5 ns of skew and 3.0 ns of insertion. It is
+built toward 3.0 ns, within its skew budget, because the decoder's registers
+sit at that latency and the soft-bus port budgets assume the same arrival on
+both sides.
+
+Duty cycle
+----------
+
+The low phase of ``clk_w`` is 6.349 ns, and the requirements allow no core
+clock phase under 6 ns, including the 200 live switches of the netlist test.
+An OR join and a mux cell fall slower than they rise at the slow corner
+(``or2_4`` 0.33 ns rise and 0.59 ns fall, ``mux2_4`` 0.42 and 0.62 ns), which
+takes about 0.46 ns from the low phase and leaves 5.9 ns. The mux is built
+from inverting stages instead. Each stage turns a rising edge into a falling
+one, so the rise-fall difference of one stage is largely cancelled by the
+next. From the kit's Liberty at the slow corner, the path from pin to a gated
+sink (port buffer, ``dlclkp``, inverter, three NAND2, two trunk buffers,
+``sdlclkp``, leaf buffer) distorts the duty cycle by about 0.05 ns, which is an
+estimate before layout.
+
+The budget from pin to sink is 0.25 ns of duty-cycle distortion. Every mode's
+constraints set a 6.0 ns minimum pulse width on the core clock pins, so that
+sign-off checks the high and the low phase at every sink and corner. The
+block needs each phase of ``clk_w`` at its pin to be at least 6.25 ns.
+
+A live switch produces no short phase. A gate opens and closes only while its
+clock is low, so the last pulse of the old leg and the first of the new one
+are whole, and the gap between them is several ring cycles long.
+
+Uncertainty and latency
+-----------------------
+
+The uncertainty is the customer's figure in every mode: setup 3% of the
+period, hold 50 ps. It covers what the timer cannot compute from the netlist:
+the jitter of the synthesizers and the tree's unmodelled variation. On-chip
+variation is covered separately by the 5% timing derates, so it is not
+counted again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup before the tree (ns)
+     - setup after the tree (ns)
+     - hold (ns)
+   * - ``clk_w``
+     - 0.981
+     - 0.381
+     - 0.050
+   * - ``clk_n``
+     - 1.350
+     - 0.750
+     - 0.050
+   * - ``clk_fec``
+     - 0.834
+     - 0.334
+     - 0.050
+   * - ``clk_ring``
+     - 1.800
+     - 1.200
+     - 0.050
+   * - ``scan_clk``
+     - 2.100
+     - 1.500
+     - 0.050
+
+Before the tree is built the clocks are ideal, and the setup uncertainty also
+stands in for the skew that the tree will add. It is raised by the skew budget
+(0.6 ns, and 0.5 ns for ``clk_fec``) until the tree exists and is then set back
+to the customer's figure, because the propagated clocks carry the real skew
+and adding it again would count it twice. This follows *How does clock
+uncertainty modeled with set_clock_uncertainty differ from clock latency
+modeled with set_clock_latency, and why are both needed?* (pdVerse STA Mentor
+Guide),
+sections "Technical Explanation" and "Practical Example", and *Clock
+Characteristic Constraints (4)* (in Chinese, title translated), section 4,
+third item. The components covered are those of *Setup Uncertainty in Digital
+Circuits Explained* (in Chinese, title translated), section 2, and the
+revision after layout follows its section 9. Mode ``shift`` keeps the 3% of
+the 50 ns scan period (1.5 ns), more than the separate scan margin of 0.8 ns
+shown in *Clock Characteristic Constraints (4)*, section 4, fourth item.
+Each mode is analysed on its own, so the switch between modes is covered by
+the glitch-free mux and the pulse-width check, not by uncertainty.
+
+No clock latency is set. Before the tree a network latency estimate would move
+every register of a clock alike and would cancel on the port paths, whose
+budgets count from the mean clock arrival at the registers. After the tree the
+clocks are propagated and the real latency replaces any estimate, as *Clock
+Characteristic Constraints (4)*, section 3.2, describes. Source latency
+belongs to the demodulator top, which is given the block's insertion in the
+integration notes. The constraints are read again after the tree is built
+with ``clock_tree_built`` set, which selects the second column.
+
+Port budgets
+------------
+
+Budgets are a percentage of the period of the port's clock and count from the
+mean clock arrival at the registers. In mode W the core ports are timed
+against ``clk_w``, in mode N against ``clk_n``, and in mode ``shift`` against
+``scan_clk`` with the same percentages, because the tester drives them on the
+scan clock during capture. Every input is driven by
+``sky130_fd_sc_hd__buf_2`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - core
+     - 40%
+     -
+   * - ``sym_i``, ``sym_q``, ``sym_valid``
+     - core
+     - 45%
+     -
+   * - ``nco_word``, ``nco_load``
+     - core
+     -
+     - 50%
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_ready``
+     - core
+     - 45%
+     - 45%
+   * - ``soft_in_data``, ``soft_in_valid``, ``soft_out_data``,
+       ``soft_out_valid``
+     - ``clk_fec`` (every mode)
+     - 45%
+     - 45%
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``,
+       ``ring_out_valid``
+     - ``clk_ring`` (``scan_clk`` in ``shift``)
+     - 40%
+     - 40%
+   * - ``lock_searching``, ``lock_rate``, ``lock_locked``, ``lock_failed``
+     - ``clk_ring`` (``scan_clk`` in ``shift``)
+     -
+     - 40%
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - core
+     - 40%
+     - 40%
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_ring`` (``scan_clk`` in ``shift``)
+     - 40%
+     - 40%
+   * - ``scan_en``
+     - ``scan_clk`` (``shift``), held at 0 otherwise
+     - 40%
+     -
+   * - ``core_rst_n``, ``ring_rst_n``, ``fec_rst_n``, ``clk_rst_n``
+     - asynchronous
+     - bounded by the period of the fastest clock reached, no hold check
+     -
+   * - ``test_mode``
+     - static
+     - case analysis in every mode
+     -
+
+The plan leaves the ``lock_`` and scan budgets to this specification. The
+``lock_`` pins are registered levels on the ring clock that the host samples
+through its own synchronizers. They leave the block on the south edge with
+the ring outputs, so they take the ring's 40%, which leaves 24 ns for the
+path from the south band to the pin. The scan ports also sit on the south
+edge and take 40% of the clock of their chain, which is ``scan_clk`` in mode
+``shift``. That leaves 30 ns inside the block in shift, enough for the
+``scan_en`` buffer tree, which reaches every scan flop and the test enable of
+every datapath clock gate, and for a chain end anywhere in the core. In the
+functional modes the chains still connect ports to registers, so the scan
+ports keep the same share of the core or ring clock, and ``scan_en`` is held
+at 0. In mode ``shift`` scan drives the reset pins of the core and ring
+domains directly, so ``core_rst_n`` and ``ring_rst_n`` are timed there as
+inputs at 40% of ``scan_clk``.
+
+SRAM read budget
+----------------
+
+The macros have a typical view only (``TT_1p8V_25C``), and they give read data
+after the falling edge, so every read has half a cycle to reach its register.
+To cover the missing corners, the constraints derate every timing arc of the
+seven macro instances by the ratio of standard-cell delays between the corner
+and the typical one. The ratio is measured on
+``sky130_fd_sc_hd__dfxtp_1`` clock to Q (0.1 ns clock slew, 5 fF load, mean of
+rise and fall), which is a clocked storage element driving a register input,
+like the macro's read, and which has the largest slow-corner ratio of the
+cells measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell and arc
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+     - ss / tt
+     - ff / tt
+   * - ``dfxtp_1`` CLK to Q
+     - 0.634
+     - 0.328
+     - 0.212
+     - 1.93
+     - 0.646
+   * - ``buf_2`` A to X
+     - 0.224
+     - 0.133
+     - 0.093
+     - 1.69
+     - 0.702
+   * - ``nand2_1`` A to Y
+     - 0.130
+     - 0.082
+     - 0.058
+     - 1.58
+     - 0.711
+   * - ``inv_2`` A to Y
+     - 0.082
+     - 0.055
+     - 0.038
+     - 1.48
+     - 0.694
+
+The sign-off's 10% derate on instances with only a typical view is applied on
+top. At the slow corner the macros' late derate is 1.93 × 1.10 = 2.13 and the
+early derate 0.90. At the fast corner the early derate is 0.646 × 0.90 = 0.58
+and the late derate 1.10. The typical corner keeps 0.90 and 1.10. The same
+factors apply to the macros' setup and hold checks.
+
+The worst read is in mode W at the slow corner. It is an estimate, because it
+rests on the typical-only model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - half period of ``clk_w``
+     - 6.349
+   * - setup uncertainty
+     - -0.381
+   * - duty-cycle distortion
+     - -0.250
+   * - skew between macro and register clock pins, at most
+     - -0.600
+   * - macro falling edge to ``dout0`` (0.529 typical at the table's largest
+       load) × 2.13
+     - -1.127
+   * - wire from ``dout0`` to the register beside the macro
+     - -0.050
+   * - register setup at ss
+     - -0.300
+   * - slack (estimate)
+     - 3.641
+
+The address and mask pins carry a 0.04 ns transition limit that no kit cell
+meets, and their delay tables end at that slew, so delays beyond it are
+extrapolated and are estimates as well. These pins are held instead to
+0.5 ns, the limit that the same view sets on its other inputs, and the rest of
+the design is held to the same 0.5 ns.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer on
+its own clock. ``test_mode`` bypasses the synchronizers, so scan controls the
+reset pins directly. No port accepts a transfer while the logic behind it is
+in reset. The outcome at the ports is given in the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - reset
+     - acts on
+     - alone
+   * - ``core_rst_n``
+     - every core-domain register
+     - stops acquisition and clears the datapath, status and results. Sets
+       ``quiet_ack`` to 1 and ``core_up`` to 0. ``nco_load`` and
+       ``cfg_valid`` are low while it is asserted. The clock, the clock
+       select and the ring domain are untouched.
+   * - ``ring_rst_n``
+     - ring node, mailbox, ``PORT_HOLD``, ``lock_`` outputs
+     - drops the packet in flight and clears a pending mailbox access and
+       the port hold. The clock select and the core keep running.
+   * - ``fec_rst_n``
+     - soft-bus valid bits
+     - clears both valid bits. The data bits are not reset.
+   * - ``clk_rst_n``
+     - mux legs, ``CLK_SEL``, ``sel_live``, ``req_w``, ``req_n``, ring-side
+       enable synchronizers
+     - closes both gates, then selects W. Meant for power-on.
+
+The mux legs are released by two-flop synchronizers on the raw ``clk_w`` and
+``clk_n``, with both enables reset low and the select reset to W, so the core
+clock runs before ``core_rst_n`` is released. ``ring_rst_n`` leaves the clock
+select alone, so a ring reset never moves the core to another clock while its
+neighbours stay on the old one.
+
+Scan
+====
+
+Every register of the core and ring domains is a scan flop, except the
+soft-bus stages (the decoder's, on ``clk_fec``) and the clock-mux synchronizers
+and their reset synchronizers, which run on the raw ``clk_w`` and ``clk_n``.
+There are 8 chains. Chains 0 to 6 hold the core domain at equal lengths (within
+one flop) and chain 7 holds the ring domain, so no chain crosses a tree and no
+lockup latch is needed. The flops are swapped after the floorplan and stitched
+by location after the first global placement. No chain ends on the first stage
+of a synchronizer, so that no first stage drives a long wire to a port. The
+chain lengths are set by the scan-inserted netlist. Shift runs at 20 MHz with
+``test_mode`` high, and the datapath clock gates (``sdlclkp``, test enable on
+``scan_en``) are open during shift.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle of exactly 1.6:1 with the long side west to east. The
+core sits inside it with margins of 16 µm west and east and 10 µm north and
+south. Because 32 / 20 is also 1.6, the core is 1.6:1 as well. Starting
+utilization is the flow's floorplan utilization: standard-cell and macro area
+of the scan-inserted netlist over the core area, at 46%. The die follows from
+the netlist:
+
+.. code-block:: text
+
+   A_cells = A_synth + N_flops * (A_sdfxtp - A_dfxtp)        (6.256 µm² a flop at drive 1)
+   A_core  = (A_cells + 1,897,943 µm²) / 0.46
+   H_die   = 20 µm + sqrt(A_core / 1.6), rounded up to 0.025 µm
+   W_die   = 1.6 * H_die
+
+Rounding H to 0.025 µm keeps both sides on the 5 nm grid. The flops are
+counted at their scan size because they are swapped only after the floorplan.
+The exact outline is set at RTL freeze from the measured cell area. As an
+estimate, 450,000 µm² of cells gives a core of 5.104 mm², a die of
+2,889.760 × 1,806.100 µm, a core of 2,857.760 × 1,786.100 µm (656 rows)
+and 46.0% utilization.
+
+Bands
+-----
+
+.. code-block:: text
+
+    north: resets, smp_, sym_, clocks (middle), nco_, cfg_
+    +--------------------------------------------------------------------+
+    | band N   input registers, envelope, CIC, clock mux under the clock  |
+    |          pins, lock lanes, sweep, sequencer, reconfiguration, regs  |
+    | row M1   [env0]   [fft0]   [env1]   [score, data edge north]        |
+   W| corridor frame writer, FFT, averager, peak search                  |E
+    |          soft-bus band on met3: stage 1 (west) ... stage 2 (east)  |
+    | row M2   [avg0]   [fft1]   [avg1]   logic                           |
+    | band S   ring interface, clock select, lock outputs, scan ports     |
+    +--------------------------------------------------------------------+
+    south: ring_, lock_, scan_
+
+The band heights from north to south are about 390, 417, 400, 417 and 150 µm.
+Rows M1 and M2 turn the port-0 edge of each macro (data, address and
+``wmask``) toward the corridor, except ``u_score``, whose data edge faces the
+lanes in band N. ``u_fft0`` sits above ``u_fft1`` so that the butterfly lies
+between them. Control pins on the short edges face channels of at least
+60 µm, and the outer macros turn their control edges toward the middle of the
+die. The order within each row is set from the insertion budget and the
+channel widths. Macros that touch the core edge are flush with it, because
+shorter rows get no taps. Soft blockages keep logic out of the channel mouths.
+
+Soft-bus band
+-------------
+
+The soft bus runs straight on met3 across the corridor. Its 129 bits need 129
+met3 tracks at 0.68 µm, or 87.7 µm. The band is 110 µm tall (161 tracks), and
+the 32 spare tracks take the connections to the stage registers and the jogs
+at the band's ends. The pins lie on met3 inside the band's height on both
+edges, at the same heights, with bit 0 southmost and the valid bit northmost.
+Stage 1 is fenced in the band at the west edge and stage 2 at the east edge,
+so the ports have short paths and the run of about 2.8 mm between the stages
+has a whole ``clk_fec`` cycle (11.111 ns).
+
+Between the two fences the band holds no standard-cell rows, and other long
+wiring is kept off met3 there. Where a met4 strap meets a met1 rail, the grid
+drops a via stack whose met3 pad blocks the two met3 tracks nearest the rail,
+which is half of the tracks at every strap. Rows across the band would leave
+only about 81 straight tracks at each strap for 129 bits. Over 2.8 mm, met3 has about 0.44 kΩ and 0.6 pF. A ``buf_16`` at
+stage 1 drives that in about 0.83 ns at the slow corner, and the wire adds
+about 0.1 ns, so the run leaves about 8 ns of the cycle as an estimate.
+Repeaters, where the router needs them, stand in the rows next to the band.
+
+Power grid
+----------
+
+Signals route on met1 to met4. The grid uses met4 and met5 straps over met1
+rails, and met5 straps over each SRAM reach its met4 ring. Static IR drop is
+at most 3% on each rail, with each SRAM taken as 8 mW.
+
+Acquisition arithmetic
+======================
+
+This section is bit-exact. The reference model and the RTL follow it.
+Arithmetic shifts (``>>>``) round toward minus infinity. ``round(v)`` is
+``floor(v + 0.5)``. ``sat16`` clamps to -32,768 to 32,767. Widths not given
+are wide enough to hold the exact result.
+
+Envelope
+--------
+
+``e = smp_i * smp_i + smp_q * smp_q`` (unsigned, below 2^24, held in 25 bits),
+once for each accepted sample. A sample is accepted when ``smp_valid`` is 1
+and the ports are not quiet.
+
+CIC
+---
+
+Four integrators run at the input rate. The chain decimates by R = 2^k
+(k = 1 to 8), and four combs with a differential delay of 1 run at the output
+rate. All stages are modulo 2^57. The output is
+``y = min(comb4 >> (4k + 9), 32767)`` (15 bits, unsigned). At a hypothesis
+start all integrator, comb and phase state is cleared. The phase counter
+counts accepted samples, and an output is produced on the R-th, 2R-th and
+later accepted samples. The first 4 outputs after a hypothesis start are
+discarded, and output index j = 0 is the fifth.
+
+Frames
+------
+
+A frame is 1,024 consecutive outputs ``y[j0 .. j0+1023]``. Frame m of a
+hypothesis starts at ``j0 = m * S * 1024``, with S = 4 for k = 1, 2 for k = 2
+and 1 for k ≥ 3. Frames alternate between ``u_env0`` (m even) and ``u_env1``
+(m odd). Word n of the buffer is ``{y[2n+1], y[2n]}``, each zero-extended to
+16 bits, the odd sample in the upper half. If the FFT has not released the
+buffer when a frame should start, the frame is skipped, which cannot happen
+within the frame budget.
+
+FFT
+---
+
+A 512-point complex radix-2 transform with decimation in frequency:
+
+.. code-block:: text
+
+   z[n] = x[2n] + j x[2n+1]          16-bit signed components, n = 0..511
+   tw[k] = ( round(16384 cos(2 pi k / 1024)), -round(16384 sin(2 pi k / 1024)) ),  k = 0..511
+
+   for stage s = 0..8, span h = 256 >> s
+     for every a in 0..511 with (a & h) == 0
+       A = z[a], B = z[a+h], t = (a mod h) << s, W = tw[2t]
+       D = A - B                                          17-bit components
+       z'[a]   = ( (A.re + B.re) >>> 1, (A.im + B.im) >>> 1 )
+       P.re = D.re*W.re - D.im*W.im
+       P.im = D.re*W.im + D.im*W.re
+       z'[a+h] = ( sat16(P.re >>> 15), sat16(P.im >>> 15) )
+
+One ROM holds ``tw`` for the FFT and the split pass. Stage 0 reads the
+envelope buffer and writes ``u_fft0``. Each later stage reads the bank that the
+stage before wrote and writes the other, so stage 8 writes ``u_fft0``.
+Addresses are natural (in place). After stage 8, Z[k] is at address
+``bitrev9(k)`` of ``u_fft0``. Words are ``{im[31:16], re[15:0]}``.
+
+Split pass
+----------
+
+The real 1,024-point spectrum X[k], k = 0..511:
+
+.. code-block:: text
+
+   k2 = (512 - k) mod 512,  Zk = Z[k],  Zc = conj(Z[k2])
+   E = Zk + Zc,  O = Zk - Zc                              17-bit components
+   W = tw[k]
+   T.re = (O.re*W.re - O.im*W.im) >>> 14
+   T.im = (O.re*W.im + O.im*W.re) >>> 14
+   X.re = sat16((E.re + T.im) >>> 2)
+   X.im = sat16((E.im - T.re) >>> 2)
+
+The pass works on 256 pairs of 4 cycles. Pair 0 gives bins 0 and 256, and
+pair p = 1 to 255 gives bins p and 512 - p.
+
+Power and average
+-----------------
+
+``P[k] = (X.re^2 + X.im^2) >> 6`` (unsigned, at most 2^25). The first frame of
+an average writes ``avg[k] = P[k]``, and later frames write
+``avg[k] = min(avg[k] + P[k], 2^32 - 1)``, at address k. After ``AVG_FRAMES``
+frames the active bank becomes the held bank and the other becomes active. The
+first average after a hypothesis start goes to ``u_avg0``, and the banks then
+alternate.
+
+Peak search
+-----------
+
+The peak search runs on the held bank after each completed average, over
+k = ``bin_lo`` to ``bin_hi``. ``peak`` is the largest ``avg[k]``, the lowest k
+winning a tie, ``peak_bin`` is that k and ``sum`` is the sum of ``avg[k]``
+(41 bits). With ``width = bin_hi - bin_lo + 1``, the test passes when
+``peak != 0`` and ``16 * peak * width >= PTM_THRESH * sum``.
+
+Sequencer
+---------
+
+When ``run`` rises, when quiet ends with ``run`` at 1, or on a restart after
+failure with ``CTRL.repeat`` set, the hypothesis h becomes the first of the
+live mode's range (``HYP_RANGE`` selected by ``sel_live``, synchronized into
+the core). For each h the sequencer starts the hypothesis and waits for the
+first completed average (``AVG_FRAMES`` frames) and its peak search. On a pass
+the rate is found and the configuration starts. On a fail it moves to the next
+h. After the last h it stops as failed, or restarts from the first if
+``CTRL.repeat`` is set.
+
+Reconfiguration
+---------------
+
+With b = ``peak_bin`` and k = log2 R:
+
+.. code-block:: text
+
+   m      = floor(log2 b)                      position of the top set bit, 0..8
+   log2 D = k + 8 - m
+   step   = floor(2^(31 + m) / b)              32 bits, Q2.30, in (1, 2]
+
+The RRC filter has 33 symmetric taps at 2 samples per symbol. The ROM holds
+17 unique taps c[0..16] for each of the 4 roll-offs, with c[16] the centre tap
+and c[32 - i] = c[i]. With t_i = (i - 16) / 2 symbols, T = 1 and roll-off β:
+
+.. code-block:: text
+
+   h(t) = ( sin(pi t (1 - β)) + 4 β t cos(pi t (1 + β)) ) / ( pi t (1 - (4 β t)^2) )
+   h(0) = 1 - β + 4 β / pi
+   h(±1/(4β)) = (β / sqrt 2) ( (1 + 2/pi) sin(pi / (4β)) + (1 - 2/pi) cos(pi / (4β)) )
+   c[16] = 16384
+   c[i]  = round(16384 * h(t_i) / h(0))        16-bit signed
+
+The limit form applies at t = ±1 for β = 0.25 and at t = ±0.5 for β = 0.50.
+The words go out on the configuration link in this order: address 0x00 with
+log2 D, address 0x01 with ``step``, addresses 0x10 + i with c[i] sign-extended
+to 32 bits for i = 0 to 16, and address 0x3F with data 1 (apply).
+
+Carrier sweep
+-------------
+
+With L = ``LANES``, the dwells are d = 0 to ceil(256 / L) - 1 and the steps of
+dwell d are s = d·L + l for l = 0 to L - 1. Lanes with s > 255 are idle in
+that dwell. They write no score and take no part in the compare. At the start
+of dwell d, ``nco_word = SWEEP_START + d * L * SWEEP_STEP`` (mod 2^24) and
+``nco_load`` pulses for one cycle. After each ``nco_load`` the next
+``DWELL_GAP`` accepted symbols are discarded, and the following ``DWELL_LEN``
+symbols are accumulated. The last of them is the dwell's last symbol. A symbol
+is accepted when ``sym_valid`` is 1 and the ports are not quiet. Lane l
+processes accumulated symbol n = 0 to ``DWELL_LEN`` - 1 of a dwell as follows:
+
+.. code-block:: text
+
+   inc_l = (l * LANE_STEP) mod 2^16
+   p     = (n * inc_l) mod 2^16
+   idx   = p[15:8]
+   c     = round(127 cos(2 pi idx / 256)),  s = round(127 sin(2 pi idx / 256))   8-bit signed
+   y.re  = (x.re*c + x.im*s) >>> 7
+   y.im  = (x.im*c - x.re*s) >>> 7
+   u     = (y.re*y.re - y.im*y.im) >>> 6
+   v     = (y.re*y.im) >>> 5
+   q.re  = (u*u - v*v) >>> 8
+   q.im  = (u*v) >>> 7
+   acc  += q                                   32-bit signed components, wrapping
+   score = min(|acc.re| + |acc.im|, 2^32 - 1)
+
+The score of step s is written at address s of ``u_score``. The best step has
+the largest score over the whole sweep, the lowest s winning a tie. After the
+last dwell the output register launches ``SWEEP_START + best * SWEEP_STEP``
+with one more ``nco_load``, and the sweep ends locked if the best score is at
+least ``LOCK_THRESH``, or failed otherwise.
+
+Lock outputs
+------------
+
+``lock_searching`` is high while the sequencer state is 1 to 4, and
+``lock_rate``, ``lock_locked`` and ``lock_failed`` follow ``STATUS`` bits 8 to
+10. Each bit is synchronized to the ring clock and registered.
+
+Verification
+============
+
+The testbench is self-checking against the reference model and is written from
+this specification and the interface description. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bench run
+     - covers
+   * - ``test=workload``
+     - sustained acquisition and sweep in mode W at R = 2. Prints
+       ``FIGURE frame_cycles N`` and ``FIGURE retune_cycles N`` and gives the
+       activity for power
+   * - ``test=rates_w``
+     - acquisition of 2, 7, 10 and 15 MBd in mode W
+   * - ``test=rates_n``
+     - acquisition of 0.1 and 2 MBd in mode N
+   * - ``test=switch``
+     - live switches in both directions, select writes during a switch and
+       back to back, leg status, a configuration word offered at the switch
+   * - ``test=port_hold``
+     - ``PORT_HOLD`` around a switch of several blocks, quiet ports, restart on
+       release
+   * - ``test=resets``
+     - power-up order, each reset alone in mid-traffic, an access in the first
+       cycle after each reset ends, a ring reset in mode N mid-sweep, a core
+       reset in mode N mid-frame
+   * - ``test=mailbox``
+     - refusal while busy, error while the core is in reset, time-out, ring
+       reset during an access
+   * - ``test=ring``
+     - packets for other nodes, back-to-back packets, unknown addresses and
+       writes to read-only registers
+   * - ``test=readback``
+     - spectrum and score readback during accumulation and sweep,
+       configuration writes during acquisition
+   * - ``test=link``
+     - ``cfg_ready`` back-pressure, dwell gap against a modelled decimation
+       delay, carrier in step 255
+
+The project's own scripts cover what sign-off does not measure: the tree
+estimate after placement and the tree script after the tree (skew and
+insertion per mode and corner), the floorplan check in CI (die aspect within
+0.1%, utilization, keep-outs, pin sides, order and layer, macro orientation,
+chains, routing layers), the 200-switch netlist simulation with slow-corner
+delays (no core clock phase under 6 ns), simulations at ``LANES`` = 3 and 5
+with the carrier in the last step, a scan shift simulation through every
+chain, and a four-state simulation in which no control output is unknown
+after reset.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and top module
+     - ``clinker_acq``
+   * - configuration
+     - ``signoff/clinker_acq.toml``, including the locked
+       ``signoff/clinker_acq.limits.toml``
+   * - modes
+     - ``func_w`` (main), ``func_n``, ``shift``
+   * - corners
+     - ``ss_100C_1v60`` (slow), ``tt_025C_1v80`` (typical), ``ff_n40C_1v95``
+       (fast)
+   * - bench figures
+     - ``bench_frame_cycles`` (at most 8,192) and ``bench_retune_cycles`` (at
+       most 9), from the workload run
+   * - instance count
+     - cells of the synthesized netlist (``synth_cells``)
+   * - CI time
+     - measured and recorded in runs/, aimed at 20 minutes

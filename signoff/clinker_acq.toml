@@ -1,0 +1,124 @@
+include = "signoff/clinker_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/clinker_acq.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# modes: the first is the main one
+[[mode]]
+name = "func_w"
+sdc = ["constraints/clinker_acq_func_w.sdc"]
+
+[[mode]]
+name = "func_n"
+sdc = ["constraints/clinker_acq_func_n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clinker_acq_shift.sdc"]
+
+# The kit's SRAM LEF has no antenna values on its inputs. The run-time copy
+# adds them, so that antenna repair and this check see the nets into the macros.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# budgets of the ports that the specification adds to the locked ones
+[[timing.port]]
+name = ["lock_*"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# In shift the core and ring trees carry scan_clk, so the functional ports keep
+# their budgets against it, and scan drives the core and ring resets directly.
+[[timing.port]]
+name = ["smp_*", "ring_in_*", "core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["sym_*", "cfg_ready"]
+modes = ["shift"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["nco_*"]
+modes = ["shift"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_pct = [0, 40]
+
+# The SRAM view limits these pins to 0.04 ns, below what any kit cell drives.
+# They are held to the SDC's 0.5 ns, the limit the same view sets on its other inputs.
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/wmask0*", "u_*.u_macro/addr1*"]
+reason = "the SRAM view's 0.04 ns transition limit on address and mask pins is met by no kit cell"
+
+# resets, each released through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "fec_rst_n", "clk_rst_n"]
+modes = ["func_w", "func_n"]
+reason = "asynchronous resets from outside pins, released by acq_reset_sync on each clock"
+
+# In shift test_mode bypasses the reset synchronizers, so scan holds the core
+# and ring resets, while the soft-bus and clock mux resets reach their
+# registers straight.
+[[crossing]]
+scheme = "other"
+from = ["fec_rst_n", "clk_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers; these resets are held steady through a scan test"
+
+# ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.req_reg", "u_ring_if.quiet_req_reg", "u_ring_if.sel_live_reg"]
+reason = "mailbox request, quiet request and live select, each through a two-flop synchronizer in the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.mbx_write_reg", "u_ring_if.mbx_addr_reg", "u_ring_if.mbx_wdata_reg"]
+reason = "mailbox command held stable while the synchronized request is high"
+
+# core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_reg", "u_regs.quiet_ack_reg", "u_regs.core_up_reg", "u_sequencer.searching_reg", "u_sequencer.rate_found_reg", "u_sequencer.locked_reg", "u_sequencer.failed_reg"]
+reason = "mailbox acknowledge, quiet acknowledge, core ready and the lock status bits, each through a two-flop synchronizer in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_reg"]
+reason = "mailbox read data held stable while the synchronized acknowledge is high"
+
+# ring and the clock mux legs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.req_w_reg", "u_ring_if.req_n_reg", "u_clock_mux.u_sync_w.stage2_reg", "u_clock_mux.u_sync_n.stage2_reg"]
+reason = "leg requests into each leg's synchronizer and the leg enables back into the ring domain"

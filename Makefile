@@ -1,0 +1,168 @@
+include tools/tools.mk
+
+TOP          := clinker_acq
+LAYOUT_DIR   := build/layout
+VIEW_DIR     := $(LAYOUT_DIR)/views
+LOG_DIR      := $(LAYOUT_DIR)/logs
+REPORT_DIR   := $(LAYOUT_DIR)/reports
+THREADS      ?= 8
+PYTHON       ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB     := $(CELL_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO_LEFS   := $(SRAMS:%=$(VIEW_DIR)/%.lef)
+MACRO_LIBS   := $(SRAMS:%=$(VIEW_DIR)/%_TT_1p8V_25C.lib)
+
+# the layout runs at the slow corner alone
+export SIGNOFF_ROLE := slow
+
+export LAYOUT_DIR REPORT_DIR THREADS TOP TECH_LEF CELL_LEF SLOW_LIB FLOW_SDC SYNTH_NETLIST
+export MACRO_LEFS_LIST := $(MACRO_LEFS)
+export MACRO_LIBS_LIST := $(MACRO_LIBS)
+
+FLOW_COMMON  := flow/common.tcl flow/scan_rules.tcl
+
+.PHONY: model-check lanes
+.PHONY: floorplan scan_swap global_place scan_stitch detail_place place \
+        layout-checks check-floorplan check-floorplan-case tree-estimate layout-picture \
+        place-timing place-congestion ci ci-flow clean-layout FORCE
+
+floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
+scan_swap:    $(LAYOUT_DIR)/2_scan_swap.odb
+global_place: $(LAYOUT_DIR)/3_global_place.odb
+scan_stitch:  $(LAYOUT_DIR)/4_scan_stitch.odb
+detail_place: $(LAYOUT_DIR)/5_detail_place.odb
+place:        detail_place
+
+# continuous integration: the model's self-check, sign-off of the lock,
+# design and bench, the flow through placement with its own checks,
+# equivalence of its last netlist, the early sign-off of the placed block and
+# the lane-count runs; scripts/ci.sh counts the steps
+ci:
+	scripts/ci.sh
+
+# the reference model against its own expectations
+MODEL_DIR := build/model-check
+
+model-check:
+	verilator --binary --timing -Wno-fatal -j 4 --top-module model_selftest -Mdir $(MODEL_DIR) \
+	  -o model_selftest model/acq_model_pkg.sv tests/model_selftest.sv > $(MODEL_DIR).log 2>&1 \
+	  || { tail -20 $(MODEL_DIR).log; exit 1; }
+	$(MODEL_DIR)/model_selftest | grep -E "^[0-9]+ passed, 0 failed$$"
+
+ci-flow: synth
+	$(MAKE) place
+	$(MAKE) place-timing
+	$(MAKE) layout-checks
+
+# placed timing in each sign-off mode at the slow corner
+MODES := func_w func_n shift
+
+place-timing: $(MODES:%=$(REPORT_DIR)/5_detail_place.%.summary.rpt)
+
+$(REPORT_DIR)/5_detail_place.%.summary.rpt: $(LAYOUT_DIR)/5_detail_place.odb constraints/clinker_acq_%.sdc flow/mode_timing.tcl
+	@echo "layout: timing in $*"
+	@MODE=$* MODE_SDC=constraints/clinker_acq_$*.sdc $(PNR) -exit flow/mode_timing.tcl \
+	  > $(LOG_DIR)/5_detail_place.$*.log 2>&1 || { tail -40 $(LOG_DIR)/5_detail_place.$*.log; exit 1; }
+	@grep -h "^layout:" $(LOG_DIR)/5_detail_place.$*.log
+
+layout-checks: check-floorplan check-floorplan-case tree-estimate layout-picture
+
+# a trial global route of the placement, outside the CI flow
+place-congestion: $(LAYOUT_DIR)/5_detail_place.odb
+	@$(PNR) -exit flow/congestion.tcl > $(LOG_DIR)/5_detail_place.congestion.log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/5_detail_place.congestion.log; exit 1; }
+	@grep -A12 "Final congestion report" $(LOG_DIR)/5_detail_place.congestion.log
+
+# run-time views of the SRAMs
+# The Liberty copy drops the 0.04 ns transition limit on the address and mask
+# pins, which no cell meets and which stops slew repair at the slow corner.
+# The LEF copy gives every input an antenna gate area, which the kit's LEF
+# lacks, so that antenna repair sees the nets into the macros.
+$(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib | $(VIEW_DIR)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef | $(VIEW_DIR)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+$(VIEW_DIR) $(LOG_DIR) $(REPORT_DIR):
+	mkdir -p $@
+
+# stage inputs by content
+# Each stage has a list of checksums of its inputs, rewritten only when it
+# differs, and a stage is redone only when its list changes. The databases
+# themselves are order-only prerequisites of the stages, so that a stage
+# redone with the same result leaves the later ones alone.
+# $(1) stage, $(2) files whose content the stage depends on
+define stage_inputs
+$(LAYOUT_DIR)/$(1).inputs: FORCE $(2) | $(LOG_DIR) $(REPORT_DIR)
+	@sha256sum $(2) > $$@.new
+	@echo "threads $(THREADS)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,1_floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) $(MACRO_LEFS) $(MACRO_LIBS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+$(eval $(call stage_inputs,2_scan_swap,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/scan_swap.tcl))
+$(eval $(call stage_inputs,3_global_place,$(LAYOUT_DIR)/2_scan_swap.odb $(FLOW_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/timing_report.tcl))
+$(eval $(call stage_inputs,4_scan_stitch,$(LAYOUT_DIR)/3_global_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,5_detail_place,$(LAYOUT_DIR)/4_scan_stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/detail_place.tcl flow/timing_report.tcl flow/density_map.tcl))
+
+# $(1) stage, $(2) script
+define run_stage
+	@echo "layout: $(1)"
+	@$(PNR) -exit $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }
+	@grep -h "^layout:" $(LOG_DIR)/$(1).log || true
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs | $(SYNTH_NETLIST) $(MACRO_LEFS) $(MACRO_LIBS)
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/2_scan_swap.inputs | $(LAYOUT_DIR)/1_floorplan.odb
+	$(call run_stage,2_scan_swap,flow/scan_swap.tcl)
+
+$(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/3_global_place.inputs | $(LAYOUT_DIR)/2_scan_swap.odb
+	$(call run_stage,3_global_place,flow/global_place.tcl)
+
+$(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/4_scan_stitch.inputs | $(LAYOUT_DIR)/3_global_place.odb
+	$(call run_stage,4_scan_stitch,flow/scan_stitch.tcl)
+
+# A constraint that matches nothing is only a warning of the timer, so the
+# last stage's log is searched for it.
+$(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/5_detail_place.inputs | $(LAYOUT_DIR)/4_scan_stitch.odb
+	$(call run_stage,5_detail_place,flow/detail_place.tcl)
+	@if grep -E "STA-[0-9]+\] .*(not found|does nothing)" $(LOG_DIR)/5_detail_place.log; then \
+	  echo "layout: error: constraints that match nothing"; rm -f $@; exit 1; fi
+
+# own checks on the placed block
+LEF_ARGS := --lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %)
+
+check-floorplan: $(LAYOUT_DIR)/5_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(LEF_ARGS) --flow flow \
+	  --floorplan $(LAYOUT_DIR)/2_scan_swap.def --placed $(LAYOUT_DIR)/5_detail_place.def \
+	  --chains $(LAYOUT_DIR)/4_scan_chains.txt
+
+# the check must fail on a pin placed on the wrong edge
+check-floorplan-case:
+	@echo "check_floorplan on a pin placed on the wrong edge, which must fail:"
+	@if $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only pins \
+	  --placed tests/cases/floorplan_pin_wrong_edge.def; then \
+	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+
+tree-estimate: $(LAYOUT_DIR)/5_detail_place.odb
+	$(PYTHON) scripts/tree_estimate.py $(LEF_ARGS) --def $(LAYOUT_DIR)/5_detail_place.def \
+	  > $(REPORT_DIR)/tree_estimate.txt || { cat $(REPORT_DIR)/tree_estimate.txt; exit 1; }
+	@cat $(REPORT_DIR)/tree_estimate.txt
+
+layout-picture: $(LAYOUT_DIR)/5_detail_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LOG_DIR) $(REPORT_DIR)

@@ -1,6 +1,6 @@
 # tool commands
 GATESYN ?= gatesyn
-LAYPNR ?= laypnr -threads 8
+PNR ?= laypnr -threads 8
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
@@ -20,7 +20,7 @@ EQCHECK_DIR ?= build/eqcheck
 comma := ,
 space := $(subst ,, )
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 .SECONDEXPANSION:
 
 synth: $(SYNTH_NETLIST)
@@ -37,7 +37,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard rtl/include/*.svh) $(SYNTH_SDC) $(wild
 # with its inputs one folder below.
 EQCHECK_CLOCKS ?= clk_w, clk_n, clk_fec, clk_ring, scan_clk
 
-eqcheck: $(EQCHECK_NETLIST) $$(MACRO_LIBS)
+equivalence: $(EQCHECK_NETLIST) $$(MACRO_LIBS)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) -I rtl/include --lib $(SLOW_LIB) $(MACRO_LIBS:%=--lib %) \

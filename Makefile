@@ -48,6 +48,10 @@ place:        detail_place
 ci:
 	scripts/ci.sh
 
+# the bench with three and five lanes and the carrier in the last step
+lanes:
+	scripts/run_lanes.sh
+
 # the reference model against its own expectations
 MODEL_DIR := build/model-check
 

@@ -54,7 +54,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -83,7 +83,15 @@
   "bench": {
     "top": "clinker_acq_tb",
     "files": [
+      "model/acq_model_pkg.sv",
       "tb/acq_tb_pkg.sv",
+      "tb/acq_clock_source.sv",
+      "tb/acq_ring_bfm.sv",
+      "tb/acq_sample_source.sv",
+      "tb/acq_symbol_source.sv",
+      "tb/acq_sweep_monitor.sv",
+      "tb/acq_cfg_sink.sv",
+      "tb/acq_soft_bus_checker.sv",
       "tb/clinker_acq_tb.sv"
     ],
     "inc": [
@@ -92,7 +100,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates_w",
+      "+test=rates_n",
+      "+test=switch",
+      "+test=resets",
+      "+test=resets_n",
+      "+test=hold",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=mailbox",
+      "+test=sweep",
+      "+test=last_step"
     ],
     "timescale": "1ns/1ps"
   },

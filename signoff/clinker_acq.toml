@@ -24,10 +24,12 @@ sdc = ["constraints/clinker_acq_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/macro_models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/macro_models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # scan flops are swapped in after the floorplan and stitched after placement
 [[inserted]]

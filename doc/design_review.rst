@@ -31,8 +31,9 @@ Findings
      - R runs from 2 to 256. R = 2 is the top envelope rate (15 MHz passes at
        -6.6 dB), and the frame writer takes one frame in four there, so a
        frame still comes every 8,192 cycles.
-     - bench runs ``test=rates_w`` (2, 7, 10, 15 MBd) and ``test=rates_n``
-       (0.1, 2 MBd), and ``frame_cycles`` at R = 2 in ``test=workload``
+     - bench runs ``test=rates_w`` (2, 7 and 15 MBd), ``test=workload``
+       (10 MBd at R = 2, ``frame_cycles``) and ``test=rates_n`` (0.1 and
+       2 MBd)
    * - DR-2
      - At ss an OR join and a mux cell fall 0.2 to 0.5 ns slower than they
        rise, so the 6.349 ns low phase of ``clk_w`` reaches the registers at
@@ -41,8 +42,8 @@ Findings
      - Inverting join and NAND-built test mux, at most 0.25 ns of duty-cycle
        distortion from pin to sink, 6.0 ns minimum pulse width on the core
        clock pins in every mode's constraints.
-     - sign-off pulse-width slack at every corner, and the 200-switch netlist
-       simulation with slow-corner delays
+     - sign-off ``slack`` (pulse width in every mode at both corners). The
+       200-switch netlist simulation is not yet written
    * - DR-3
      - The host selects N and then W again 40 ns later. The N leg has
        committed its enable from the old select while the W leg re-enables,
@@ -52,8 +53,9 @@ Findings
      - The live select takes a new value only after the previous switch has
        completed (both synchronized enables agree with it), with a status bit
        for the switch in progress.
-     - bench run ``test=switch`` (select writes during a switch), and the
-       200-switch netlist simulation, which includes back-to-back writes
+     - bench run ``test=switch`` (select writes during a switch and back to
+       back, both directions). The 200-switch netlist simulation is not yet
+       written
    * - DR-4
      - A ring reset alone cleared the select to W. The core moved to ``clk_w``
        mid-sweep while the symbol source and derotator stayed on ``clk_n``, so
@@ -61,8 +63,8 @@ Findings
      - serious
      - ``ring_rst_n`` leaves the clock select alone. The select and the mux
        legs are reset by ``clk_rst_n`` only.
-     - bench run ``test=resets`` (ring reset alone in mode N mid-sweep, core
-       stays on ``clk_n`` and the sweep goes on)
+     - bench run ``test=resets_n`` (ring reset alone in mode N mid-sweep,
+       ``CLK_SEL`` and the clock kept, the sweep goes on)
    * - DR-5
      - The mux legs were in the core reset domain, whose release synchronizer
        runs on the mux output, so at power-up both gates closed and the core
@@ -72,8 +74,9 @@ Findings
      - Legs reset by ``clk_rst_n`` and released by two-flop synchronizers on
        the raw clocks, both enables reset low, select reset to W.
        ``core_rst_n`` acts on a running clock.
-     - bench run ``test=resets`` (power-up order, core reset alone in mode N
-       mid-frame, access in the first cycle after release)
+     - bench runs ``test=resets_n`` (power-up order, core reset alone in mode
+       N mid-frame, access in the first cycle after release) and
+       ``test=resets`` (core reset and clock reset alone in mode W)
    * - DR-6
      - With ``LANES`` of 3 or 5 the last dwell runs to step 257 or 259. The
        8-bit step index wraps and overwrites scores 0 to 3, and a carrier
@@ -81,8 +84,9 @@ Findings
      - moderate
      - Lanes past step 255 write no score and take no part in the compare in
        the last dwell.
-     - simulations at ``LANES`` = 3 and 5 with the carrier in step 255 (own
-       script, since the sign-off bench overrides no parameter)
+     - ``scripts/run_lanes.sh`` (bench run ``test=last_step`` at ``LANES`` = 3
+       and 5, in CI, since the sign-off bench sets no parameter), and
+       ``test=last_step`` at ``LANES`` = 4
    * - DR-7
      - A switch away from a clock that has stopped never completes, because
        the leg's gate cannot close without clock edges, and the core clock
@@ -91,8 +95,8 @@ Findings
      - None in logic: a gate needs its own clock to close cleanly. Stated as
        an integration rule (both clocks run until the switch completes) and
        listed as a limit. ``CLK_STATUS`` shows each leg.
-     - interface integration rules, and bench run ``test=switch`` reads the leg
-       status during switches
+     - interface integration rules, and bench run ``test=switch`` (a switch
+       toward a stopped ``clk_n`` waits with both legs off)
    * - DR-8
      - ``scan_en`` was held constant in every mode, so the paths into the scan
        enable pins and the capture edge after shift were never timed, which
@@ -100,32 +104,39 @@ Findings
      - moderate
      - Mode ``shift`` fixes only ``test_mode``. ``scan_en`` is an input timed
        against ``scan_clk``.
-     - sign-off ``constrained`` and ``slack`` in mode ``shift``
+     - sign-off ``constrained``, ``sdc`` and ``slack`` in mode ``shift``
    * - DR-9
      - Port buffer, mux, trunk, datapath clock gate and leaf buffer bring a
        gated register 2.85 mm from the mux to 3.6 to 4.1 ns at ss, over the
        3.5 ns insertion target.
      - serious
      - The tree budget at ss is derived in the specification. Clock pins at
-       the middle of the north edge, core sinks within about 1.5 mm of wire,
-       datapath clock gates as the lowest tree level.
-     - ``make tree-estimate`` after the first placement (estimate), the tree
-       script after the tree (skew and insertion per mode and corner) and
-       sign-off ``clocks``
+       the middle of the north edge with the mux below them, core logic in
+       band N and mid-corridor, datapath clock gates as the lowest tree level.
+       The placement does not keep every core sink within 1.5 mm of wire,
+       and the tree estimate still fits 3.5 ns.
+     - ``scripts/tree_estimate.py`` after every placement (estimate) and
+       sign-off ``clocks``. The measurement after the tree is not yet
+       written
    * - DR-10
      - A 1.6:1 core with 10 µm margins all round gives a die of 1.594:1.
      - moderate
-     - The die is exactly 1.6:1 and the core is derived inside it with 16 µm
-       margins west and east and 10 µm north and south.
-     - ``make check-floorplan`` in CI (die aspect within 0.1%)
+     - The die is 1.6:1 and the core is derived inside it with 16 µm margins
+       west and east and 10 µm north and south. After rounding to whole rows
+       and sites the die is within 0.01% of 1.6:1.
+     - ``scripts/check_floorplan.py`` in CI (die aspect within 0.1%,
+       margins)
    * - DR-11
      - The soft-bus band was sized for met1 and met3 (29 µm). Its 129 edge
        pins need 88 µm on met3, and 2.8 mm of met1 has an RC of 1.2 ns.
      - moderate
-     - The bus runs on met3 in a band 110 µm tall, with no cell rows between
-       the stage fences and its pins on met3 inside it.
-     - ``make check-floorplan`` (pin edges, order and layer), and sign-off
-       routing and ``clk_fec`` slack
+     - The bus runs on met3 in a band of whole rows mid-corridor, with room
+       for its 129 tracks, and its pins are on met3 inside it. The rows are
+       kept under a soft blockage, the stages are held to regions at the
+       band's ends, and met3 in the band is reserved for the bus at routing.
+     - ``scripts/check_floorplan.py`` (pin edges, order, heights and layer,
+       band blockage, stage regions), and sign-off ``routing`` and ``slack``
+       on ``clk_fec`` after routing
    * - DR-12
      - The CI flow through global placement at 38,000 cells was estimated at
        over 20 minutes from stock-flow placement times.
@@ -134,7 +145,8 @@ Findings
        in about three minutes on this class of machine. CI's time is
        measured, and above 20 minutes the CI placement drops its
        timing-driven pass.
-     - CI run time recorded in runs/
+     - ``scripts/ci.sh``, which prints the time of each step and the
+       total
 
 Second review
 =============
@@ -161,7 +173,8 @@ and each is settled in the specification and the interface description.
      - ``PORT_HOLD`` ring register. The host sets it before switching any
        block and clears it after the last. The ports stay quiet, and
        acquisition restarts, only on its release.
-     - bench run ``test=port_hold``
+     - bench run ``test=hold`` (hold in mid-sweep, a switch under the hold
+       with the neighbours following, restart on release)
    * - R2-2
      - A select change in mode W with ``cfg_valid`` high closes the W gate
        before the core can drop ``cfg_valid``, so the demodulator takes the
@@ -171,8 +184,8 @@ and each is settled in the specification and the interface description.
      - The live select changes only after the core has acknowledged quiet. A
        quiet core completes a word already offered, offers no new one and
        keeps ``nco_load`` low. The link never withdraws a word.
-     - bench run ``test=switch`` (switch with a word offered and
-       ``cfg_ready`` low)
+     - bench run ``test=backpressure`` (select write while a word waits with
+       ``cfg_ready`` low, and within a burst of words)
    * - R2-3
      - After a retune the demodulator still sends symbols made with the old
        NCO word. The plan gave no gap length or discard rule, so the lanes
@@ -181,8 +194,9 @@ and each is settled in the specification and the interface description.
      - ``DWELL.DWELL_GAP``: after each ``nco_load`` that many accepted
        symbols are discarded before accumulation, and symbols before the
        load are not counted.
-     - bench run ``test=link`` (dwell gap against a modelled decimation
-       delay)
+     - bench runs ``test=workload``, ``test=sweep`` and ``test=last_step``,
+       whose symbol source models the demodulator's delay after each
+       ``nco_load``
    * - R2-4
      - With the core in reset, the ring still accepts a core access, which
        never completes, so the host waits. After a reset of one side alone, a
@@ -190,16 +204,18 @@ and each is settled in the specification and the interface description.
      - moderate
      - Four-phase mailbox. Refused or aborted with an error while the core is
        in reset. The core acts only after it has seen the request low since
-       its reset ended. Time-out after 256 ring cycles.
-     - bench runs ``test=mailbox`` and ``test=resets``
+       its reset ended. Time-out after 1,024 ring cycles.
+     - bench runs ``test=mailbox`` (core and ring resets during an access),
+       ``test=resets_n`` (access refused while the core is in reset) and
+       ``test=registers`` (command while busy). No run reaches the time-out
    * - R2-5
      - The half-cycle SRAM reads are signed off on the typical-only model
        with no corner margin. A macro 1.5 times slower at ss would need
        6.45 ns of the 6.35 ns half cycle, and sign-off would still pass.
      - moderate
-     - The macros' arcs are derated at the slow and fast corners by the
-       standard cells' delay ratio (``dfxtp_1``: 1.93 and 0.646) on top of
+     - The macros are derated at the slow and fast corners by the kit's
+       median standard-cell delay ratio (1.79 at ss, 0.65 at ff) on top of
        the 10% for a typical-only view. Figures on that model are marked as
        estimates.
      - sign-off ``slack`` at the slow and fast corners with the derates, and
-       ``sdc`` for their stated reason
+       ``sdc`` and ``exceptions`` for the constraints

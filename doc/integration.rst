@@ -6,9 +6,9 @@ Clinker-ACQ is a hard block of the demodulator top, one flat level named
 ``clinker_acq`` in sky130hd. It sits between the decimation chain and the
 demodulator on its north edge, carries the demapper-to-decoder soft bus from
 west to east, and connects to the host's register ring on its south edge. The
-die is a rectangle of 1.6:1 with the long side west to east, about
-2,890 × 1,806 µm as an estimate until RTL freeze. The exact outline comes from
-the floorplan run and the delivered LEF.
+die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
+2,856.40 × 1,785.28 µm in the current layout. The outline follows the netlist
+until RTL freeze, and the delivered LEF gives the final one.
 
 Pins and edges
 ==============
@@ -38,7 +38,7 @@ Pins and edges
      - ``soft_in_data[0]`` southmost up to ``soft_in_data[127]``, then
        ``soft_in_valid``, one met3 track (0.68 µm) apart
      - met3
-     - inside the soft-bus band, in the corridor
+     - inside the soft-bus band (108.8 µm) in the middle of the corridor
    * - east
      - ``soft_out_data[0]`` to ``soft_out_valid``, at the same heights as the
        west pins
@@ -73,8 +73,9 @@ demodulator as follows:
    first hypothesis of the new mode.
 
 The hold must stay set until the last block has switched. A ring reset clears
-``PORT_HOLD``, so after one during a switch the host sets it again before it
-goes on.
+``PORT_HOLD`` but not the quiet request of a switch in progress, so after a
+ring reset during a switch the host sets ``PORT_HOLD`` again before it goes
+on.
 
 Limits of the block
 ===================
@@ -84,8 +85,9 @@ Limits of the block
   stopped clock never completes and the core clock stays stopped until the
   stopped clock runs again.
 - ``clk_rst_n`` is a power-on reset. Asserted alone during operation it stops
-  the core clock and restarts it on ``clk_w`` with the core's state kept, so it
-  must come with ``core_rst_n`` or with ``PORT_HOLD`` set and acknowledged.
+  the core clock and restarts it on ``clk_w`` with the core's registers kept
+  and acquisition restarted, so it must come with ``core_rst_n`` or with
+  ``PORT_HOLD`` set and acknowledged.
 - The demodulator must take an offered configuration word in finite time,
   because the link never withdraws a word and a switch waits for it.
 - ``clk_w`` must reach its pin with each phase at least 6.25 ns long.
@@ -111,23 +113,27 @@ The block's clock insertion, from its clock pins to its registers, is part of
 its Liberty views. The core tree has at most 3.5 ns of insertion and 0.6 ns of
 skew in each mode. The ``clk_fec`` tree is built toward 3.0 ns with at most
 0.5 ns of skew, to match the decoder's registers, so the soft bus sees the
-same clock arrival on both sides. The measured figures at each corner are set
-by the tree script after the tree is built and are recorded in runs/.
+same clock arrival on both sides. Until the trees are built, the
+specification gives the estimate from the placement, and the figures at each
+corner are measured once the trees exist.
 
 The top's clock source latency is the top's own. The uncertainty inside the
-block is 3% of each period for setup and 50 ps for hold, covering source
-jitter, and the top should not add the block's skew again.
+block is 3% of each period for setup and 50 ps for hold, before and after the
+tree, covering source jitter. The block's skew comes from its own tree, and
+the top should not add it again.
 
 Power
 =====
 
 The grid uses met4 and met5 straps over met1 rails, and signals use met1 to
-met4. The top reaches the block's supplies on met5. The block keeps its static
-IR drop within 3% on each rail, counted from its own supply pins, with each
-SRAM taken as 8 mW. The top's drop to those pins adds to the block's, so the
-top must hold its own share of the chip's IR-drop limit. The block's power is
-measured by sign-off from the activity of the workload run and recorded in
-runs/.
+met4. The met5 straps run to the west and east edges of the die, where they
+are the supply pins, so the top reaches the block's supplies on met5 at those
+edges. Strap widths and pitches are given in the specification.
+The block keeps its static IR drop within 3% on each rail, counted from its
+own supply pins, with each SRAM taken as 8 mW. The top's drop to those pins
+adds to the block's, so the top must hold its own share of the chip's
+IR-drop limit. The block's power is measured by sign-off from the activity of
+the workload run.
 
 Delivered views
 ===============

@@ -258,13 +258,18 @@ Each reset alone
        way is lost. The mailbox request drops and ``busy`` clears at once. A
        core access in flight may or may not be performed by the core, and its
        result is lost. ``PORT_HOLD`` and the ``lock_`` pins are cleared.
-       The clock select, a switch in progress and the core's acquisition go
-       on.
-     - a header sampled on the edge after the node leaves reset is served.
-       A ``CORE_CMD`` is refused until the core's acknowledge of the aborted
-       access has been seen low for 16 ring cycles. The ``lock_`` pins follow
-       the core status again within four ring cycles. The host must set
-       ``PORT_HOLD`` again if a switch of several blocks was under way.
+       The clock select, the quiet request, a switch in progress and the
+       core's acquisition go on.
+     - a packet whose header arrived while the reset was asserted is dropped
+       whole, and its remaining words are neither forwarded nor taken for a
+       header. A header sampled on the edge after the node leaves reset, and
+       every later packet, is served. The ring registers answer from the first
+       cycle, but a ``CORE_CMD`` is refused for about the first 18 ring cycles
+       (the core's acknowledge, synchronized again, must be seen low for 16
+       ring cycles). The ``lock_`` pins follow the core status again within
+       four ring cycles. If ``PORT_HOLD`` had been set, the quiet request falls
+       once no switch is in progress, so the host must set ``PORT_HOLD`` again
+       if a switch of several blocks was under way.
    * - ``fec_rst_n``
      - both valid bits are low, so ``soft_out_valid`` is low and
        ``soft_in_valid`` is not taken. The data stages keep shifting.
@@ -273,13 +278,15 @@ Each reset alone
    * - ``clk_rst_n``
      - both legs close in a low phase of their clocks, so the core clock
        stops after a whole pulse and the core's ports take no transfer. The
-       core keeps its state. ``CLK_SEL`` and the live select return to W.
-     - the W leg opens a few ring and ``clk_w`` cycles later and the core
-       goes on from its state on ``clk_w``. A word that was on offer at
-       ``cfg_`` or a pulse at ``nco_load`` stays frozen while the clock is
-       stopped, so ``clk_rst_n`` alone must be asserted only with
-       ``PORT_HOLD`` set and ``quiet_ack`` seen, or together with
-       ``core_rst_n``.
+       core keeps its state. ``CLK_SEL`` and the live select return to W, and
+       the quiet request is set.
+     - the W leg opens a few ring and ``clk_w`` cycles later. The core keeps
+       its registers, sees the quiet request until the switch to W has
+       completed and, if ``CTRL.run`` is 1, then restarts from the first
+       hypothesis of mode W. A word that was on offer at ``cfg_`` or a pulse
+       at ``nco_load`` stays frozen while the clock is stopped, so
+       ``clk_rst_n`` alone must be asserted only with ``PORT_HOLD`` set and
+       ``quiet_ack`` seen, or together with ``core_rst_n``.
 
 Sample and symbol inputs
 ========================
@@ -300,14 +307,16 @@ and once after the last dwell, with the word of the best step.
 
 Edge 0 is the edge that samples the dwell's last accumulated symbol at
 ``sym_``. The next ``nco_load`` is launched no later than edge 9 (8 in the
-design). Symbols sampled after the dwell's last symbol, up to and including
-the edge that launches ``nco_load``, are discarded and are not counted. The
-gap then counts the accepted symbols sampled after that edge: the first
-``DWELL_GAP`` of them are discarded, and the next ``DWELL_LEN`` are
-accumulated. ``DWELL_GAP`` must cover the demodulator's delay from its NCO
-load to the first symbol computed wholly with the new word, in symbols,
-rounded up. ``DWELL_LEN`` of 0 is taken as 1. A sweep has
-ceil(256 / ``LANES``) dwells.
+design). No ``nco_load`` is launched while the ports are quiet. Symbols
+sampled after the dwell's last symbol, up to and including the edge that
+launches ``nco_load``, are discarded and are not counted. The gap then counts
+the accepted symbols sampled after that edge, which begin with a symbol on
+``sym_`` in the cycle in which ``nco_load`` is high. The first ``DWELL_GAP``
+of them are discarded, and the next ``DWELL_LEN`` are accumulated.
+``DWELL_GAP`` must cover the demodulator's delay from its NCO load to the
+first symbol computed wholly with the new word, in symbols, rounded up.
+``DWELL_LEN`` of 0 is taken as 1. A sweep has ceil(256 / ``LANES``) dwells,
+and the last ``nco_load`` carries the word of the best step.
 
 Configuration link
 ==================
@@ -330,7 +339,7 @@ One configuration is 20 words in this order:
    * - ``cfg_addr``
      - ``cfg_data``
    * - 0x00
-     - log2 D
+     - log2 D, the whole value (up to 16)
    * - 0x01
      - resampler step, Q2.30
    * - 0x10 to 0x20
@@ -366,7 +375,8 @@ Packets
 
 A packet is three 16-bit words on three consecutive cycles with
 ``ring_in_valid`` high. The word position counts consecutive valid cycles
-modulo 3, and any cycle with ``ring_in_valid`` low returns it to 0. Packets may
+modulo 3, and any cycle with ``ring_in_valid`` low returns it to 0. It is reset
+by ``clk_rst_n`` only, so it keeps counting through a ring reset. Packets may
 follow back to back. A master must never break a packet, because the word
 after a gap is taken as a header.
 
@@ -481,11 +491,14 @@ switch is in progress (``CLK_STATUS`` bit 1). The block raises its quiet
 request whenever ``PORT_HOLD`` is set or a switch is in progress. While the
 core is quiet it ignores ``smp_`` and ``sym_``, keeps ``nco_load`` low,
 completes a configuration word that it has already offered, offers no new
-word and holds the sequencer (``STATUS`` state 7). ``sel_live`` takes the
-requested value only when the previous switch has completed and the core has
-acknowledged quiet. A quiet request raised after an earlier one has ended
-waits until the core has dropped its acknowledge and 16 ring cycles have
-passed.
+word and holds the sequencer (``STATUS`` state 7). The core acknowledges
+quiet once its sequencer has stopped searching and ``cfg_valid`` and
+``nco_load`` have been seen low.
+``sel_live`` takes the requested value only when the previous switch has
+completed and the core has acknowledged quiet. A quiet request raised after
+an earlier one has ended waits until the core has dropped its acknowledge (or
+is in reset) and 16 ring cycles have passed. The quiet request is set by
+``clk_rst_n`` and kept through a ring reset.
 
 When the quiet request falls, that is when the switch has completed and
 ``PORT_HOLD`` is clear, the ports reopen and, if ``CTRL.run`` is 1, acquisition
@@ -506,7 +519,10 @@ stable while the request is high. The core acts once on each rising edge of
 its synchronized request, and only after it has seen the request low at least
 once since its own reset ended, so a core reset never repeats an access. A
 read of ``SPEC_DATA`` or ``SCORE_DATA`` may wait for its memory as described
-below.
+below. If the request is withdrawn during such a read, the read finishes in
+the core and is dropped, and no acknowledge is given. A withdrawn request
+counts as finished only after the synchronized acknowledge has been low for
+16 ring cycles.
 
 .. list-table::
    :header-rows: 1
@@ -517,31 +533,33 @@ below.
    * - ``CORE_CMD`` while busy
      - refused (response error bit), no effect
    * - ``CORE_CMD`` while the core is in reset (``CORE_STATUS.ready`` 0)
-     - refused (response error bit), ``CORE_STATUS.error`` set, no access
+     - refused (response error bit), ``CORE_STATUS.error`` set, busy stays 0,
+       no request sent. The refusal is decided when the header arrives
    * - the core enters reset while busy
      - the access ends with ``CORE_STATUS.error`` set. A write may or may not
        have been performed
-   * - no acknowledge within 256 ring cycles of the request
-     - the access ends with ``CORE_STATUS.error`` set, ``CORE_RDATA`` unchanged.
-       A late write may still be performed
+   * - no acknowledge within 1,024 ring cycles (41 µs) of the request
+     - the access ends with ``CORE_STATUS.error`` set. A write may already
+       have been performed in the core. A read's data is dropped, and
+       ``CORE_RDATA`` is unchanged
    * - after an error
-     - busy clears once the core's acknowledge has been seen low for 16 ring
-       cycles
+     - busy stays set until the core's acknowledge has been seen low for 16
+       ring cycles
    * - ``ring_rst_n`` during an access
      - see the reset table: busy clears at once, and new commands are
        refused until the mailbox has settled
 
-A ``SPEC_DATA`` read waits at most one peak search. At one bin per core
-cycle in mode N, a window of more than about 390 bins makes that wait longer
-than the 256-cycle time-out, and the read then ends with the error bit and can
-be repeated. The default window of 236 bins stays well inside it.
+A ``SPEC_DATA`` read waits at most one peak search. A full 512-bin search in
+mode N takes 12.8 µs, well inside the time-out. A ``SCORE_DATA`` read waits
+only for the pending score writes, at most one cycle for each lane.
 
 Core registers
 ==============
 
 All core registers are 32 bits. Unknown addresses (0x17 and 0x20 to 0xFF) read
 0 and ignore writes with no error. Writes to read-only registers are ignored.
-Result registers are written by the core alone.
+Result registers are written by the core alone and cleared only by
+``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +576,8 @@ Result registers are written by the core alone.
      - 0
      - [0] run (rising: start, 0: abort to idle), [2:1] roll-off (0: 0.20,
        1: 0.25, 2: 0.35, 3: 0.50), [3] repeat (restart from the first
-       hypothesis after failing instead of stopping)
+       hypothesis after the last hypothesis or the sweep fails, instead of
+       stopping)
    * - 0x01
      - ``STATUS``
      - RO
@@ -651,7 +670,7 @@ Result registers are written by the core alone.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - frames averaged since ``run`` rose, wrapping
+     - frames transformed and averaged since ``run`` last rose, wrapping
    * - 0x13
      - ``SPEC_INDEX``
      - RW
@@ -678,16 +697,37 @@ Result registers are written by the core alone.
      - see below
      - [3:0] log2 R (1 to 8), [12:4] ``bin_lo``, [24:16] ``bin_hi``
 
-Bits not named read 0. The hypothesis registers reset to
+Bits not named read 0 (in ``HYP_RANGE``, bits 3, 7 and 11). The hypothesis
+registers reset to
 ``log2R | 185 << 4 | 420 << 16``: ``HYP0`` 0x01A40B91 (R = 2), ``HYP1``
 0x01A40B92 (R = 4), ``HYP2`` and ``HYP3`` 0x01A40B93 (R = 8), ``HYP4``
 0x01A40B94, ``HYP5`` 0x01A40B95, ``HYP6`` 0x01A40B96 and ``HYP7``
 0x01A40B97 (R = 16 to 128). ``HYP0`` to ``HYP2`` serve mode W and ``HYP3`` to
 ``HYP7`` mode N at the reset value of ``HYP_RANGE``.
 
-The host must program first ≤ last in ``HYP_RANGE``, log2 R from 1 to 8, and
-1 ≤ ``bin_lo`` ≤ ``bin_hi`` ≤ 511 with log2 R + 8 - floor(log2 ``bin_lo``) ≤ 15,
-so that log2 D fits its field. Other values give undefined results.
+The hypotheses of a range are walked upward modulo 8 from the first to the
+last, so a first index above the last wraps from 7 to 0. A log2 R outside 1 to
+8 is clamped (0 is taken as 1, and values above 8 as 8). A window with
+``bin_lo`` above ``bin_hi`` is empty, and its hypothesis fails. The host keeps
+log2 R + 8 - floor(log2 ``bin_lo``) ≤ 15 with ``bin_lo`` ≥ 1, so that log2 D
+fits ``RESULT_CFG``. Beyond that the link word 0x00 still carries the whole
+log2 D (up to 16) and ``RESULT_CFG`` its low 4 bits, and a peak at bin 0 gives
+a resampler step of 0xFFFFFFFF.
+
+Acquisition control
+-------------------
+
+With ``CTRL.run`` at 1, the block walks the hypotheses of the live mode, sends
+the configuration for the first that passes and sweeps the carrier. A quiet
+request in any state, including locked and failed, puts the sequencer in hold
+(``STATUS`` state 7), and when the quiet request ends acquisition restarts
+from the first hypothesis of the live mode. Clearing ``run`` returns it to
+idle. The rate, locked and failed bits of ``STATUS``, and with them
+``lock_rate``, ``lock_locked`` and ``lock_failed``, are kept during hold and
+after ``run`` is cleared, and are cleared at the next start. With
+``CTRL.repeat`` set, the failed bit is never set. An abort (``run`` cleared,
+or quiet while searching) or a new sweep leaves the scores already written in
+the score table.
 
 Where requests meet
 ===================
@@ -696,7 +736,7 @@ Where requests meet
    :header-rows: 1
    :widths: 35 65
 
-   * - meeting
+   * - case
      - outcome
    * - host write to a configuration register during acquisition
      - takes effect at the next point where the sequencer samples it: at each
@@ -711,14 +751,17 @@ Where requests meet
      - ignored
    * - ``SPEC_DATA`` read during accumulation or a peak search
      - reads the held bank, so accumulation does not disturb it. The peak
-       search has priority, and the read waits for a free cycle. It returns
-       the last completed average, and after a bank swap the new one. Before
-       the first average (``STATUS`` bit 11 = 0) the value is undefined
+       search has priority, and the read waits for its reads. It returns the
+       last completed average, and after a bank swap the new one. A
+       hypothesis start does not change the held bank, so the last average
+       of an earlier hypothesis stays readable, and a read in flight at a
+       hypothesis start completes. Before the first average (``STATUS`` bit
+       11 = 0) the value is undefined
    * - ``SCORE_DATA`` read during a sweep
      - score writes have priority, and the read waits for a free cycle. It
        returns the current sweep's score if that step is done, otherwise the
-       previous sweep's. Before the first sweep (``STATUS`` bit 12 = 0) the
-       value is undefined
+       score last written there by an earlier or aborted sweep. Before the
+       first sweep (``STATUS`` bit 12 = 0) the value is undefined
    * - ``CLK_SEL`` written during a switch
      - the write is kept as the requested value and the switch in progress
        finishes first. The last value written wins. Writing the live value

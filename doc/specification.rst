@@ -44,7 +44,8 @@ Every unit is in the core clock domain unless the table says otherwise.
    * - clock mux
      - ``u_clock_mux``
      - glitch-free switch of ``clk_w`` and ``clk_n``, then the test mux to
-       ``scan_clk``, built from inverting stages (legs on the raw clocks)
+       ``scan_clk``, built from inverting stages (legs on the raw clocks),
+       and the reset synchronizers of the legs and the clock select
    * - envelope
      - ``u_envelope``
      - i² + q² of the 12-bit samples
@@ -57,7 +58,8 @@ Every unit is in the core clock domain unless the table says otherwise.
    * - FFT
      - ``u_fft``
      - 1,024-point real transform as a 512-point complex FFT and a split
-       pass, one radix-2 butterfly, twiddle ROM
+       pass, one radix-2 butterfly with a three-stage twiddle product,
+       twiddle ROM
    * - averager
      - ``u_averager``
      - bin power, accumulated into the active average bank
@@ -304,17 +306,21 @@ the average of a frame must finish within that time.
    * - 9 butterfly stages of 256 butterflies, 2 cycles each (two reads from
        one bank while the other bank is written)
      - 4,608
-   * - split pass, 256 pairs of 4 cycles (two read-modify-writes on the
-       active average bank)
+   * - split pass, 256 pairs of 4 cycles, each pair giving two bins that
+       the averager adds into the active average bank
      - 1,024
-   * - pipeline drain and SRAM latency, about 10 cycles between passes
-     - 100
-   * - total
-     - about 5,732 (70% of 8,192)
+   * - drain of the butterfly pipeline and the SRAM latency between passes,
+       and the averager's last write
+     - 77
+   * - total, from a full envelope buffer to ``frame_done``
+     - 5,709 (70% of 8,192)
 
-No pass needs a read and a write on one macro port in the same cycle. The
-bench figure ``frame_cycles`` is the number of core cycles between
-consecutive averaged frames at R = 2 and must not exceed 8,192.
+The total is measured in a simulation of the FFT and the averager alone. The
+twiddle product takes three pipeline stages (byte partial products, their
+sum, then the complex sum), for the butterfly and the split pass alike. No
+pass needs a read and a write on one macro port in the same cycle. The bench
+figure ``frame_cycles`` is the number of core cycles between consecutive
+averaged frames at R = 2 and must not exceed 8,192.
 
 Retune budget
 -------------
@@ -334,23 +340,26 @@ with at most one 12 × 12 multiplier in each stage.
    * - 0
      - symbol input register
    * - 1, 2
-     - derotation
+     - derotation products, then their sums
    * - 3
      - square
    * - 4
-     - fourth power
+     - fourth power as three plain products
    * - 5
-     - accumulate
+     - difference and dwell accumulation
    * - 6
-     - score and compare
+     - score
    * - 7
-     - word select
+     - compare and best step
    * - 8
      - ``nco_word`` and ``nco_load`` output register
 
-The bench figure ``retune_cycles`` is the worst case over the workload run
-and must not exceed 9. A 256-step sweep takes ceil(256 / ``LANES``) dwells
-(64 at ``LANES`` = 4).
+No word is launched while the ports are quiet. A launch that falls due then
+waits for the first edge after the quiet request falls in the core, although
+the sequencer aborts a running sweep one cycle after quiet begins (see
+Sequencer). The bench figure ``retune_cycles`` is the worst case over the
+workload run and must not exceed 9. A 256-step sweep takes
+ceil(256 / ``LANES``) dwells (64 at ``LANES`` = 4).
 
 Clocks and modes
 ================
@@ -443,18 +452,29 @@ The host writes the requested select ``CLK_SEL.sel``. A switch is in progress
 while the requested value differs from ``sel_live`` or while the two
 synchronized enables disagree with ``sel_live``. ``sel_live`` takes the
 requested value only when the previous switch has completed and the core has
-acknowledged quiet. The quiet request is::
+acknowledged quiet.
 
-   quiet_req = PORT_HOLD.hold | switch_in_progress
+The quiet request ``quiet_req`` is a ring-side register. It is wanted while
+``PORT_HOLD.hold`` is set or a switch is in progress, and it falls as soon as
+neither holds. Once it has fallen, it rises again only after the core's
+``quiet_ack`` has been seen low (or the core is in reset) and 16 ring cycles
+have passed, so a stale acknowledge never releases the live select.
+``quiet_req`` is reset to 1 by ``clk_rst_n`` and not by ``ring_rst_n``, so a
+ring reset during a switch keeps the core quiet.
 
-The core synchronizes ``quiet_req`` with two flops. While it is high the core
-ignores ``smp_`` and ``sym_``, keeps ``nco_load`` low, lets the configuration
-link complete a word that it has already offered (it never withdraws one),
-offers no new word and holds the sequencer. When all of that holds, the core
-sets ``quiet_ack``, which is synchronized back to ``clk_ring``. ``quiet_ack``
-resets to 1, so a core in reset counts as quiet. When ``quiet_req`` falls the
-core clears ``quiet_ack`` and, if ``CTRL.run`` is 1, the sequencer restarts
-from the first hypothesis of the now-live mode.
+The core synchronizes ``quiet_req`` with two flops (``port_quiet``, which is
+also the sample hold ``smp_hold``). While it is high the core ignores ``smp_``
+and ``sym_``, keeps ``nco_load`` low, lets the configuration link complete a
+word that it has already offered (it never withdraws one), offers no new word
+and holds the sequencer. The link's ``carrier_quiet`` rises one edge after
+``cfg_valid`` and ``nco_load`` have been seen low under ``port_quiet``, falls
+one edge after ``port_quiet`` falls, and resets to 1. The core sets
+``quiet_ack`` when ``port_quiet`` and ``carrier_quiet`` are high and the
+sequencer is not searching (state other than 1 to 4), and ``quiet_ack`` is
+synchronized back to ``clk_ring``. ``quiet_ack`` resets to 1, so a core in
+reset counts as quiet. When ``port_quiet`` falls the core clears ``quiet_ack``
+and, if ``CTRL.run`` is 1, the sequencer restarts from the first hypothesis of
+the now-live mode.
 
 A switch from W to N runs as follows: the select write raises ``quiet_req``,
 the core acknowledges quiet, ``sel_live`` changes, ``req_w`` falls, the W gate
@@ -504,21 +524,51 @@ built.
      - one further branching level or detours
      - 0.30
 
-The sum reaches 3.5 ns at 1.5 mm of trunk, so every core sink must lie within
-about 1.5 mm of wire from the clock pins. The pins therefore sit at the middle
-of the north edge with the mux directly below them, the datapath clock gates
-act as the lowest tree level, and the core logic is kept in band N and the
-middle of the corridor. A register 2.85 mm from the mux would need about
-4.0 ns. The outer macros turn their control edges toward the middle of the
-die. Their clock pins are then the farthest sinks, at an estimated 1.4 to
-1.6 mm of Manhattan distance from the root for rows M1 and M2, so the reserve
-is needed there. The figure for each sink is set by the tree estimate after
-the first placement and by the tree script after the tree is built.
+The sum reaches 3.5 ns at 1.5 mm of trunk. The clock pins therefore sit at
+the middle of the north edge with the mux directly below them, the datapath
+clock gates act as the lowest tree level, and the core logic is kept in band N
+and the middle of the corridor. The outer macros turn their control edges
+toward the middle of the die, and the reserve covers the detours to their
+clock pins.
 
 The ``clk_fec`` tree has at most 0.5 ns of skew and 3.0 ns of insertion. It is
 built toward 3.0 ns, within its skew budget, because the decoder's registers
 sit at that latency and the soft-bus port budgets assume the same arrival on
 both sides.
+
+The tree estimate (``scripts/tree_estimate.py``) runs on every placement. It
+takes the Manhattan wire from the clock pin through the mux to each sink at
+0.6 ns/mm, in buffer stages of 300 µm, with 0.3 ns for the port buffer,
+0.8 ns for the mux, and 0.8 ns for a datapath clock gate and leaf buffer or
+0.5 ns for a leaf buffer alone. Its figures at the slow corner are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion (ns)
+     - target (ns)
+     - spread before balancing (ns)
+     - skew target (ns)
+   * - core
+     - 3.04
+     - 3.5
+     - 1.26
+     - 0.6
+   * - ``clk_fec``
+     - 2.42
+     - 3.0
+     -
+     - 0.5
+
+About 29% of the core sinks lie more than 1.5 mm of wire from the clock
+pins, so the placement does not keep every sink within 1.5 mm as the budget
+above assumed. The farthest sink still fits 3.5 ns at 0.6 ns/mm. The script's
+mux and gate figures are 0.3 ns and 0.1 ns below those of the table above,
+and with the table's figures the latest sink would come to at most about
+3.4 ns. The tree must delay the nearest core sinks to bring the spread down to
+0.6 ns, which leaves the insertion unchanged. Skew and insertion are measured
+after the tree is built.
 
 Duty cycle
 ----------
@@ -547,9 +597,10 @@ are whole, and the gap between them is several ring cycles long.
 Uncertainty and latency
 -----------------------
 
-The uncertainty is the customer's figure in every mode: setup 3% of the
-period, hold 50 ps. It covers what the timer cannot compute from the netlist:
-the jitter of the synthesizers and the tree's unmodelled variation. On-chip
+The uncertainty is the customer's figure in every mode and in every
+constraint file, before and after the tree: setup 3% of the period, hold
+50 ps. It covers what the timer cannot compute from the netlist, which is the
+jitter of the synthesizers and the tree's unmodelled variation. On-chip
 variation is covered separately by the 5% timing derates, so it is not
 counted again.
 
@@ -557,47 +608,46 @@ counted again.
    :header-rows: 1
 
    * - clock
-     - setup before the tree (ns)
-     - setup after the tree (ns)
+     - setup (ns)
      - hold (ns)
    * - ``clk_w``
-     - 0.981
      - 0.381
      - 0.050
    * - ``clk_n``
-     - 1.350
      - 0.750
      - 0.050
    * - ``clk_fec``
-     - 0.834
      - 0.334
      - 0.050
    * - ``clk_ring``
-     - 1.800
      - 1.200
      - 0.050
    * - ``scan_clk``
-     - 2.100
      - 1.500
      - 0.050
 
-Before the tree is built the clocks are ideal, and the setup uncertainty also
-stands in for the skew that the tree will add. It is raised by the skew budget
-(0.6 ns, and 0.5 ns for ``clk_fec``) until the tree exists and is then set back
-to the customer's figure, because the propagated clocks carry the real skew
-and adding it again would count it twice. This follows *How does clock
-uncertainty modeled with set_clock_uncertainty differ from clock latency
+No skew term is added to the setup uncertainty before the tree is built.
+Skew is a property of the built tree, and *Clock Characteristic Constraints
+(4)* (in Chinese, title translated), section 4, third item, warns that adding
+a skew figure to the uncertainty counts it twice once the clocks are
+propagated. The uncertainty therefore carries no skew, and needs no revision
+after the tree, unlike the pre-tree margin described in *How does
+clock uncertainty modeled with set_clock_uncertainty differ from clock latency
 modeled with set_clock_latency, and why are both needed?* (pdVerse STA Mentor
-Guide),
-sections "Technical Explanation" and "Practical Example", and *Clock
-Characteristic Constraints (4)* (in Chinese, title translated), section 4,
-third item. The components covered are those of *Setup Uncertainty in Digital
-Circuits Explained* (in Chinese, title translated), section 2, and the
-revision after layout follows its section 9. Mode ``shift`` keeps the 3% of
-the 50 ns scan period (1.5 ns), more than the separate scan margin of 0.8 ns
-shown in *Clock Characteristic Constraints (4)*, section 4, fourth item.
-Each mode is analysed on its own, so the switch between modes is covered by
-the glitch-free mux and the pulse-width check, not by uncertainty.
+Guide), sections "Technical Explanation" and "Practical Example". Of the
+components listed in *Setup Uncertainty in Digital Circuits Explained* (in
+Chinese, title translated), section 2, the jitter is in the uncertainty, the
+skew comes from the tree, and on-chip variation and model margin come from
+the derates. Following its section 9, the skew is estimated from the placement
+by the tree estimate (see Clock-tree insertion budget) and measured after the
+tree is built. Slack before the tree does not include the skew and must be
+read with that estimate beside it.
+
+Mode ``shift`` keeps the 3% of the 50 ns scan period (1.5 ns), more than the
+separate scan margin of 0.8 ns shown in *Clock Characteristic Constraints
+(4)*, section 4, fourth item. Each mode is analysed on its own, so the switch
+between modes is covered by the glitch-free mux and the pulse-width check,
+not by uncertainty.
 
 No clock latency is set. Before the tree a network latency estimate would move
 every register of a clock alike and would cancel on the port paths, whose
@@ -605,8 +655,7 @@ budgets count from the mean clock arrival at the registers. After the tree the
 clocks are propagated and the real latency replaces any estimate, as *Clock
 Characteristic Constraints (4)*, section 3.2, describes. Source latency
 belongs to the demodulator top, which is given the block's insertion in the
-integration notes. The constraints are read again after the tree is built
-with ``clock_tree_built`` set, which selects the second column.
+integration notes.
 
 Port budgets
 ------------
@@ -691,58 +740,46 @@ at 0. In mode ``shift`` scan drives the reset pins of the core and ring
 domains directly, so ``core_rst_n`` and ``ring_rst_n`` are timed there as
 inputs at 40% of ``scan_clk``.
 
+Paths between the ring domain and the core clocks, and between the ring
+domain and each mux leg, end in two-flop synchronizers or carry words held
+stable under a synchronized handshake. Each direction is bounded by a maximum
+delay of the faster period of the pair (12.698 ns to and from ``clk_w``,
+25 ns to and from ``clk_n``), with no hold check, so that a held word settles
+before its qualifier is sampled.
+
 SRAM read budget
 ----------------
 
 The macros have a typical view only (``TT_1p8V_25C``), and they give read data
 after the falling edge, so every read has half a cycle to reach its register.
-To cover the missing corners, the constraints derate every timing arc of the
-seven macro instances by the ratio of standard-cell delays between the corner
-and the typical one. The ratio is measured on
-``sky130_fd_sc_hd__dfxtp_1`` clock to Q (0.1 ns clock slew, 5 fF load, mean of
-rise and fall), which is a clocked storage element driving a register input,
-like the macro's read, and which has the largest slow-corner ratio of the
-cells measured.
+To cover the missing corners, the constraints derate the seven macro
+instances by the ratio of standard-cell delays between each corner and the
+typical one. The ratio is the median over every ``cell_rise`` and
+``cell_fall`` table of the kit's standard cells, which is 1.79 from
+``tt_025C_1v80`` to ``ss_100C_1v60`` and 0.65 from ``tt_025C_1v80`` to
+``ff_n40C_1v95``. The
+sign-off's 10% derate on instances with only a typical view is applied on
+top, always on the pessimistic side.
 
 .. list-table::
    :header-rows: 1
 
-   * - cell and arc
-     - ss (ns)
-     - tt (ns)
-     - ff (ns)
-     - ss / tt
-     - ff / tt
-   * - ``dfxtp_1`` CLK to Q
-     - 0.634
-     - 0.328
-     - 0.212
-     - 1.93
-     - 0.646
-   * - ``buf_2`` A to X
-     - 0.224
-     - 0.133
-     - 0.093
-     - 1.69
-     - 0.702
-   * - ``nand2_1`` A to Y
-     - 0.130
-     - 0.082
-     - 0.058
-     - 1.58
-     - 0.711
-   * - ``inv_2`` A to Y
-     - 0.082
-     - 0.055
-     - 0.038
-     - 1.48
-     - 0.694
+   * - corner
+     - early derate
+     - late derate
+   * - slow (``ss_100C_1v60``)
+     - 0.90
+     - 1.10 × 1.79 = 1.969
+   * - typical (``tt_025C_1v80``)
+     - 0.90
+     - 1.10
+   * - fast (``ff_n40C_1v95``)
+     - 0.90 × 0.65 = 0.585
+     - 1.10
 
-The sign-off's 10% derate on instances with only a typical view is applied on
-top. At the slow corner the macros' late derate is 1.93 × 1.10 = 2.13 and the
-early derate 0.90. At the fast corner the early derate is 0.646 × 0.90 = 0.58
-and the late derate 1.10. The typical corner keeps 0.90 and 1.10. The same
-factors apply to the macros' setup and hold checks.
+The derates apply to the macros' cell delays, and the late factor also to
+their timing checks. The layout flow times the slow corner alone and so
+takes the slow row.
 
 The worst read is in mode W at the slow corner. It is an estimate, because it
 rests on the typical-only model:
@@ -762,20 +799,20 @@ rests on the typical-only model:
    * - skew between macro and register clock pins, at most
      - -0.600
    * - macro falling edge to ``dout0`` (0.529 typical at the table's largest
-       load) × 2.13
-     - -1.127
+       load) × 1.969
+     - -1.042
    * - wire from ``dout0`` to the register beside the macro
      - -0.050
    * - register setup at ss
      - -0.300
    * - slack (estimate)
-     - 3.641
+     - 3.726
 
 The address and mask pins carry a 0.04 ns transition limit that no kit cell
 meets, and their delay tables end at that slew, so delays beyond it are
 extrapolated and are estimates as well. These pins are held instead to
-0.5 ns, the limit that the same view sets on its other inputs, and the rest of
-the design is held to the same 0.5 ns.
+0.5 ns, the limit that the same view sets on its other inputs, and the whole
+design has the same 0.5 ns maximum transition.
 
 Resets
 ======
@@ -799,37 +836,58 @@ in reset. The outcome at the ports is given in the interface description.
        ``cfg_valid`` are low while it is asserted. The clock, the clock
        select and the ring domain are untouched.
    * - ``ring_rst_n``
-     - ring node, mailbox, ``PORT_HOLD``, ``lock_`` outputs
-     - drops the packet in flight and clears a pending mailbox access and
-       the port hold. The clock select and the core keep running.
+     - ring node except its word position, mailbox, ``PORT_HOLD``,
+       ``lock_`` outputs
+     - drops every ring word while asserted, and clears a pending mailbox
+       access and the port hold. The clock select, the quiet request and the
+       core keep running.
    * - ``fec_rst_n``
      - soft-bus valid bits
      - clears both valid bits. The data bits are not reset.
    * - ``clk_rst_n``
-     - mux legs, ``CLK_SEL``, ``sel_live``, ``req_w``, ``req_n``, ring-side
-       enable synchronizers
-     - closes both gates, then selects W. Meant for power-on.
+     - mux legs, ``CLK_SEL``, ``sel_live``, ``req_w``, ``req_n``,
+       ``quiet_req``, the ring node's word position, the ring-side
+       synchronizers of the leg enables, ``quiet_ack`` and ``core_up``
+     - closes both gates, then selects W with ``quiet_req`` set. Meant for
+       power-on.
 
-The mux legs are released by two-flop synchronizers on the raw ``clk_w`` and
-``clk_n``, with both enables reset low and the select reset to W, so the core
-clock runs before ``core_rst_n`` is released. ``ring_rst_n`` leaves the clock
-select alone, so a ring reset never moves the core to another clock while its
-neighbours stay on the old one.
+The resets are released by ``u_core_reset_sync`` on the core clock,
+``u_ring_reset_sync`` on the ring tree and ``u_fec_reset_sync`` on
+``clk_fec``. Inside ``u_clock_mux``, ``u_reset_sync_w`` and ``u_reset_sync_n``
+release the legs on the raw ``clk_w`` and ``clk_n``, and ``u_reset_sync_ring``
+releases the ring-side clock-select state on the ring tree. Both enables reset
+low and the select resets to W, so the core clock runs before ``core_rst_n``
+is released. ``ring_rst_n`` leaves the clock select and the quiet request
+alone, so a ring reset never moves the core to another clock while its
+neighbours stay on the old one, and a ring reset during a switch keeps the
+core quiet.
+
+The ring node's word position also runs on the clock-select reset and not on
+``ring_rst_n``. It keeps counting the words of a packet that arrives while the
+ring reset is asserted, so such a packet is dropped whole after the release.
+Its data words are neither forwarded nor taken for a header, and the next
+packet is served normally.
 
 Scan
 ====
 
-Every register of the core and ring domains is a scan flop, except the
-soft-bus stages (the decoder's, on ``clk_fec``) and the clock-mux synchronizers
-and their reset synchronizers, which run on the raw ``clk_w`` and ``clk_n``.
-There are 8 chains. Chains 0 to 6 hold the core domain at equal lengths (within
-one flop) and chain 7 holds the ring domain, so no chain crosses a tree and no
-lockup latch is needed. The flops are swapped after the floorplan and stitched
-by location after the first global placement. No chain ends on the first stage
-of a synchronizer, so that no first stage drives a long wire to a port. The
-chain lengths are set by the scan-inserted netlist. Shift runs at 20 MHz with
-``test_mode`` high, and the datapath clock gates (``sdlclkp``, test enable on
-``scan_en``) are open during shift.
+Every register of the core and ring domains is a scan flop. The registers on
+``clk_fec`` (the soft-bus stages, which are the decoder's, and their reset
+synchronizer) and those on the raw ``clk_w`` and ``clk_n`` (``u_sync_w``,
+``u_sync_n``, ``u_reset_sync_w`` and ``u_reset_sync_n``) are not.
+``u_reset_sync_ring`` runs on the ring tree and is scanned with the ring
+domain.
+
+There are 8 chains. Chains 0 to 6 hold the core domain at equal lengths
+(within one flop) and chain 7 holds the ring domain, so no chain crosses a
+tree and no lockup latch is needed. The flops are swapped for their scan
+twins after the floorplan and stitched after the first global placement. The
+core flops are cut by x into seven strips of equal count, and each strip is
+ordered nearest-neighbour from its southmost flop. No chain ends on a
+synchronizer stage, so that no synchronizer drives a long wire to a port. In
+the current layout chains 0 to 6 hold 783 or 784 flops and chain 7 holds 249.
+Shift runs at 20 MHz with ``test_mode`` high, and the datapath clock gates
+(``sdlclkp``, test enable on ``scan_en``) are open during shift.
 
 Floorplan
 =========
@@ -837,26 +895,34 @@ Floorplan
 Outline
 -------
 
-The die is a rectangle of exactly 1.6:1 with the long side west to east. The
-core sits inside it with margins of 16 µm west and east and 10 µm north and
+The die is a rectangle of 1.6:1 with the long side west to east. The core
+sits inside it with margins of 16 µm west and east and 10 µm north and
 south. Because 32 / 20 is also 1.6, the core is 1.6:1 as well. Starting
 utilization is the flow's floorplan utilization: standard-cell and macro area
-of the scan-inserted netlist over the core area, at 46%. The die follows from
-the netlist:
+of the scan-inserted netlist over the core area, at 46%. The flops are
+counted at the size of their scan twins, because they are swapped only after
+the floorplan. The outline follows from the netlist:
 
 .. code-block:: text
 
-   A_cells = A_synth + N_flops * (A_sdfxtp - A_dfxtp)        (6.256 µm² a flop at drive 1)
-   A_core  = (A_cells + 1,897,943 µm²) / 0.46
-   H_die   = 20 µm + sqrt(A_core / 1.6), rounded up to 0.025 µm
-   W_die   = 1.6 * H_die
+   A_core = (A_cells + A_macros) / 0.46
+   H      = the die height that solves (1.6 H - 32 µm) (H - 20 µm) = A_core
+   rows   = round((H - 20 µm) / 2.72 µm)
+   sites  = round((1.6 (2.72 µm rows + 20 µm) - 32 µm) / 0.46 µm)
+   core   = (0.46 µm sites) by (2.72 µm rows)
+   die    = (core width + 32 µm) by (core height + 20 µm)
 
-Rounding H to 0.025 µm keeps both sides on the 5 nm grid. The flops are
-counted at their scan size because they are swapped only after the floorplan.
-The exact outline is set at RTL freeze from the measured cell area. As an
-estimate, 450,000 µm² of cells gives a core of 5.104 mm², a die of
-2,889.760 × 1,806.100 µm, a core of 2,857.760 × 1,786.100 µm (656 rows)
-and 46.0% utilization.
+The rows are rounded first and the sites are then fitted to the resulting
+die height, so the die width lies within half a site of 1.6 times the die
+height, which is within 0.01%. The floorplan check allows 0.1%. The die's
+lower-left corner is offset from the origin by the remainder of the margins
+on the site grid, so that the core starts on a site.
+
+The floorplan of run R03 (placement, commit 86ae79b) has 392,555 µm² of
+cells and 1,897,943 µm² of macros. Its core is 2,824.40 × 1,765.28 µm (649
+rows of 6,140 sites) at 45.94% utilization, and its die is
+2,856.40 × 1,785.28 µm (1.59997:1). The exact outline follows the netlist and
+is fixed at RTL freeze.
 
 Bands
 -----
@@ -875,43 +941,78 @@ Bands
     +--------------------------------------------------------------------+
     south: ring_, lock_, scan_
 
-The band heights from north to south are about 390, 417, 400, 417 and 150 µm.
-Rows M1 and M2 turn the port-0 edge of each macro (data, address and
-``wmask``) toward the corridor, except ``u_score``, whose data edge faces the
-lanes in band N. ``u_fft0`` sits above ``u_fft1`` so that the butterfly lies
-between them. Control pins on the short edges face channels of at least
-60 µm, and the outer macros turn their control edges toward the middle of the
-die. The order within each row is set from the insertion budget and the
-channel widths. Macros that touch the core edge are flush with it, because
-shorter rows get no taps. Soft blockages keep logic out of the channel mouths.
+The band heights from north to south are about 374, 417, 405, 417 and
+154 µm in the current outline. The macros stand in two rows, listed from west
+to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros and orientations
+     - data edge
+   * - M1
+     - ``u_env0`` (MY), ``u_fft0`` (R0), ``u_env1`` (MY), ``u_score`` (MX)
+     - south, into the corridor, except ``u_score``, whose data edge faces
+       north toward the lanes in band N
+   * - M2
+     - ``u_avg0`` (R180), ``u_fft1`` (MX), ``u_avg1`` (R180)
+     - north, into the corridor
+
+The data edge is the port-0 edge of each macro (data, address and ``wmask``).
+``u_fft0`` sits above ``u_fft1`` so that the butterfly lies between them.
+``u_env0`` and ``u_avg0`` are flush with the west edge of the core and
+``u_score`` with the east edge, because shorter rows get no taps. The port-0
+control pins lie on a short edge. The outer macros are mirrored so that their
+control pins share a channel with their neighbour's and face the middle of
+the die. These two control channels take equal shares of the spare width
+(about 117 µm each in the current core), and the channel between ``u_fft0``
+and ``u_env1`` (and below it, between ``u_fft1`` and ``u_avg1``) carries only
+the tied port-1 pins and is 60 µm wide. Every channel is at least 60 µm, and
+soft blockages keep logic out of the channels. Each macro keeps a 10 µm halo.
+
+The top edge of every SRAM lies 0.8 µm above a multiple of 6.9 µm (the
+global routing grid) counted from the die corner, which keeps the pins along
+that edge routable. The clock mux and its leg synchronizers are held to an
+inclusive region at the middle of the north edge, directly under the clock
+pins.
 
 Soft-bus band
 -------------
 
 The soft bus runs straight on met3 across the corridor. Its 129 bits need 129
-met3 tracks at 0.68 µm, or 87.7 µm. The band is 110 µm tall (161 tracks), and
-the 32 spare tracks take the connections to the stage registers and the jogs
-at the band's ends. The pins lie on met3 inside the band's height on both
-edges, at the same heights, with bit 0 southmost and the valid bit northmost.
-Stage 1 is fenced in the band at the west edge and stage 2 at the east edge,
-so the ports have short paths and the run of about 2.8 mm between the stages
-has a whole ``clk_fec`` cycle (11.111 ns).
+met3 tracks at 0.68 µm, or 87.7 µm. The band is 40 whole rows in the middle
+of the corridor, 108.8 µm tall (160 tracks), and the 31 spare tracks take the
+connections to the stage registers and the jogs at the band's ends. The pins
+lie on met3 inside the band's height on both edges, one track apart and at
+the same heights, with bit 0 southmost and the valid bit northmost. Stage 1
+is held to an inclusive region at the west end of the band and stage 2 to one
+at the east end, so the ports have short paths and the run of about 2.8 mm
+between the stages has a whole ``clk_fec`` cycle (11.111 ns). The regions
+admit other cells, so that the port buffers can stand in them.
 
-Between the two fences the band holds no standard-cell rows, and other long
-wiring is kept off met3 there. Where a met4 strap meets a met1 rail, the grid
-drops a via stack whose met3 pad blocks the two met3 tracks nearest the rail,
-which is half of the tracks at every strap. Rows across the band would leave
-only about 81 straight tracks at each strap for 129 bits. Over 2.8 mm, met3 has about 0.44 kΩ and 0.6 pF. A ``buf_16`` at
-stage 1 drives that in about 0.83 ns at the slow corner, and the wire adds
-about 0.1 ns, so the run leaves about 8 ns of the cycle as an estimate.
-Repeaters, where the router needs them, stand in the rows next to the band.
+The rows across the band are kept. A soft blockage keeps other logic out of
+the band between the two regions during placement, and repeaters that the
+router needs can still stand on those rows. The rows keep their met1 rails,
+and where a met4 strap crosses a rail the grid's via stack blocks the met3
+tracks nearest the rail, so not every track runs straight past a strap.
+Reserving met3 in the band for the bus is done at the routing stage, which
+must leave room for the bus around those stacks. Sign-off routing and the
+``clk_fec`` slack check the routed result.
+
+Over 2.8 mm, met3 has about 0.44 kΩ and 0.6 pF. A ``buf_16`` at stage 1
+drives that in about 0.83 ns at the slow corner, and the wire adds about
+0.1 ns, so the run leaves about 8 ns of the cycle as an estimate.
 
 Power grid
 ----------
 
-Signals route on met1 to met4. The grid uses met4 and met5 straps over met1
-rails, and met5 straps over each SRAM reach its met4 ring. Static IR drop is
-at most 3% on each rail, with each SRAM taken as 8 mW.
+Signals route on met1 to met4. The grid has met1 rails on every row, met4
+straps 1.6 µm wide at a 55.2 µm pitch and met5 straps 3.2 µm wide at a
+40.8 µm pitch. The met5 straps run out to the west and east edges of the die,
+where they become the supply pins, and they land on the met4 supply ring of
+each SRAM that they cross. Static IR drop is at most 3% on each rail, with
+each SRAM taken as 8 mW.
 
 Acquisition arithmetic
 ======================
@@ -933,23 +1034,29 @@ CIC
 
 Four integrators run at the input rate. The chain decimates by R = 2^k
 (k = 1 to 8), and four combs with a differential delay of 1 run at the output
-rate. All stages are modulo 2^57. The output is
+rate. A log2 R outside 1 to 8 is clamped (0 is taken as 1, and values above
+8 as 8). All stages are modulo 2^57. The output is
 ``y = min(comb4 >> (4k + 9), 32767)`` (15 bits, unsigned). At a hypothesis
 start all integrator, comb and phase state is cleared. The phase counter
 counts accepted samples, and an output is produced on the R-th, 2R-th and
-later accepted samples. The first 4 outputs after a hypothesis start are
-discarded, and output index j = 0 is the fifth.
+later accepted samples. The output for the R-th accepted sample combs the
+integrator state after that sample has passed all four integrators. The
+first 4 outputs after a hypothesis start are discarded, and output index
+j = 0 is the fifth.
 
 Frames
 ------
 
 A frame is 1,024 consecutive outputs ``y[j0 .. j0+1023]``. Frame m of a
 hypothesis starts at ``j0 = m * S * 1024``, with S = 4 for k = 1, 2 for k = 2
-and 1 for k ≥ 3. Frames alternate between ``u_env0`` (m even) and ``u_env1``
-(m odd). Word n of the buffer is ``{y[2n+1], y[2n]}``, each zero-extended to
-16 bits, the odd sample in the upper half. If the FFT has not released the
-buffer when a frame should start, the frame is skipped, which cannot happen
-within the frame budget.
+and 1 for k ≥ 3. Word n of the buffer is ``{y[2n+1], y[2n]}``, each
+zero-extended to 16 bits, the odd sample in the upper half.
+
+A frame is skipped if the sequencer is not in its spectrum state, or if the
+next buffer is still owned by the FFT when the frame's first output arrives.
+The second case cannot happen within the frame budget. The buffers alternate
+over the frames actually taken, starting with ``u_env0`` after a core reset
+or a hypothesis start, so a skipped frame does not change the order.
 
 FFT
 ---
@@ -1000,9 +1107,13 @@ Power and average
 ``P[k] = (X.re^2 + X.im^2) >> 6`` (unsigned, at most 2^25). The first frame of
 an average writes ``avg[k] = P[k]``, and later frames write
 ``avg[k] = min(avg[k] + P[k], 2^32 - 1)``, at address k. After ``AVG_FRAMES``
-frames the active bank becomes the held bank and the other becomes active. The
-first average after a hypothesis start goes to ``u_avg0``, and the banks then
-alternate.
+frames the active bank becomes the held bank and the other becomes active.
+The averager always writes the active bank, and the held bank changes only at
+that swap. A hypothesis start does not move the bank pointer, so the held bank
+keeps the last completed average across hypotheses. After a core reset the
+first average goes to ``u_avg0``. ``frame_done`` pulses at the last write of
+every frame, and ``avg_done`` pulses with it on the last frame of an
+average.
 
 Peak search
 -----------
@@ -1011,7 +1122,24 @@ The peak search runs on the held bank after each completed average, over
 k = ``bin_lo`` to ``bin_hi``. ``peak`` is the largest ``avg[k]``, the lowest k
 winning a tie, ``peak_bin`` is that k and ``sum`` is the sum of ``avg[k]``
 (41 bits). With ``width = bin_hi - bin_lo + 1``, the test passes when
-``peak != 0`` and ``16 * peak * width >= PTM_THRESH * sum``.
+``peak != 0`` and ``16 * peak * width >= PTM_THRESH * sum``. The search gives
+its result (``ps_done``) ``width`` + 16 cycles after ``avg_done``. An empty
+window (``bin_lo`` above ``bin_hi``) gives ``ps_done``
+with the test failed, ``peak`` and ``sum`` 0 and ``peak_bin`` equal to
+``bin_lo``.
+
+A ``SPEC_DATA`` readback reads the held bank at ``SPEC_INDEX``. It waits
+until the search has made its reads, and with no search running its data
+returns 5 cycles after the request. One readback is outstanding at a time.
+
+Hypothesis start
+----------------
+
+A sample at ``smp_`` in the cycle in which a hypothesis starts, or later,
+belongs to the new hypothesis. Data in flight from the previous hypothesis is
+dropped, including a CIC output in that cycle. The start clears the CIC and
+the frame writer and aborts the FFT, the averager and the peak search. An
+aborted search gives no result. A readback in flight completes.
 
 Sequencer
 ---------
@@ -1020,10 +1148,27 @@ When ``run`` rises, when quiet ends with ``run`` at 1, or on a restart after
 failure with ``CTRL.repeat`` set, the hypothesis h becomes the first of the
 live mode's range (``HYP_RANGE`` selected by ``sel_live``, synchronized into
 the core). For each h the sequencer starts the hypothesis and waits for the
-first completed average (``AVG_FRAMES`` frames) and its peak search. On a pass
-the rate is found and the configuration starts. On a fail it moves to the next
-h. After the last h it stops as failed, or restarts from the first if
-``CTRL.repeat`` is set.
+first completed average (``AVG_FRAMES`` frames, 0 taken as 1) and its peak
+search. On a pass the rate is found, the configuration is sent and the sweep
+runs. On a fail it moves to the next h, counting upward modulo 8, so a range
+whose first index is above its last wraps from 7 to 0. When the last h fails,
+or the sweep ends below ``LOCK_THRESH``, it stops as failed, or restarts from
+the first h if ``CTRL.repeat`` is set. With ``CTRL.repeat`` set the failed
+flag is never set.
+
+With ``run`` at 1, a quiet request in any state moves the sequencer to hold
+(state 7), and when quiet ends it restarts from the first hypothesis of the
+live mode. Clearing ``run`` moves it to idle. When ``run`` falls or quiet
+begins while the sequencer is searching (states 1 to 4), it pulses
+``carrier_abort``, which stops the configuration unit and the sweep and
+flushes the lanes and the pending score writes. The rate, locked and failed
+flags are kept during hold and after ``run`` is cleared, and are cleared at
+the next start. ``FRAME_COUNT`` clears when ``run`` rises. The result
+registers are cleared only by the core reset.
+
+The hypothesis settings are sampled at each hypothesis start, the roll-off
+when the configuration starts, and the sweep settings and ``LOCK_THRESH``
+when the sweep starts.
 
 Reconfiguration
 ---------------
@@ -1033,8 +1178,10 @@ With b = ``peak_bin`` and k = log2 R:
 .. code-block:: text
 
    m      = floor(log2 b)                      position of the top set bit, 0..8
-   log2 D = k + 8 - m
+   log2 D = k + 8 - m                          5 bits, up to 16
    step   = floor(2^(31 + m) / b)              32 bits, Q2.30, in (1, 2]
+
+A peak at bin 0 gives m = 0 and a step of 0xFFFFFFFF.
 
 The RRC filter has 33 symmetric taps at 2 samples per symbol. The ROM holds
 17 unique taps c[0..16] for each of the 4 roll-offs, with c[16] the centre tap
@@ -1050,8 +1197,11 @@ and c[32 - i] = c[i]. With t_i = (i - 16) / 2 symbols, T = 1 and roll-off β:
 
 The limit form applies at t = ±1 for β = 0.25 and at t = ±0.5 for β = 0.50.
 The words go out on the configuration link in this order: address 0x00 with
-log2 D, address 0x01 with ``step``, addresses 0x10 + i with c[i] sign-extended
-to 32 bits for i = 0 to 16, and address 0x3F with data 1 (apply).
+the whole log2 D, address 0x01 with ``step``, addresses 0x10 + i with c[i]
+sign-extended to 32 bits for i = 0 to 16, and address 0x3F with data 1
+(apply). ``RESULT_CFG`` keeps the low 4 bits of log2 D, and the host keeps
+log2 D at 15 or less by its choice of windows. The configuration is done
+(``cfg_done``) in the cycle after the apply word transfers.
 
 Carrier sweep
 -------------
@@ -1060,11 +1210,15 @@ With L = ``LANES``, the dwells are d = 0 to ceil(256 / L) - 1 and the steps of
 dwell d are s = d·L + l for l = 0 to L - 1. Lanes with s > 255 are idle in
 that dwell. They write no score and take no part in the compare. At the start
 of dwell d, ``nco_word = SWEEP_START + d * L * SWEEP_STEP`` (mod 2^24) and
-``nco_load`` pulses for one cycle. After each ``nco_load`` the next
-``DWELL_GAP`` accepted symbols are discarded, and the following ``DWELL_LEN``
-symbols are accumulated. The last of them is the dwell's last symbol. A symbol
-is accepted when ``sym_valid`` is 1 and the ports are not quiet. Lane l
-processes accumulated symbol n = 0 to ``DWELL_LEN`` - 1 of a dwell as follows:
+``nco_load`` pulses for one cycle. The first ``nco_load`` follows the sweep
+start by one cycle. A symbol is accepted when ``sym_valid`` is 1 and the ports
+are not quiet. The first symbol counted toward ``DWELL_GAP`` is one at
+``sym_`` in the cycle in which ``nco_load`` is high, or later. Symbols between
+the dwell's last symbol and that cycle are dropped without counting. The next
+``DWELL_GAP`` accepted symbols are then discarded, and the following
+``DWELL_LEN`` (0 taken as 1) are accumulated. The last of them is the dwell's
+last symbol. Lane l processes accumulated symbol n = 0 to ``DWELL_LEN`` - 1 of
+a dwell as follows:
 
 .. code-block:: text
 
@@ -1081,11 +1235,23 @@ processes accumulated symbol n = 0 to ``DWELL_LEN`` - 1 of a dwell as follows:
    acc  += q                                   32-bit signed components, wrapping
    score = min(|acc.re| + |acc.im|, 2^32 - 1)
 
+The lanes form the fourth power from three plain products (u·u, v·v and
+u·v), with the subtraction for ``q.re`` in the accumulate stage, and the
+score from ones' complements plus the sign bits. The results are identical
+to the formulas above.
+
 The score of step s is written at address s of ``u_score``. The best step has
-the largest score over the whole sweep, the lowest s winning a tie. After the
-last dwell the output register launches ``SWEEP_START + best * SWEEP_STEP``
-with one more ``nco_load``, and the sweep ends locked if the best score is at
-least ``LOCK_THRESH``, or failed otherwise.
+the largest score over the whole sweep, the lowest s winning a tie, and the
+best step, score and word are cleared at the sweep start. After the last
+dwell the output register launches ``SWEEP_START + best * SWEEP_STEP`` with
+one more ``nco_load``, and the sweep ends (``sweep_done``) with that load. It
+ends locked if the best score is at least ``LOCK_THRESH``, or failed
+otherwise. An abort or a new sweep start flushes the lanes and the score
+writes still pending, and scores already written stay in ``u_score``.
+
+A ``SCORE_DATA`` readback waits for a cycle without a score write, and with
+no writes its data returns 4 cycles after the request. One readback is
+outstanding at a time.
 
 Lock outputs
 ------------
@@ -1098,7 +1264,10 @@ Verification
 ============
 
 The testbench is self-checking against the reference model and is written from
-this specification and the interface description. Its runs are:
+this specification and the interface description. Its symbol source models
+the demodulator's delay from an ``nco_load`` to the first symbol made with the
+new word, and restarts its carrier phase on every new NCO word. It has twelve
+runs:
 
 .. list-table::
    :header-rows: 1
@@ -1107,45 +1276,95 @@ this specification and the interface description. Its runs are:
    * - bench run
      - covers
    * - ``test=workload``
-     - sustained acquisition and sweep in mode W at R = 2. Prints
+     - sustained acquisition of 10 MBd in mode W at R = 2 over an 8-frame
+       average, then the whole sweep, with soft-bus traffic throughout. Prints
        ``FIGURE frame_cycles N`` and ``FIGURE retune_cycles N`` and gives the
        activity for power
    * - ``test=rates_w``
-     - acquisition of 2, 7, 10 and 15 MBd in mode W
+     - 15 MBd at R = 2 with every bin read back, 7 MBd at R = 4, 2 MBd
+       walking from R = 4 to R = 8, a run in which every hypothesis fails
+       (failed state and ``lock_`` pins), and the repeat bit
    * - ``test=rates_n``
-     - acquisition of 0.1 and 2 MBd in mode N
+     - a live switch to ``clk_n``, then 2 MBd at R = 8 and 0.1 MBd at R = 64
+       with ``clk_w`` stopped
    * - ``test=switch``
-     - live switches in both directions, select writes during a switch and
-       back to back, leg status, a configuration word offered at the switch
-   * - ``test=port_hold``
-     - ``PORT_HOLD`` around a switch of several blocks, quiet ports, restart on
-       release
+     - select writes during a switch and back to back in both directions,
+       acquisition on ``clk_n`` after a live switch with ``run`` set, the
+       restart on hypothesis 0 after the switch back, and a switch toward a
+       stopped ``clk_n``, which waits with both legs off
    * - ``test=resets``
-     - power-up order, each reset alone in mid-traffic, an access in the first
-       cycle after each reset ends, a ring reset in mode N mid-sweep, a core
-       reset in mode N mid-frame
+     - in mode W, a core reset alone in mid-sweep with samples and symbols
+       running across its release, a ring reset alone in mid-sweep that cuts
+       a packet, a packet on the first ring edge after the release, a
+       soft-bus reset alone and a clock reset alone
+   * - ``test=resets_n``
+     - the power-up order with a core access refused while the core is in
+       reset, a core reset alone in mid-frame on ``clk_n`` with an access in
+       the first cycle after the release, and a ring reset alone in mid-sweep
+       on ``clk_n``, which keeps ``CLK_SEL`` and the clock
+   * - ``test=hold``
+     - ``PORT_HOLD`` in mid-sweep (quiet ports, state 7, no ``nco_load``), a
+       switch to ``clk_n`` under the hold with the neighbours following, the
+       restart on release, and a hold and release without a switch
+   * - ``test=backpressure``
+     - random ``cfg_ready`` back-pressure, a select write while a word waits
+       with ``cfg_ready`` low (the word is neither withdrawn nor repeated), and
+       a select write within a burst of words
+   * - ``test=registers``
+     - reset values and defined bits of every ring and core register,
+       read-only and unknown addresses, a command while busy, forwarding of
+       other nodes' packets and of responses, a cut packet, and soft-bus
+       traffic across a soft-bus reset
    * - ``test=mailbox``
-     - refusal while busy, error while the core is in reset, time-out, ring
-       reset during an access
-   * - ``test=ring``
-     - packets for other nodes, back-to-back packets, unknown addresses and
-       writes to read-only registers
-   * - ``test=readback``
-     - spectrum and score readback during accumulation and sweep,
-       configuration writes during acquisition
-   * - ``test=link``
-     - ``cfg_ready`` back-pressure, dwell gap against a modelled decimation
-       delay, carrier in step 255
+     - accesses while the core is in reset, and core and ring resets at
+       several offsets into a pending access, with no repeated or false
+       access afterwards
+   * - ``test=sweep``
+     - a sweep whose step words wrap modulo 2^24 and whose lock threshold no
+       score reaches, every score read back
+   * - ``test=last_step``
+     - the carrier in step 255, which must be the best step
 
-The project's own scripts cover what sign-off does not measure: the tree
-estimate after placement and the tree script after the tree (skew and
-insertion per mode and corner), the floorplan check in CI (die aspect within
-0.1%, utilization, keep-outs, pin sides, order and layer, macro orientation,
-chains, routing layers), the 200-switch netlist simulation with slow-corner
-delays (no core clock phase under 6 ns), simulations at ``LANES`` = 3 and 5
-with the carrier in the last step, a scan shift simulation through every
-chain, and a four-state simulation in which no control output is unknown
-after reset.
+The 0.1 MBd case of ``test=rates_n`` uses ``HYP6`` (R = 64) with its window
+moved to bins 100 to 420, where its line lies at bin 164, to keep the run
+near 4 s. The mailbox time-out is not reached by any run.
+
+The project's own scripts cover what sign-off does not measure. Those not yet
+written are listed as such, and their targets are unchecked until they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - script
+     - where it runs
+   * - floorplan and scan targets: die aspect within 0.1%, margins,
+       utilization, keep-outs, pin sides, order and layer, soft-bus pins,
+       macro placement and orientation, chains, routing layers
+     - ``scripts/check_floorplan.py``
+     - CI, after placement. It must also fail on a pin placed on the wrong
+       edge.
+   * - tree insertion and spread from the placement (estimate)
+     - ``scripts/tree_estimate.py``
+     - CI, after placement
+   * - ``LANES`` = 3 and 5 with the carrier in step 255 (``test=last_step``)
+     - ``scripts/run_lanes.sh``
+     - CI
+   * - tree skew and insertion per mode and corner after the tree
+     - not yet written
+     -
+   * - 200 live switches in each direction on the netlist with slow-corner
+       delays, no core clock phase under 6 ns
+     - not yet written
+     -
+   * - scan shift through every chain
+     - not yet written
+     -
+   * - four-state simulation in which no control output is unknown after
+       reset
+     - not yet written
+     -
 
 Sign-off names
 --------------
@@ -1171,4 +1390,5 @@ Sign-off names
    * - instance count
      - cells of the synthesized netlist (``synth_cells``)
    * - CI time
-     - measured and recorded in runs/, aimed at 20 minutes
+     - printed for each step and in total by ``scripts/ci.sh``, aimed at 20
+       minutes

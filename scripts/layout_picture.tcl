@@ -7,9 +7,10 @@ set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$::env(
 set image [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "$::env(REPORT_DIR)/layout.png"}]
 read_def $def
 
-# cells, macros, regions and pins, without the power grid and the taps
+# cells, macros, regions, pins and wires, without the power grid, taps and fill
 set options {}
-foreach option {Nets/Power Nets/Ground Instances/Physical/Welltap} {
+foreach option {Nets/Power Nets/Ground Instances/Physical/Welltap Instances/Physical/Fill} {
   lappend options -display_option [list $option false]
 }
-save_image -resolution 2.5 {*}$options $image
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.5}]
+save_image -resolution $resolution {*}$options $image

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis that decided something. Timing
+is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
+the SRAM views and the specified uncertainty. Before the clock tree, clocks are
+ideal, so hold figures are placeholders. Figures resting on the typical-only
+SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS func_w (ns)
+     - TNS func_w (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (µm²)
+     - record
+   * - R01
+     - 986b615
+     - synthesis, LANES 2 to 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - :doc:`r01_synthesis_lanes`
+   * - R02
+     - 0e8fe35
+     - detailed placement, trial global route
+     - -0.454
+     - -1.776
+     - 0.071 (ideal)
+     - 0
+     - not run
+     - 384,730
+     - :doc:`r02_trial_placement`
+   * - R03
+     - 86ae79b
+     - detailed placement, trial global route
+     - -0.007
+     - -0.007
+     - 0.069 (ideal)
+     - 0
+     - not run
+     - 392,555
+     - :doc:`r03_fft_pipeline`

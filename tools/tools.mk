@@ -4,6 +4,12 @@ PNR ?= laypnr -threads 8
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
+# four-state and SDF-annotated netlist simulation; timing checks are off
+# because the synchronizers' first stages see real asynchronous violations
+SIMULATE ?= $(POPPY) sim --threads 4 --build-threads 8
+SIMULATE_TIMED ?= $(SIMULATE) +notimingchecks
+export SIMULATE SIMULATE_TIMED
+
 # synthesis
 LANES ?= 4
 SYNTH_DIR ?= build/synth

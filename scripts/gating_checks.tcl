@@ -1,0 +1,46 @@
+# views and layout
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set views $::env(VIEW_DIR)
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [lsort [glob $views/*.lef]] {
+  read_lef $lef
+}
+read_liberty $cell_libs/sky130_fd_sc_hd__$::env(CORNER).lib
+foreach lib [lsort [glob $views/*_TT_1p8V_25C.lib]] {
+  read_liberty $lib
+}
+read_def $::env(LAYOUT_DEF)
+
+# the derates file picks the SRAM scaling from the corner's role
+set ::env(SIGNOFF_ROLE) $::env(ROLE)
+read_sdc $::env(MODE_SDC)
+
+# The timer takes extracted parasitics only from a SPEF, so they go through one.
+if {$::env(RC_RULES) ne ""} {
+  define_process_corner -ext_model_index 0 extracted
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+} elseif {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+if {$::env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+foreach gate {u_gate_w u_gate_n} {
+  set pin [get_pins u_clock_mux.$gate.gen_cell.u_cell/GATE]
+  if {[llength $pin] != 1} {
+    puts "gating: error: no GATE pin on u_clock_mux.$gate"
+    exit 1
+  }
+  report_checks -to $pin -path_delay max -format full_clock_expanded -digits 3
+  report_checks -to $pin -path_delay min -format full_clock_expanded -digits 3
+}
+puts "gating: done $::env(MODE) $::env(CORNER)"

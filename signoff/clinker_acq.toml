@@ -124,3 +124,24 @@ reason = "mailbox read data held stable while the synchronized acknowledge is hi
 scheme = "synchroniser"
 from = ["u_ring_if.req_w_reg", "u_ring_if.req_n_reg", "u_clock_mux.u_sync_w.stage2_reg", "u_clock_mux.u_sync_n.stage2_reg"]
 reason = "leg requests into each leg's synchronizer and the leg enables back into the ring domain"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "acq_cic"
+text = ["cic_data <= overflow ? 15'h7fff : scaled;"]
+reason = "the envelope is at most 2^23 and the CIC gain is R^4 = 2^(4k), so comb4 >> (4k + 9) never exceeds 2^14 and the 32,767 clamp is never taken"
+
+[[coverage.exclude]]
+module = "acq_twiddle_rom"
+text = ["default: cosine = 15'd0;"]
+reason = "the FFT folds every lookup into the first quadrant before the ROM, so the index never exceeds 256"
+
+[[coverage.exclude]]
+module = "acq_sweep"
+text = ["dwell_length <= (dwell_len == 16'd0) ? 16'd1 : dwell_len;"]
+reason = "the sequencer's copy of DWELL_LEN already takes 0 as 1, so the sweep never receives a dwell length of 0"
+
+[[coverage.exclude]]
+module = "acq_lock_lane"
+text = ["score <= magnitude_sum[32] ? 32'hFFFF_FFFF : magnitude_sum[31:0];"]
+reason = "each symbol adds at most 2^14 to a component, so 65,535 symbols keep both magnitudes below 2^30 and their sum below 2^32"

@@ -17,6 +17,7 @@ SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB     := $(CELL_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB     := $(CELL_LIB_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 MACRO_LEFS   := $(SRAMS:%=$(VIEW_DIR)/%.lef)
 MACRO_LIBS   := $(SRAMS:%=$(VIEW_DIR)/%_TT_1p8V_25C.lib)
 
@@ -31,7 +32,8 @@ FLOW_COMMON  := flow/common.tcl flow/scan_rules.tcl
 
 .PHONY: model-check lanes
 .PHONY: floorplan scan_swap global_place scan_stitch detail_place place \
-        layout-checks check-floorplan check-floorplan-case tree-estimate layout-picture \
+        cts route final cts-timing final-timing \
+        layout-checks check-floorplan check-floorplan-case tree-estimate layout-picture placed-picture \
         place-timing place-congestion ci ci-flow clean-layout FORCE
 
 floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
@@ -40,6 +42,9 @@ global_place: $(LAYOUT_DIR)/3_global_place.odb
 scan_stitch:  $(LAYOUT_DIR)/4_scan_stitch.odb
 detail_place: $(LAYOUT_DIR)/5_detail_place.odb
 place:        detail_place
+cts:          $(LAYOUT_DIR)/7_cts_repair.odb
+route:        $(LAYOUT_DIR)/8_route.odb
+final:        $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # continuous integration: the model's self-check, sign-off of the lock,
 # design and bench, the flow through placement with its own checks,
@@ -77,7 +82,29 @@ $(REPORT_DIR)/5_detail_place.%.summary.rpt: $(LAYOUT_DIR)/5_detail_place.odb con
 	  > $(LOG_DIR)/5_detail_place.$*.log 2>&1 || { tail -40 $(LOG_DIR)/5_detail_place.$*.log; exit 1; }
 	@grep -h "^layout:" $(LOG_DIR)/5_detail_place.$*.log
 
-layout-checks: check-floorplan check-floorplan-case tree-estimate layout-picture
+# timing behind the tree in each mode, at the slow corner and for hold at the
+# fast one
+CORNERS := slow fast
+CORNER_FLAGS_slow :=
+CORNER_FLAGS_fast := SLOW_LIB=$(FAST_LIB) SIGNOFF_ROLE=fast CORNER_SUFFIX=.fast
+SUFFIX_slow :=
+SUFFIX_fast := .fast
+
+cts-timing: $(foreach corner,$(CORNERS),$(MODES:%=$(REPORT_DIR)/7_cts_repair.%$(SUFFIX_$(corner)).summary.rpt))
+final-timing: $(foreach corner,$(CORNERS),$(MODES:%=$(REPORT_DIR)/9_final.%$(SUFFIX_$(corner)).summary.rpt))
+
+# $(1) stage, $(2) corner
+define stage_timing
+$(REPORT_DIR)/$(1).%$(SUFFIX_$(2)).summary.rpt: $(LAYOUT_DIR)/$(1).odb constraints/clinker_acq_%.sdc flow/stage_timing.tcl flow/timing_report.tcl flow/tree_report.tcl
+	@echo "layout: $(1) timing in $$* at the $(2) corner"
+	@STAGE=$(1) MODE=$$* MODE_SDC=constraints/clinker_acq_$$*.sdc CORNER_SUFFIX= $(CORNER_FLAGS_$(2)) $(PNR) -exit flow/stage_timing.tcl \
+	  > $(LOG_DIR)/$(1).$$*$(SUFFIX_$(2)).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).$$*$(SUFFIX_$(2)).log; exit 1; }
+	@grep -h "^layout:" $(LOG_DIR)/$(1).$$*$(SUFFIX_$(2)).log
+endef
+
+$(foreach stage,7_cts_repair 9_final,$(foreach corner,$(CORNERS),$(eval $(call stage_timing,$(stage),$(corner)))))
+
+layout-checks: check-floorplan check-floorplan-case tree-estimate placed-picture
 
 # a trial global route of the placement, outside the CI flow
 place-congestion: $(LAYOUT_DIR)/5_detail_place.odb
@@ -117,6 +144,10 @@ $(eval $(call stage_inputs,2_scan_swap,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SDC)
 $(eval $(call stage_inputs,3_global_place,$(LAYOUT_DIR)/2_scan_swap.odb $(FLOW_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/timing_report.tcl))
 $(eval $(call stage_inputs,4_scan_stitch,$(LAYOUT_DIR)/3_global_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,5_detail_place,$(LAYOUT_DIR)/4_scan_stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/detail_place.tcl flow/timing_report.tcl flow/density_map.tcl))
+$(eval $(call stage_inputs,6_cts,$(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/tree_report.tcl))
+$(eval $(call stage_inputs,7_cts_repair,$(LAYOUT_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_repair.tcl flow/timing_report.tcl flow/tree_report.tcl))
+$(eval $(call stage_inputs,8_route,$(LAYOUT_DIR)/7_cts_repair.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_report.tcl))
+$(eval $(call stage_inputs,9_final,$(LAYOUT_DIR)/8_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/timing_report.tcl flow/tree_report.tcl))
 
 # $(1) stage, $(2) script
 define run_stage
@@ -144,6 +175,31 @@ $(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/5_detail_place.inputs | $(LAYOUT
 	@if grep -E "STA-[0-9]+\] .*(not found|does nothing)" $(LOG_DIR)/5_detail_place.log; then \
 	  echo "layout: error: constraints that match nothing"; rm -f $@; exit 1; fi
 
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.inputs | $(LAYOUT_DIR)/5_detail_place.odb
+	$(call run_stage,6_cts,flow/cts.tcl)
+
+$(LAYOUT_DIR)/7_cts_repair.odb: $(LAYOUT_DIR)/7_cts_repair.inputs | $(LAYOUT_DIR)/6_cts.odb
+	$(call run_stage,7_cts_repair,flow/cts_repair.tcl)
+
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.inputs | $(LAYOUT_DIR)/7_cts_repair.odb
+	$(call run_stage,8_route,flow/route.tcl)
+
+# the last stage also writes final.odb, final.def and final.v
+$(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/9_final.inputs | $(LAYOUT_DIR)/8_route.odb
+	$(call run_stage,9_final,flow/finish.tcl)
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/9_final.odb
+	@test -f $@
+
+# GDS of the routed block, with the kit's cells and the SRAMs drawn in
+GDS_FILES := $(CELL_LIB_DIR)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/9_final.odb scripts/stream_gds.py | $(MACRO_LEFS) $(LOG_DIR)
+	@echo "layout: final.gds"
+	@$(PYTHON) scripts/stream_gds.py --def $(LAYOUT_DIR)/final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt --top $(TOP) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --out $@ \
+	  > $(LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/final_gds.log; rm -f $@; exit 1; }
+
 # own checks on the placed block
 LEF_ARGS := --lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %)
 
@@ -164,9 +220,56 @@ tree-estimate: $(LAYOUT_DIR)/5_detail_place.odb
 	  > $(REPORT_DIR)/tree_estimate.txt || { cat $(REPORT_DIR)/tree_estimate.txt; exit 1; }
 	@cat $(REPORT_DIR)/tree_estimate.txt
 
-layout-picture: $(LAYOUT_DIR)/5_detail_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
+# the routed block, and the placed one for the CI flow
+layout-picture: $(LAYOUT_DIR)/final.def
+	PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
 	  > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
 
+placed-picture: $(LAYOUT_DIR)/5_detail_place.odb
+	PICTURE_PNG=$(REPORT_DIR)/placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LOG_DIR)/placed_picture.log 2>&1 || { tail -20 $(LOG_DIR)/placed_picture.log; exit 1; }
+
 clean-layout:
-	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LOG_DIR) $(REPORT_DIR)
+	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_DIR)/final.* $(LOG_DIR) $(REPORT_DIR)
+
+# own checks on the routed block
+CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+CHECK_DEF     ?= $(LAYOUT_DIR)/final.def
+CHECK_DIR     ?= build/checks
+SIGNOFF_OUT   ?= build/signoff/$(TOP)
+
+.PHONY: four-state scan-shift switch-test tree-measure gating-checks own-checks signoff readme-picture
+
+four-state:
+	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
+
+scan-shift: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(LAYOUT_DIR)/4_scan_chains.txt \
+	  --out $(CHECK_DIR)/scan_shift
+
+switch-test: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
+	$(PYTHON) scripts/switch_test.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --extract \
+	  --out $(CHECK_DIR)/switch_test
+
+tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
+	$(PYTHON) scripts/tree_measure.py --def $(CHECK_DEF) --extract --out $(CHECK_DIR)/tree_measure
+
+# reads the timing reports of the last whole sign-off run
+gating-checks:
+	$(PYTHON) scripts/gating_checks.py --reports $(SIGNOFF_OUT)/timing
+
+own-checks: four-state scan-shift switch-test tree-measure gating-checks
+
+# every level from the sources to GDS, the sign-off command, then the own
+# checks; a failure of one check does not stop the others
+signoff: final
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 8 -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# the README's picture of the routed block
+readme-picture: $(LAYOUT_DIR)/final.def
+	PICTURE_DEF=$< PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=2.6 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/readme_picture.log; exit 1; }

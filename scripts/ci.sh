@@ -28,7 +28,7 @@ step() {
 }
 
 step model make model-check
-step function signoff run signoff/clinker_acq.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff-function
+step function signoff run signoff/clinker_acq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step flow make ci-flow
 step equivalence make equivalence
 step early signoff run signoff/clinker_acq.toml -j 8 --early build/layout/5_detail_place.def --out build/ci/signoff-early

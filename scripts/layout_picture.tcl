@@ -9,7 +9,7 @@ read_def $def
 
 # cells, macros, regions, pins and wires, without the power grid, taps and fill
 set options {}
-foreach option {Nets/Power Nets/Ground Instances/Physical/Welltap Instances/Physical/Fill} {
+foreach option {Nets/Power Nets/Ground Instances/Physical/Welltap {Instances/Physical/Fill cell}} {
   lappend options -display_option [list $option false]
 }
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.5}]

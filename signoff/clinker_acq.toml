@@ -1,10 +1,15 @@
 include = "signoff/clinker_acq.limits.toml"
 design = "design.json"
 
+# the flow's folders, which a run may point elsewhere with -D
+[vars]
+synth = "build/synth"
+layout = "build/layout"
+
 [files]
-synth = "build/synth/clinker_acq.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/clinker_acq.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes: the first is the main one
 [[mode]]
@@ -23,12 +28,12 @@ sdc = ["constraints/clinker_acq_shift.sdc"]
 # adds them, so that antenna repair and this check see the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/macro_models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/macro_models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # scan flops are swapped in after the floorplan and stitched after placement

@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+
+load_stage 7_cts_repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_estimate_rc
+set_signal_layers
+set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_touch [get_cells -hierarchical *gen_cell.u_cell]
+set block [ord::get_db_block]
+
+# soft bus first
+# The nets from each stage 1 register through its repeaters to stage 2 keep
+# to met3 and are routed ahead of the rest, so that they hold the band's
+# straight tracks.
+set bus_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_soft_bus\.stage1_} [$inst getName]] || ![is_flop [$inst getMaster]]} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  while {$net != "NULL"} {
+    lappend bus_nets $net
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [buffer_kind [[$load getMaster] getName]] != ""} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+}
+if {[llength $bus_nets] < 129} {
+  fail "found [llength $bus_nets] soft-bus nets, expected at least 129"
+}
+set_net_routing -layers met3 -max_length 3200 [lmap net $bus_nets {sta::db_to_sta_net $net}]
+set bus_names [lmap net $bus_nets {$net getName}]
+puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
+
+# global route
+# Lower layers keep a larger share of their tracks back for pin access, so
+# that detailed routing has room around the cells and at the SRAM pins.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+global_route -verbose -congestion_report_file [file join $report_dir 8_route.congestion.rpt]
+
+estimate_parasitics -global_routing
+write_timing_reports 8_route.global
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.2
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# antennas
+# The margin leaves room for the wire that detailed routing adds to a net.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file [file join $report_dir 8_route.antenna_global.rpt]
+
+# detailed route
+set drc_report [file join $report_dir 8_route.drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1 \
+  -first_nets $bus_names
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "layout: router violations $violations"
+if {$violations > 0} {
+  fail "$violations router violations"
+}
+set antennas [check_antennas -report_file [file join $report_dir 8_route.antenna.rpt]]
+puts "layout: antenna violations $antennas"
+
+save_stage 8_route

@@ -8,7 +8,7 @@ set_signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # The mux and gate cells are sized in the RTL for a balanced duty cycle, so no
 # step may resize or swap them.

@@ -254,9 +254,10 @@ switch-test: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/tree_measure.py --def $(CHECK_DEF) --extract --out $(CHECK_DIR)/tree_measure
 
-# reads the timing reports of the last whole sign-off run
-gating-checks:
-	$(PYTHON) scripts/gating_checks.py --reports $(SIGNOFF_OUT)/timing
+# The sign-off reports list only the worst paths of each group, which can
+# leave out a leg's gating check, so the timer writes every one of them here.
+gating-checks: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
+	$(PYTHON) scripts/gating_checks.py --reports $(CHECK_DIR)/gating --def $(CHECK_DEF) --extract --propagated
 
 own-checks: four-state scan-shift switch-test tree-measure gating-checks
 

@@ -271,6 +271,6 @@ signoff: final
 
 # the README's picture of the routed block
 readme-picture: $(LAYOUT_DIR)/final.def
-	PICTURE_DEF=$< PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=2.6 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=4.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/readme_picture.log; exit 1; }

@@ -42,8 +42,10 @@ Findings
      - Inverting join and NAND-built test mux, at most 0.25 ns of duty-cycle
        distortion from pin to sink, 6.0 ns minimum pulse width on the core
        clock pins in every mode's constraints.
-     - sign-off ``slack`` (pulse width in every mode at both corners). The
-       200-switch netlist simulation is not yet written
+     - sign-off ``slack`` (pulse width in every mode at both corners),
+       ``scripts/switch_test.py`` (200 switches each way on the routed
+       netlist at both corners) and ``scripts/tree_measure.py`` (duty-cycle
+       distortion)
    * - DR-3
      - The host selects N and then W again 40 ns later. The N leg has
        committed its enable from the old select while the W leg re-enables,
@@ -54,8 +56,7 @@ Findings
        completed (both synchronized enables agree with it), with a status bit
        for the switch in progress.
      - bench run ``test=switch`` (select writes during a switch and back to
-       back, both directions). The 200-switch netlist simulation is not yet
-       written
+       back, both directions) and ``scripts/switch_test.py``
    * - DR-4
      - A ring reset alone cleared the select to W. The core moved to ``clk_w``
        mid-sweep while the symbol source and derotator stayed on ``clk_n``, so

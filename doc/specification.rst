@@ -1351,20 +1351,28 @@ written are listed as such, and their targets are unchecked until they are.
    * - ``LANES`` = 3 and 5 with the carrier in step 255 (``test=last_step``)
      - ``scripts/run_lanes.sh``
      - CI
-   * - tree skew and insertion per mode and corner after the tree
-     - not yet written
-     -
-   * - 200 live switches in each direction on the netlist with slow-corner
-       delays, no core clock phase under 6 ns
-     - not yet written
-     -
-   * - scan shift through every chain
-     - not yet written
-     -
+   * - tree skew, insertion and duty-cycle distortion per mode and corner
+       after the tree, from the clock port to every register and SRAM clock
+       pin, with extracted parasitics
+     - ``scripts/tree_measure.py`` (``make tree-measure``)
+     - ``make signoff``
+   * - clock-gating setup and hold of both mux legs in every mode at the slow
+       and fast corners
+     - ``scripts/gating_checks.py`` (``make gating-checks``)
+     - ``make signoff``
+   * - 200 live switches in each direction on the routed netlist with
+       slow-corner and fast-corner delays, with select writes during a
+       switch, no core clock phase under 6 ns at the mux output and at
+       sampled sinks, and every switch completed
+     - ``scripts/switch_test.py`` (``make switch-test``)
+     - ``make signoff``
+   * - scan shift through every chain of the routed netlist
+     - ``scripts/scan_shift.py`` (``make scan-shift``)
+     - ``make signoff``
    * - four-state simulation in which no control output is unknown after
-       reset
-     - not yet written
-     -
+       each reset
+     - ``scripts/four_state.py`` (``make four-state``)
+     - ``make signoff``
 
 Sign-off names
 --------------

@@ -29,7 +29,7 @@ SRAM views are estimates.
      - n/a
      - n/a
      - see record
-     - :doc:`r01_synthesis_lanes`
+     - ``r01_synthesis_lanes.rst``
    * - R02
      - 0e8fe35
      - detailed placement, trial global route
@@ -39,7 +39,7 @@ SRAM views are estimates.
      - 0
      - not run
      - 384,730
-     - :doc:`r02_trial_placement`
+     - ``r02_trial_placement.rst``
    * - R03
      - 86ae79b
      - detailed placement, trial global route
@@ -49,4 +49,34 @@ SRAM views are estimates.
      - 0
      - not run
      - 392,555
-     - :doc:`r03_fft_pipeline`
+     - ``r03_fft_pipeline.rst``
+   * - R04
+     - a19e97e
+     - CI from a clean clone, through detailed placement
+     - placement as R03
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_ci_time.rst``
+   * - R05
+     - de6af8e
+     - GDS, whole sign-off
+     - +1.234 (all modes and corners met)
+     - 0
+     - +0.033 (ff)
+     - 0 (detailed route)
+     - 12 (npc.2)
+     - 510,470
+     - ``r05_first_signoff.rst``
+   * - R06
+     - de6af8e with a trial tree script
+     - GDS
+     - +1.18
+     - 0
+     - -0.021 (ff)
+     - 0
+     - not run
+     - not recorded
+     - ``r06_core_tree.rst``

@@ -10,61 +10,53 @@ while four lock lanes score the derotated symbols. It is one flat level in
 sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 (`func_w`, `func_n`, `shift`). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), and the integration notes in
+[doc/integration.rst](doc/integration.rst).
 
-![placed block](doc/images/placed.png)
+![routed block](doc/images/routed.png)
 
-The placed block of run R03 (two SRAM rows facing the corridor, the soft-bus
-band mid-corridor with its stages at the west and east edges, clock pins at the
-middle of the north edge).
+The routed block of run R07: two SRAM rows facing the corridor, the soft-bus
+band on met3 through the middle of the corridor, the clock pins at the middle
+of the north edge.
 
 ## Status
 
-The trial netlist is complete: full RTL with `LANES` = 4, testbench, reference
-model, per-mode constraints, and the flow through detailed placement on the
-designed floorplan. The block is **not signed off**. Clock trees, routing, GDS
-and a full sign-off run are the next milestone, so every sign-off check after
-placement is open.
+The block is **not signed off**. It has been taken to a routed GDS and the
+whole sign-off has run on it in every mode. Setup and hold are met in all
+three modes at the slow, typical and fast corners. What is open is listed in
+[signoff/pending](signoff/pending) and below. RTL freeze is declared at commit
+301f782: later RTL changes need a reason from a report, a review finding or a
+failing test, named in the commit message.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 78.75 MHz at ss in every mode | placed WNS func_w -0.007 ns (bound for this stage -0.63 ns), func_n and shift +4.594 ns, ideal clocks | R03, 86ae79b |
-| hold | met in all modes at both corners | not judged before the clock tree | open |
-| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 (bench), transform and average 5,709 cycles | bench run `test=workload`, see CI |
-| retune latency | at most 9 cycles | `retune_cycles` 8 | bench run `test=workload`, see CI |
-| size | about 38,000 instances | 37,811 synthesized cells at 4 lanes (2 to 5 lanes: 29,105 to 43,258) | R01, R03 |
-| outline | 1.6:1, 46% starting utilization | die 2,856.40 x 1,785.28 um (1.59997:1), 45.94% | R03, 86ae79b |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | estimate 3.04 ns insertion from the placement | R02 (estimate) |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | estimate 2.42 ns insertion | R02 (estimate) |
-| IR drop | 3% per rail, each SRAM at 8 mW | not run | open |
-| mux select paths | clock-gating setup and hold met in every mode at both corners | not run | open |
-| live switches | 200 each way, no core-clock phase under 6 ns | not run on a netlist | open |
-| routing | met1 to met4, power on met4 and met5 | trial global route: 0 overflow, 12.9% used | R03 |
+| clock | 78.75 MHz at ss in every mode | setup slack +1.234 ns (func_w, ss), every mode and corner met | R05, de6af8e |
+| hold | met in all modes at both corners | +0.033 ns (ff), every mode met | R05, de6af8e |
+| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192; transform and average 5,709 cycles | bench `test=workload` |
+| retune latency | at most 9 cycles | `retune_cycles` 8 | bench `test=workload` |
+| size | about 38,000 instances | 37,622 synthesized cells at 4 lanes | R05 |
+| outline | 1.6:1, long side west-east, 46% starting utilization | die 2,852.26 x 1,782.56 um (1.60009:1), 46.06% | R07, 92e5592 |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | skew 0.42 ns, insertion 4.49 ns (func_w, func_n) and 3.95 ns (shift) at ss: **missed** | R07, tree script |
+| duty-cycle distortion | at most 0.25 ns pin to sink | 0.263 ns at ss: **missed** | R07, tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | skew 0.14 ns, insertion 2.89 ns | R07, tree script |
+| IR drop | 3% per rail, each SRAM at 8 mW | 0.057% (1.0 mV) at 115.5 mW | R05 |
+| mux select paths | clock-gating setup and hold in every mode at both corners | all 24 checks met, worst hold 1.475 ns (ff) | R07, gating script |
+| live switches | 200 each way, no core-clock phase under 6 ns | see R07 | R07, switch script |
+| layers | signals on met1 to met4, power on met4 and met5 | as specified, 0 router and antenna violations | R05 |
+| DRC, LVS | clean | LVS clean; DRC 12 npc.2 markers in R05, fixed in the flow, rerun in R07 | R05, R07 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | CI |
+| mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control 70% (14 of 20): **missed** | CI |
 
 The runs and their records are in [runs/index.rst](runs/index.rst).
 
-### Closed
-
-- RTL of every unit, hand-written, with the clock mux, ring node, mailbox,
-  quiet handshake and port hold, and the fixes of the design review and its
-  later cases ([doc/design_review.rst](doc/design_review.rst)).
-- Bit-exact reference model ([model/](model/)) and the twelve-run testbench
-  ([tb/](tb/)), which pass in the sign-off command's bench check.
-- Lane count fixed at 4 after the first synthesis (R01).
-- Per-mode constraints ([constraints/](constraints/)), which pass the early
-  sign-off (constraints, exceptions, taps) on the placed block.
-- Floorplan, macro and pin placement, power grid, scan swap and stitching into
-  eight chains, placement, with the floorplan check and the tree estimate.
-
 ### Open
 
-- Clock trees, routing, GDS, and the full sign-off in every mode.
-- Coverage (from RTL freeze), gate-level simulation, IR drop, DRC and LVS.
-- The scan-shift simulation, the four-state simulation, the 200-switch
-  netlist test, the clock-gating check list and the tree measurement after the
-  tree.
-- Mutants: the sign-off mutant check is run in CI; its latest result is in
-  the CI log.
+- Core clock tree insertion and duty-cycle distortion (R06 traces the cause
+  and records a scripted trunk that met insertion but broke skew and hold).
+- Mutants overall at 83% against 85%; the five survivors and why no port
+  test sees them are in [signoff/pending](signoff/pending).
+- A sample in flight at a hypothesis start, and the lost reset of the score
+  table's read flag, are not observable by the bench (listed weaknesses).
 
 ## Building and testing
 
@@ -73,15 +65,16 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's self-check, `signoff run` on the lock, design,
-bench and mutant checks, synthesis and the layout through detailed placement
-with the floorplan check and tree estimate, an equivalence proof of the placed
-netlist against the RTL, `signoff run --early` on the placed block, and the
-bench at three and five lanes (`scripts/run_lanes.sh`). It closes with a line
-`N passed, M failed`.
+bench, coverage and mutant checks, synthesis and the layout through detailed
+placement with the floorplan check and tree estimate, an equivalence proof of
+the placed netlist against the RTL, `signoff run --early` on the placed block,
+and the bench at three and five lanes (`scripts/run_lanes.sh`). It closes with
+a line `N passed, M failed`.
 
-Other targets: `make synth`, `make place`, `make place-timing`,
-`make place-congestion`, `make layout-picture`, `make lanes`,
-`make model-check`.
+`make signoff` rebuilds the block from the sources to GDS, runs the whole
+sign-off and then the project's own checks (`four-state`, `scan-shift`,
+`switch-test`, `tree-measure`, `gating-checks`). Stage targets: `synth`,
+`place`, `cts`, `route`, `final`, `final-timing`, `layout-picture`.
 
 ## Tools
 

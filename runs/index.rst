@@ -80,3 +80,13 @@ SRAM views are estimates.
      - not run
      - not recorded
      - ``r06_core_tree.rst``
+   * - R07
+     - 92e5592
+     - GDS, whole sign-off, own checks
+     - +1.018 (flow, func_w ss)
+     - 0
+     - +0.039 (flow, shift ff)
+     - 0 (detailed route)
+     - see record
+     - see record
+     - ``r07_final_layout.rst``

@@ -41,7 +41,9 @@ failing test, named in the commit message.
 | `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | skew 0.14 ns, insertion 2.89 ns | R07, tree script |
 | IR drop | 3% per rail, each SRAM at 8 mW | 0.057% (1.0 mV) at 115.5 mW | R05 |
 | mux select paths | clock-gating setup and hold in every mode at both corners | all 24 checks met, worst hold 1.475 ns (ff) | R07, gating script |
-| live switches | 200 each way, no core-clock phase under 6 ns | see R07 | R07, switch script |
+| scan | eight chains, shift through every chain | 8 chains, 5,732 flops shift clean | R07, scan script |
+| reset state | no control output unknown after reset | none of 18,621 samples unknown | R07, four-state script |
+| live switches | 200 each way, no core-clock phase under 6 ns | 200 each way at ss and ff, shortest phase 6.102 ns at a sink, 6.277 ns at the mux | R07, switch script |
 | layers | signals on met1 to met4, power on met4 and met5 | as specified, 0 router and antenna violations | R05 |
 | DRC, LVS | clean | LVS clean; DRC 12 npc.2 markers in R05, fixed in the flow, rerun in R07 | R05, R07 |
 | coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | CI |

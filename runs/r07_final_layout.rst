@@ -32,3 +32,10 @@ Own checks (``make signoff`` runs the same scripts):
 
 The flow's own timing after the final stage: setup WNS +1.018 ns in func_w
 at ss, hold +0.039 ns in shift at ff, no router or antenna violation.
+
+The side padding of ``and2_0`` cut the npc.2 markers from twelve to seven.
+A check of the npc rule alone on the streamed GDS put every remaining marker
+on the left edge of an ``and2_0`` where it meets a row boundary, with the
+padded site beside it empty, so the spacing is to an npc shape in the row
+above or below. Padding along the row cannot clear that, and keeping
+``and2_0`` out of synthesis and repair is the next step.

@@ -37,5 +37,9 @@ The side padding of ``and2_0`` cut the npc.2 markers from twelve to seven.
 A check of the npc rule alone on the streamed GDS put every remaining marker
 on the left edge of an ``and2_0`` where it meets a row boundary, with the
 padded site beside it empty, so the spacing is to an npc shape in the row
-above or below. Padding along the row cannot clear that, and keeping
-``and2_0`` out of synthesis and repair is the next step.
+above or below. Padding along the row cannot clear that. A trial build
+that kept ``and2_0`` out of synthesis and repair had no npc.2 marker in the
+same npc-only check, but its placement gave the tree builder a core tree of
+5.52 ns and ``clk_fec`` 3.20 ns at the slow corner (setup +0.447 ns, hold
++0.225 ns in the flow's report). It was not merged without a whole
+sign-off on it; it goes together with the scripted trunk of R06.

@@ -30,6 +30,13 @@ Own checks (``make signoff`` runs the same scripts):
      - pass: 18,621 samples of the control outputs after the five reset
        cases, none unknown
 
+The whole sign-off on this layout had passed every check but DRC and
+mutants (open, as listed) when the work landed: lock, design, size,
+structure, bench, grid, crossings, antenna, parasitics, electrical, slack
+(72 items), corners, coverage, placement, equivalence, macros, power,
+routing, constrained, clocks, exceptions, sdc, gate-level simulation, IR,
+the RTL match and LVS. Its DRC deck was still running.
+
 The flow's own timing after the final stage: setup WNS +1.018 ns in func_w
 at ss, hold +0.039 ns in shift at ff, no router or antenna violation.
 

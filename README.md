@@ -45,7 +45,7 @@ failing test, named in the commit message.
 | reset state | no control output unknown after reset | none of 18,621 samples unknown | R07, four-state script |
 | live switches | 200 each way, no core-clock phase under 6 ns | 200 each way at ss and ff, shortest phase 6.102 ns at a sink, 6.277 ns at the mux | R07, switch script |
 | layers | signals on met1 to met4, power on met4 and met5 | as specified, 0 router and antenna violations | R05 |
-| DRC, LVS | clean | LVS clean; DRC 7 npc.2 markers on and2_0 cells at row boundaries (12 in R05): **open** | R05, R07 |
+| DRC, LVS | clean | LVS clean (R05, R07); DRC 12 npc.2 markers in R05, 7 in an npc-only check of the R07 GDS, whose whole-deck run had not finished at landing: **open** | R05, R07 |
 | coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | CI |
 | mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), control 70% (14 of 20): **missed** | CI |
 

@@ -1,7 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of synthesis that decided something. Timing
+Each row is one run of the flow or of synthesis that decided something.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
+and holds the figures that its record check compares later runs against.
+It was written on the layout of R07 by a run of the size, bench,
+placement, routing, power and slack checks. Timing
 is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -83,10 +87,10 @@ SRAM views are estimates.
    * - R07
      - 92e5592
      - GDS, whole sign-off, own checks
-     - +1.018 (flow, func_w ss)
+     - +1.118 (all modes and corners met)
      - 0
-     - +0.039 (flow, shift ff)
+     - +0.023 (ff)
      - 0 (detailed route)
-     - see record
-     - see record
+     - 7 (npc.2, npc-only check)
+     - 505,930
      - ``r07_final_layout.rst``

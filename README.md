@@ -30,8 +30,8 @@ failing test, named in the commit message.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 78.75 MHz at ss in every mode | setup slack +1.234 ns (func_w, ss), every mode and corner met | R05, de6af8e |
-| hold | met in all modes at both corners | +0.033 ns (ff), every mode met | R05, de6af8e |
+| clock | 78.75 MHz at ss in every mode | setup slack +1.118 ns (func_w, ss), every mode and corner met | R07, 92e5592 |
+| hold | met in all modes at both corners | +0.023 ns (ff), every mode met | R07, 92e5592 |
 | frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192; transform and average 5,709 cycles | bench `test=workload` |
 | retune latency | at most 9 cycles | `retune_cycles` 8 | bench `test=workload` |
 | size | about 38,000 instances | 37,622 synthesized cells at 4 lanes | R05 |
@@ -39,7 +39,7 @@ failing test, named in the commit message.
 | core tree | skew 0.6 ns, insertion 3.5 ns in each mode | skew 0.42 ns, insertion 4.49 ns (func_w, func_n) and 3.95 ns (shift) at ss: **missed** | R07, tree script |
 | duty-cycle distortion | at most 0.25 ns pin to sink | 0.263 ns at ss: **missed** | R07, tree script |
 | `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | skew 0.14 ns, insertion 2.89 ns | R07, tree script |
-| IR drop | 3% per rail, each SRAM at 8 mW | 0.057% (1.0 mV) at 115.5 mW | R05 |
+| IR drop | 3% per rail, each SRAM at 8 mW | 0.057% (1.0 mV) at 115.5 mW (R07 power 114.0 mW, IR passed) | R05, R07 |
 | mux select paths | clock-gating setup and hold in every mode at both corners | all 24 checks met, worst hold 1.475 ns (ff) | R07, gating script |
 | scan | eight chains, shift through every chain | 8 chains, 5,732 flops shift clean | R07, scan script |
 | reset state | no control output unknown after reset | none of 18,621 samples unknown | R07, four-state script |

@@ -12,11 +12,12 @@ foreach lib $::env(MACRO_LIBS_LIST) {
 
 # Scan swaps every flip-flop for its sdf twin after the floorplan, so no scan
 # or enable flop may stand in for a mux here. Latches, delay cells and the
-# low-power and probe cells are barred as well.
+# low-power and probe cells are barred as well, and and2_0, whose npc shape
+# breaks rule npc.2 beside other cells (and2_1 has the same size).
 set_dont_use {
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
   sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dly*
-  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__and2_0
 }
 
 # wires from the technology, cell and macro views

@@ -628,6 +628,189 @@ def check_scan(checks, design, library, chains):
     print(f"scan: chains of {core_lengths} core flops and {len(chains.get(CORE_CHAINS, []))} ring flops")
 
 
+# soft-bus registers
+# The layout may buffer the nets between the soft-bus flops, but every flop
+# keeps the name and master that synthesis gave it, and none is added.
+
+SOFT_BUS = "u_soft_bus"
+SOFT_BUS_REGISTERS = 2 * SOFT_BUS_BITS
+REGISTER = re.compile(r"__(s?e?df[a-z]+|dl[xr][tb][pn])_\d+$")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign"}
+
+VERILOG_TOKEN = re.compile(r"""
+    (?P<space>\s+|//[^\n]*|/\*.*?\*/)
+  | \\(?P<escaped>\S+)
+  | (?P<word>[A-Za-z_][\w$]*)
+  | (?P<number>\d*'[sS]?[bBoOdDhH][\w?]+|\d+)
+  | (?P<symbol>[()\[\]{},;.:#=])
+""", re.S | re.X)
+
+
+def verilog_tokens(text, path):
+    tokens = []
+    end = 0
+    for match in VERILOG_TOKEN.finditer(text):
+        if match.start() != end:
+            break
+        end = match.end()
+        if match.lastgroup != "space":
+            tokens.append((match.lastgroup, match.group(match.lastgroup), match.start()))
+    if end != len(text):
+        line = text.count("\n", 0, end) + 1
+        raise ReadError(f"{path}:{line}: cannot read {text[end:end + 40].splitlines()[0]!r}")
+    return tokens
+
+
+def read_verilog_cells(path):
+    """Cell instances of a flat gate netlist, as name to master and pin nets."""
+    with open(path) as handle:
+        text = handle.read()
+    tokens = verilog_tokens(text, path)
+    index = 0
+
+    def fail(message):
+        position = tokens[min(index, len(tokens) - 1)][2] if tokens else 0
+        raise ReadError(f"{path}:{text.count(chr(10), 0, position) + 1}: {message}")
+
+    def peek():
+        return tokens[index][1] if index < len(tokens) and tokens[index][0] == "symbol" else None
+
+    def take(value=None, name=False):
+        nonlocal index
+        if index >= len(tokens):
+            fail("the file ends inside a module")
+        kind, token, _ = tokens[index]
+        if value is not None and (kind == "escaped" or token != value):
+            fail(f"expected '{value}', found '{token}'")
+        if name and kind not in ("word", "escaped"):
+            fail(f"expected a name, found '{token}'")
+        index += 1
+        return kind, token
+
+    def skip_statement():
+        while take()[1] != ";" or tokens[index - 1][0] != "symbol":
+            pass
+
+    def expression():
+        depth = 1
+        words = []
+        while True:
+            kind, token = take()
+            if kind == "symbol" and token == "(":
+                depth += 1
+            elif kind == "symbol" and token == ")":
+                depth -= 1
+                if depth == 0:
+                    return "".join(words)
+            words.append(token)
+
+    modules = {}
+    while index < len(tokens):
+        take("module")
+        module = take(name=True)[1]
+        cells = modules.setdefault(module, {})
+        skip_statement()
+        while True:
+            kind, master = take(name=True)
+            if kind == "word" and master == "endmodule":
+                break
+            if kind == "word" and master in DECLARATIONS:
+                skip_statement()
+                continue
+            if peek() == "#":
+                take("#")
+                take("(")
+                expression()
+            name = take(name=True)[1]
+            take("(")
+            pins = {}
+            while peek() != ")":
+                if pins:
+                    take(",")
+                take(".")
+                pin = take(name=True)[1]
+                take("(")
+                pins[pin] = expression()
+            take(")")
+            take(";")
+            if name in cells:
+                fail(f"instance {name} is declared twice")
+            cells[name] = {"master": master, "pins": pins}
+    if len(modules) != 1:
+        raise ReadError(f"{path}: {len(modules)} modules {sorted(modules)}, expected one flat netlist")
+    return modules.popitem()[1]
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def layout_cells(path, placed):
+    """Layout instances, from a DEF or a gate netlist, as name to master and pin nets."""
+    if path.endswith(".v"):
+        return read_verilog_cells(path)
+    if not path.endswith(".def"):
+        raise ReadError(f"{path}: neither a DEF (.def) nor a netlist (.v)")
+    design = placed if path == placed["path"] else read_def(path)
+    if not design["components"]:
+        raise ReadError(f"{path}: no components")
+    cells = {unescape(name): {"master": c["master"], "pins": {}} for name, c in design["components"].items()}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            cell = cells.get(unescape(inst))
+            if cell is not None:
+                cell["pins"][pin] = net
+    return cells
+
+
+def listing(items, separator=", ", limit=10):
+    items = list(items)
+    shown = separator.join(items[:limit])
+    return shown + (f"{separator}and {len(items) - limit} more" if len(items) > limit else "")
+
+
+def check_bus_registers(checks, synthesized, layout):
+    def registers(cells):
+        return {n: c["master"] for n, c in cells.items()
+                if n.startswith((SOFT_BUS + ".", SOFT_BUS + "/")) and REGISTER.search(c["master"])}
+
+    wanted = registers(synthesized)
+    found = registers(layout)
+    missing = sorted(n for n in wanted if n not in layout)
+    changed = sorted(n for n in wanted if n in layout and layout[n]["master"] != wanted[n])
+    added = sorted(n for n in found if n not in wanted)
+    # a clone keeps the input nets of its original but takes a new name
+    bus_inputs = {layout[n]["pins"].get("D") for n in wanted if n in layout} - {None}
+    cloned = sorted(n for n, c in layout.items() if n not in synthesized and n not in found
+                    and REGISTER.search(c["master"]) and c["pins"].get("D") in bus_inputs)
+
+    differences = []
+    if len(wanted) != SOFT_BUS_REGISTERS:
+        differences.append(f"{len(wanted)} registers synthesized")
+    differences += [f"{n} missing" for n in missing]
+    differences += [f"{n} is {layout[n]['master']}, not {wanted[n]}" for n in changed]
+    differences += [f"{n} added ({found[n]})" for n in added]
+    differences += [f"{n} cloned ({layout[n]['master']})" for n in cloned]
+    if len(found) != SOFT_BUS_REGISTERS:
+        differences.append(f"{len(found)} registers in the layout")
+
+    checks.expect("busregs", len(wanted) == SOFT_BUS_REGISTERS,
+                  f"the synthesized netlist holds {len(wanted)} soft-bus registers, not {SOFT_BUS_REGISTERS}")
+    checks.expect("busregs", not missing, f"soft-bus registers missing from the layout: {listing(missing)}")
+    checks.expect("busregs", not changed, "soft-bus registers at another master: " +
+                  listing(f"{n} is {layout[n]['master']}, not {wanted[n]}" for n in changed))
+    checks.expect("busregs", not added, "registers under the soft bus that synthesis did not make: " +
+                  listing(f"{n} ({found[n]})" for n in added))
+    checks.expect("busregs", not cloned, "registers beside the soft bus on the data input of one of its registers: " +
+                  listing(f"{n} ({layout[n]['master']})" for n in cloned))
+    checks.expect("busregs", len(found) == SOFT_BUS_REGISTERS,
+                  f"the layout holds {len(found)} soft-bus registers, not {SOFT_BUS_REGISTERS}")
+    if differences:
+        print(f"soft bus: {listing(differences, '; ')}")
+    else:
+        print(f"soft bus: {len(found)} registers, unchanged")
+
+
 def check_flow_settings(checks, flow_dir):
     ranges = []
     for path in sorted(glob.glob(f"{flow_dir}/*.tcl")):
@@ -651,9 +834,12 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed block")
     parser.add_argument("--chains", help="chain list of the stitch stage")
     parser.add_argument("--flow", help="folder of the layout scripts")
-    parser.add_argument("--only", action="append", choices=["outline", "pins", "softbus", "macros", "keepouts", "scan", "layers"])
+    parser.add_argument("--synth", help="synthesized netlist")
+    parser.add_argument("--layout", help="DEF or netlist whose soft-bus registers are compared, by default --placed")
+    all_groups = ["outline", "pins", "softbus", "macros", "keepouts", "scan", "busregs", "layers"]
+    parser.add_argument("--only", action="append", choices=all_groups)
     args = parser.parse_args()
-    groups = set(args.only or ["outline", "pins", "softbus", "macros", "keepouts", "scan", "layers"])
+    groups = set(args.only or all_groups)
 
     checks = Checks()
     try:
@@ -677,12 +863,19 @@ def main():
             if not args.chains:
                 raise ReadError("the scan check needs --chains")
             check_scan(checks, placed, library, read_chains(args.chains))
+        if "busregs" in groups:
+            if not args.synth:
+                raise ReadError("the soft-bus register check needs --synth")
+            check_bus_registers(checks, read_verilog_cells(args.synth), layout_cells(args.layout or args.placed, placed))
         if "layers" in groups:
             if not args.flow:
                 raise ReadError("the layer check needs --flow")
             check_flow_settings(checks, args.flow)
     except (ReadError, OSError, KeyError, ValueError, IndexError) as error:
-        print(f"FAIL input: {error!r}")
+        if isinstance(error, OSError) and error.filename:
+            print(f"FAIL input: {error.filename}: {error.strerror}")
+        else:
+            print(f"FAIL input: {error!r}")
         print(f"check_floorplan: {checks.passed} passed, {checks.failed + 1} failed")
         return 1
     print(f"check_floorplan: {checks.passed} passed, {checks.failed} failed")

@@ -29,6 +29,14 @@ The sizing parameter ``LANES`` (2 to 5, 4 planned) sets the number of lock
 lanes. It is fixed after the first synthesis to the value that brings the
 synthesized cell count nearest 38,000.
 
+The planned size is held by that choice and measured on every synthesis as
+the cell count of the synthesized netlist, which the README reports. The
+sign-off limit on cells is set at twice the plan (76,000), because synthesis
+settings alone move the count by half, so it catches a runaway netlist
+rather than a drift from the plan. A change of ``LANES`` or of the synthesis
+settings that moves the count by more than a tenth from 38,000 is recorded in
+runs/ with its cause.
+
 Units
 -----
 
@@ -1139,7 +1147,10 @@ A sample at ``smp_`` in the cycle in which a hypothesis starts, or later,
 belongs to the new hypothesis. Data in flight from the previous hypothesis is
 dropped, including a CIC output in that cycle. The start clears the CIC and
 the frame writer and aborts the FFT, the averager and the peak search. An
-aborted search gives no result. A readback in flight completes.
+aborted search gives no result. A readback in flight completes. When a sweep
+ends below ``LOCK_THRESH`` with ``CTRL.repeat`` set, the first hypothesis
+starts in the cycle after the one in which the sweep's last ``nco_load`` is
+high.
 
 Sequencer
 ---------
@@ -1318,10 +1329,14 @@ runs:
    * - ``test=mailbox``
      - accesses while the core is in reset, and core and ring resets at
        several offsets into a pending access, with no repeated or false
-       access afterwards
+       access afterwards. A core reset at each core cycle around a
+       ``SCORE_DATA`` readback, each release followed by commands back to back
+       until the core serves one
    * - ``test=sweep``
      - a sweep whose step words wrap modulo 2^24 and whose lock threshold no
-       score reaches, every score read back
+       score reaches, every score read back. With ``CTRL.repeat`` set, the
+       restart of the first hypothesis after a failed sweep, with a sample on
+       every cycle, checked from the first sample that the model gives it
    * - ``test=last_step``
      - the carrier in step 255, which must be the best step
 

@@ -106,6 +106,11 @@ package acq_model_pkg;
     endfunction
   endclass
 
+  // A sweep that ends below LOCK_THRESH with CTRL.repeat set starts the first
+  // hypothesis again. Its first sample is the one at smp_ this many core cycles
+  // after the cycle in which the sweep's last nco_load is high.
+  localparam int RESTART_FIRST_SAMPLE = 1;
+
   function automatic int model_frame_stride(int log2r);
     if (log2r == 1)
       return 4;

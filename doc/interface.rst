@@ -537,7 +537,9 @@ counts as finished only after the synchronized acknowledge has been low for
        no request sent. The refusal is decided when the header arrives
    * - the core enters reset while busy
      - the access ends with ``CORE_STATUS.error`` set. A write may or may not
-       have been performed
+       have been performed. A read whose acknowledge had already reached the
+       ring domain may instead complete with its correct data, because the
+       core's read data register is not cleared by the core reset
    * - no acknowledge within 1,024 ring cycles (41 µs) of the request
      - the access ends with ``CORE_STATUS.error`` set. A write may already
        have been performed in the core. A read's data is dropped, and

@@ -28,11 +28,11 @@ export LAYOUT_DIR REPORT_DIR THREADS TOP TECH_LEF CELL_LEF SLOW_LIB FLOW_SDC SYN
 export MACRO_LEFS_LIST := $(MACRO_LEFS)
 export MACRO_LIBS_LIST := $(MACRO_LIBS)
 
-FLOW_COMMON  := flow/common.tcl flow/scan_rules.tcl
+FLOW_COMMON  := flow/common.tcl flow/scan_rules.tcl flow/npc_cells.tcl
 
 .PHONY: model-check lanes
 .PHONY: floorplan scan_swap global_place scan_stitch detail_place place \
-        cts route final cts-timing final-timing \
+        cts route final cts-timing final-timing npc-cells npc-cells-case \
         layout-checks check-floorplan check-floorplan-case tree-estimate layout-picture placed-picture \
         place-timing place-congestion ci ci-flow clean-layout FORCE
 
@@ -104,7 +104,18 @@ endef
 
 $(foreach stage,7_cts_repair 9_final,$(foreach corner,$(CORNERS),$(eval $(call stage_timing,$(stage),$(corner)))))
 
-layout-checks: check-floorplan check-floorplan-case tree-estimate placed-picture
+layout-checks: check-floorplan check-floorplan-case npc-cells npc-cells-case tree-estimate placed-picture
+
+# cells whose npc shapes can meet a neighbour's, read from the kit's layouts;
+# the committed list must equal a fresh one, and a wrong npc layer must fail
+npc-cells: | $(REPORT_DIR)
+	$(PYTHON) scripts/npc_edge_cells.py --out $(REPORT_DIR)/npc_cells.tcl > $(REPORT_DIR)/npc_cells.txt \
+	  || { cat $(REPORT_DIR)/npc_cells.txt; exit 1; }
+	diff flow/npc_cells.tcl $(REPORT_DIR)/npc_cells.tcl
+
+npc-cells-case: | $(REPORT_DIR)
+	@if $(PYTHON) scripts/npc_edge_cells.py @tests/cases/npc_wrong_layer.args --out $(REPORT_DIR)/npc_wrong.tcl; then \
+	  echo "npc_edge_cells passed a wrong npc layer"; exit 1; fi
 
 # a trial global route of the placement, outside the CI flow
 place-congestion: $(LAYOUT_DIR)/5_detail_place.odb
@@ -144,7 +155,7 @@ $(eval $(call stage_inputs,2_scan_swap,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SDC)
 $(eval $(call stage_inputs,3_global_place,$(LAYOUT_DIR)/2_scan_swap.odb $(FLOW_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/timing_report.tcl))
 $(eval $(call stage_inputs,4_scan_stitch,$(LAYOUT_DIR)/3_global_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,5_detail_place,$(LAYOUT_DIR)/4_scan_stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/detail_place.tcl flow/timing_report.tcl flow/density_map.tcl))
-$(eval $(call stage_inputs,6_cts,$(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/tree_report.tcl))
+$(eval $(call stage_inputs,6_cts,$(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/core_tree.tcl flow/tree_report.tcl))
 $(eval $(call stage_inputs,7_cts_repair,$(LAYOUT_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_repair.tcl flow/timing_report.tcl flow/tree_report.tcl))
 $(eval $(call stage_inputs,8_route,$(LAYOUT_DIR)/7_cts_repair.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_report.tcl))
 $(eval $(call stage_inputs,9_final,$(LAYOUT_DIR)/8_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/timing_report.tcl flow/tree_report.tcl))
@@ -184,17 +195,19 @@ $(LAYOUT_DIR)/7_cts_repair.odb: $(LAYOUT_DIR)/7_cts_repair.inputs | $(LAYOUT_DIR
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.inputs | $(LAYOUT_DIR)/7_cts_repair.odb
 	$(call run_stage,8_route,flow/route.tcl)
 
-# the last stage also writes final.odb, final.def and final.v
 $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/9_final.inputs | $(LAYOUT_DIR)/8_route.odb
 	$(call run_stage,9_final,flow/finish.tcl)
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/9_final.odb
+# the ECO stage writes final.odb, final.def and final.v
+include eco.mk
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/10_eco.odb
 	@test -f $@
 
 # GDS of the routed block, with the kit's cells and the SRAMs drawn in
 GDS_FILES := $(CELL_LIB_DIR)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/9_final.odb scripts/stream_gds.py | $(MACRO_LEFS) $(LOG_DIR)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/10_eco.odb scripts/stream_gds.py | $(MACRO_LEFS) $(LOG_DIR)
 	@echo "layout: final.gds"
 	@$(PYTHON) scripts/stream_gds.py --def $(LAYOUT_DIR)/final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt --top $(TOP) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --out $@ \
@@ -206,14 +219,24 @@ LEF_ARGS := --lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %)
 check-floorplan: $(LAYOUT_DIR)/5_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(LEF_ARGS) --flow flow \
 	  --floorplan $(LAYOUT_DIR)/2_scan_swap.def --placed $(LAYOUT_DIR)/5_detail_place.def \
-	  --chains $(LAYOUT_DIR)/4_scan_chains.txt
+	  --chains $(LAYOUT_DIR)/4_scan_chains.txt --synth $(SYNTH_NETLIST)
 
-# the check must fail on a pin placed on the wrong edge
-check-floorplan-case:
+# the check must fail on a pin placed on the wrong edge, and on a copy of the
+# placed block with one soft-bus flop swapped and one removed, for exactly
+# those reasons
+check-floorplan-case: $(LAYOUT_DIR)/5_detail_place.odb
 	@echo "check_floorplan on a pin placed on the wrong edge, which must fail:"
 	@if $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only pins \
 	  --placed tests/cases/floorplan_pin_wrong_edge.def; then \
 	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	@echo "check_floorplan on soft-bus flops swapped and removed, which must fail:"
+	@sed -f tests/cases/soft_bus_changed.sed $(LAYOUT_DIR)/5_detail_place.def > $(REPORT_DIR)/soft_bus_changed.def
+	@if $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only busregs --synth $(SYNTH_NETLIST) \
+	  --placed $(REPORT_DIR)/soft_bus_changed.def > $(REPORT_DIR)/soft_bus_changed.txt; then \
+	  cat $(REPORT_DIR)/soft_bus_changed.txt; echo "check_floorplan passed changed soft-bus flops"; exit 1; fi
+	@cat $(REPORT_DIR)/soft_bus_changed.txt
+	@grep "^FAIL" $(REPORT_DIR)/soft_bus_changed.txt | diff tests/cases/soft_bus_changed.expected - \
+	  || { echo "check_floorplan failed on the soft-bus case for another reason"; exit 1; }
 
 tree-estimate: $(LAYOUT_DIR)/5_detail_place.odb
 	$(PYTHON) scripts/tree_estimate.py $(LEF_ARGS) --def $(LAYOUT_DIR)/5_detail_place.def \
@@ -230,7 +253,7 @@ placed-picture: $(LAYOUT_DIR)/5_detail_place.odb
 	  > $(LOG_DIR)/placed_picture.log 2>&1 || { tail -20 $(LOG_DIR)/placed_picture.log; exit 1; }
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_DIR)/final.* $(LOG_DIR) $(REPORT_DIR)
+	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_DIR)/10_* $(LAYOUT_DIR)/final.* $(LOG_DIR) $(REPORT_DIR)
 
 # own checks on the routed block
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
@@ -238,7 +261,7 @@ CHECK_DEF     ?= $(LAYOUT_DIR)/final.def
 CHECK_DIR     ?= build/checks
 SIGNOFF_OUT   ?= build/signoff/$(TOP)
 
-.PHONY: four-state scan-shift switch-test tree-measure gating-checks own-checks signoff readme-picture
+.PHONY: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check own-checks signoff readme-picture
 
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
@@ -259,7 +282,12 @@ tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 gating-checks: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/gating_checks.py --reports $(CHECK_DIR)/gating --def $(CHECK_DEF) --extract --propagated
 
-own-checks: four-state scan-shift switch-test tree-measure gating-checks
+# the soft-bus registers of the final layout against synthesis
+soft-bus-check: $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only busregs --synth $(SYNTH_NETLIST) \
+	  --placed $(CHECK_DEF)
+
+own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check
 
 # every level from the sources to GDS, the sign-off command, then the own
 # checks; a failure of one check does not stop the others
@@ -274,3 +302,6 @@ readme-picture: $(LAYOUT_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=doc/images/routed.png PICTURE_RESOLUTION=4.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/readme_picture.log; exit 1; }
+
+# hand-off views
+include views.mk

@@ -40,6 +40,37 @@ proc set_signal_layers {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
+# Lower layers keep a larger share of their tracks back for pin access, so
+# that detailed routing has room around the cells and at the SRAM pins.
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.2
+  set_global_routing_layer_adjustment met4 0.15
+}
+
+# npc spacing
+# The npc shape of and2_0 and conb_1 reaches their side edges and can meet a
+# neighbour's closer than rule npc.2 allows. and2_0 has a twin of the same
+# size (and2_1), so it is kept out of every repair step; conb_1 is the only
+# tie cell, so it is padded one site on both sides instead.
+source [file join [file dirname [info script]] npc_cells.tcl]
+
+#
+# The clock mux and gate cells are sized in the RTL for a balanced duty
+# cycle, and the soft-bus registers belong to the decoder's timing, so no step
+# may resize, clone or swap either.
+proc set_cell_rules {} {
+  set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__and2_0}
+  set_placement_padding -masters $::npc_side_cells -left 1 -right 1
+  set_dont_touch [get_cells -hierarchical *gen_cell.u_cell]
+  set registers [get_cells u_soft_bus.stage*_reg*]
+  if {[llength $registers] != 258} {
+    fail "found [llength $registers] soft-bus registers, expected 258"
+  }
+  set_dont_touch $registers
+}
+
 proc fail {message} {
   puts "layout: error: $message"
   exit 1

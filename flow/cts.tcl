@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
+source [file join [file dirname [info script]] core_tree.tcl]
 
 load_stage 5_detail_place
 read_sdc $::env(FLOW_SDC)
@@ -7,12 +8,7 @@ set_estimate_rc
 set_signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-
-# The mux and gate cells are sized in the RTL for a balanced duty cycle, so no
-# step may resize or swap them.
-set_dont_touch [get_cells -hierarchical *gen_cell.u_cell]
+set_cell_rules
 
 # buffers behind a net, through buffers only
 proc buffers_below {net} {
@@ -176,12 +172,16 @@ estimate_parasitics -placement
 repair_design
 
 # clock trees
-# The skew limit includes the builder's own reserve for routing. The sink
-# slew is held to 0.22 ns at the slow corner, which is about 0.15 ns at the
-# typical one, and longer spans than the default keep the core tree a little
-# shallower. The tree's own routing rules are left off, because timing repair
-# after the tree stops on them.
-clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+# The core and soft-bus trees are built by script (core_tree.tcl). The ring
+# tree is left to the tree builder. Its skew limit includes the builder's
+# own reserve for routing, and the sink slew is held to 0.22 ns at the slow
+# corner, which is about 0.15 ns at the typical one. The tree's own routing
+# rules are left off, because timing repair after the tree stops on them.
+build_core_tree
+build_fec_tree
+set ring_net [[[$block findInst u_clock_mux.u_ring_nand_o.gen_cell.u_cell] findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [list [$ring_net getName]] \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.5 -sink_clustering_size 24 \
   -distance_between_buffers 600 -max_sink_slew 0.22 -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -204,6 +204,14 @@ foreach port $clock_ports {
     puts "layout: $port gets a buffer for its $loads loads"
   }
 }
+detailed_placement
+
+# core tree branches on a trial global route
+set_route_adjustments
+global_route
+estimate_parasitics -global_routing
+balance_branches {^(core_tree_.*_root|lane_tree_.*_l0_0)_inv$}
+balance_branches {^fec_tree_.*_root_buf$} $fec_tree_target
 detailed_placement
 check_placement
 

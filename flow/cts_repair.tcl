@@ -12,9 +12,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_signal_layers
-set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-set_dont_touch [get_cells -hierarchical *gen_cell.u_cell]
+set_cell_rules
 
 # core reset removal in shift
 # The flow constraints take hold off the reset ports, but in shift core_rst_n

@@ -8,10 +8,7 @@ set_estimate_rc
 set_signal_layers
 set block [ord::get_db_block]
 
-# The tie cell and and2_0 beside some cells break the implant rule npc.2
-# (twelve markers on and2_0 in the first whole sign-off), so both keep a site
-# free on either side in every legalization.
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+set_cell_rules
 
 # slew, load and fanout, the scan nets now included
 estimate_parasitics -placement

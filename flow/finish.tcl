@@ -42,6 +42,3 @@ foreach net {VPWR VGND} {
 }
 
 save_stage 9_final
-write_db [file join $layout_dir final.odb]
-write_def [file join $layout_dir final.def]
-write_verilog [file join $layout_dir final.v]

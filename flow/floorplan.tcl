@@ -33,23 +33,17 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is exactly 1.6 by 1 with the long side west to east. The core lies
-# inside it with fixed margins, and its area is the cell and macro area at the
-# starting utilization.
-set utilization 0.46
-set aspect 1.6
+# The die is 1.6 by 1 with the long side west to east, and the core lies
+# inside it with fixed margins. The outline was frozen with the RTL: 648 rows
+# and 6,131 sites give the core that held the scan netlist's cells and macros
+# at 46% then (2,820.26 x 1,762.56 um). Later netlists are placed in the same
+# outline, and the log reports their utilization.
 set margin_x 16.0
 set margin_y 10.0
+set rows 648
+set sites 6131
 set row_height 2.72
 set site_width 0.46
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-(2.0 * $margin_x + 2.0 * $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
-set sites [expr {round(($aspect * ($rows * $row_height + 2.0 * $margin_y) - 2.0 * $margin_x) / $site_width)}]
 
 # The rows and sites fix the core exactly, and the die's corner moves off the
 # origin by the remainder of the margins on the site grid.

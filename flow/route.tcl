@@ -7,9 +7,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_signal_layers
-set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*}
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-set_dont_touch [get_cells -hierarchical *gen_cell.u_cell]
+set_cell_rules
 set block [ord::get_db_block]
 
 # soft bus first
@@ -45,13 +43,22 @@ set_net_routing -layers met3 -max_length 3200 [lmap net $bus_nets {sta::db_to_st
 set bus_names [lmap net $bus_nets {$net getName}]
 puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
 
+# clock trunk
+# The trunk, root and first-level nets of the core tree run up to 1.2 mm, so
+# they get twice the width and spacing on met3 and met4, for less resistance
+# and less coupling.
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(core|lane)_tree_.*(trunk_[a-z]+|_root|_l0_[0-9]+)_clock$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "layout: $trunk_nets clock trunk nets get the wide rule"
+
 # global route
-# Lower layers keep a larger share of their tracks back for pin access, so
-# that detailed routing has room around the cells and at the SRAM pins.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+set_route_adjustments
 global_route -verbose -congestion_report_file [file join $report_dir 8_route.congestion.rpt]
 
 estimate_parasitics -global_routing

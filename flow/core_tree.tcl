@@ -1,0 +1,558 @@
+# core clock tree
+# The core clock is built as an inverter tree from the mux output, with six
+# inverters on every path. Trunk inverters beside the mux feed one root in
+# each region of sinks, and each level below splits its sinks into groups of
+# near equal count with straight cuts that keep groups compact. The lane
+# clock gates hang on the mux output, ahead of every inverter, so that they
+# gate the true clock and their enables have a whole cycle. The gates stand
+# beside the mux, and each drives the four inverters of its lane's tree: the
+# first beside the gate, which drives the long wire to the second at the
+# lane's centroid.
+
+# name, box in microns, fanouts below the root, root cell, trunk
+set core_tree_regions {
+  {north_west 0 1190 1250 1e9 {1 4 2} sky130_fd_sc_hd__clkinv_16 north}
+  {north_east 1250 1190 1e9 1e9 {1 2 2} sky130_fd_sc_hd__clkinv_16 north}
+  {south_west 0 0 1500 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_west}
+  {south_east 1500 0 1e9 1190 {2 4 2} sky130_fd_sc_hd__clkinv_16 south_east}
+}
+set lane_tree_fanouts {1 1 4}
+# The soft-bus tree is built toward the decoder's 3.0 ns: its roots are
+# balanced to 2.8 ns on the trial route, with the SDC's 5% late derate. Its
+# trunks are buffers, whose balanced edges keep the duty cycle on the long
+# feeds, so each root drives its leaves directly.
+set fec_tree_regions {
+  {west 0 0 1426 1e9 {} sky130_fd_sc_hd__clkbuf_16 west sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+  {east 1426 0 1e9 1e9 {} sky130_fd_sc_hd__clkbuf_16 east sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+}
+set fec_tree_repeaters {west 4 east 4}
+set fec_tree_target 2.8
+set core_leaf_size 22
+set core_leaf_fanout 5
+set core_leaf_span 250.0
+set tree_macro_halo 6.0
+set tree_cut_window 0.1
+
+proc tree_point_clear {x y} {
+  global tree_macro_boxes tree_macro_halo
+  foreach box $tree_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $tree_macro_halo}]
+    set y0 [expr {$y0 - $tree_macro_halo}]
+    set x1 [expr {$x1 + $tree_macro_halo}]
+    set y1 [expr {$y1 + $tree_macro_halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      return [tree_point_clear $x $y]
+    }
+  }
+  return [list $x $y]
+}
+
+# Splits {iterm x y} entries into count groups. Each cut is a straight line
+# across x or y within a window around the even split, at the place where
+# the two halves have the smallest sum of width and height, so that groups do
+# not reach across a macro row.
+proc tree_partition {loads count {window 0.1}} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set first [expr {$count / 2}]
+  set total [llength $loads]
+  set ideal [expr {($total * $first + $count / 2) / $count}]
+  lassign [tree_best_cut $loads $ideal $window] sorted half
+  return [concat [tree_partition [lrange $sorted 0 [expr {$half - 1}]] $first $window] \
+    [tree_partition [lrange $sorted $half end] [expr {$count - $first}] $window]]
+}
+
+proc tree_best_cut {loads ideal window} {
+  set total [llength $loads]
+  set low [expr {max(1, int($ideal - $window * $total))}]
+  set high [expr {min($total - 1, int(ceil($ideal + $window * $total)))}]
+  set best_cost 1e18
+  set best {}
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $loads]
+    set xs [lmap load $sorted {lindex $load 1}]
+    set ys [lmap load $sorted {lindex $load 2}]
+    # extents of every prefix and suffix
+    set prefix {}
+    lassign [list 1e18 -1e18 1e18 -1e18] x0 x1 y0 y1
+    foreach x $xs y $ys {
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+      lappend prefix [expr {$x1 - $x0 + $y1 - $y0}]
+    }
+    set suffix [lrepeat $total 0.0]
+    lassign [list 1e18 -1e18 1e18 -1e18] x0 x1 y0 y1
+    for {set index [expr {$total - 1}]} {$index >= 0} {incr index -1} {
+      set x [lindex $xs $index]
+      set y [lindex $ys $index]
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+      lset suffix $index [expr {$x1 - $x0 + $y1 - $y0}]
+    }
+    for {set index $low} {$index <= $high} {incr index} {
+      set cost [expr {[lindex $prefix [expr {$index - 1}]] + [lindex $suffix $index]}]
+      if {$cost < $best_cost - 1e-6} {
+        set best_cost $cost
+        set best [list $sorted $index]
+      }
+    }
+  }
+  return $best
+}
+
+# Halves every group that spans more than core_leaf_span microns (width
+# plus height), as sparse sinks would otherwise share one long leaf net.
+proc tree_split_wide {groups} {
+  set result {}
+  foreach group $groups {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] > 1 && $span > $::core_leaf_span} {
+      lappend result {*}[tree_split_wide [tree_partition $group 2 0.4]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+proc tree_centroid {loads} {
+  set count [expr {double([llength $loads])}]
+  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 2}]] / $count}]
+  return [tree_point_clear $x $y]
+}
+
+proc tree_load {iterm} {
+  global tree_dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $iterm [expr {$x / double($tree_dbu)}] [expr {$y / double($tree_dbu)}]]
+}
+
+# Moves a sink's clock pin to a tree net. Cells kept from repair, such as
+# the soft-bus registers and the lane gates, are released only for the move.
+proc tree_move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+proc tree_remove_stage {inst} {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ::tree_cells_added -1
+}
+
+# one inverter of the tree at a point, driven by a net; returns its output net
+proc tree_stage {master_name x y input_net name} {
+  global tree_dbu tree_cells_added
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master ${name}_[expr {[string match *clkbuf* $master_name] ? "buf" : "inv"}]]
+  set left [expr {round(($x - [$master getWidth] / 2.0 / $tree_dbu) * $tree_dbu)}]
+  set bottom [expr {round(($y - [$master getHeight] / 2.0 / $tree_dbu) * $tree_dbu)}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [tree_output $inst] connect $net
+  incr tree_cells_added
+  return $net
+}
+
+# The leaf inverter of a cluster is sized by its sink count.
+proc tree_leaf_cell {count} {
+  if {$count >= 8} {
+    return sky130_fd_sc_hd__clkinv_8
+  }
+  return sky130_fd_sc_hd__clkinv_4
+}
+
+# Builds the levels of fanouts below a net, then one leaf inverter for each
+# cluster of about core_leaf_size loads.
+proc tree_grow {net loads fanouts name {anchor {}} {cell sky130_fd_sc_hd__clkinv_16} {leaf_cell ""}} {
+  global core_leaf_size core_leaf_fanout tree_cut_window
+  set groups [list [list $net $loads]]
+  set last [expr {[llength $fanouts] - 1}]
+  for {set level 0} {$level <= $last} {incr level} {
+    set next {}
+    foreach entry $groups {
+      lassign $entry parent group
+
+      # A node of the last level drives at most core_leaf_fanout leaves, so
+      # a large group gets more nodes.
+      set count [lindex $fanouts $level]
+      if {$level == $last} {
+        set leaves [expr {max(1, round(double([llength $group]) / $core_leaf_size))}]
+        set count [expr {max($count, int(ceil(double($leaves) / $core_leaf_fanout)))}]
+      }
+      foreach part [tree_partition $group $count $tree_cut_window] {
+        lassign [tree_centroid $part] x y
+        if {$level == 0 && [llength $anchor] == 2} {
+          lassign $anchor x y
+        }
+        set child [tree_stage $cell $x $y $parent ${name}_l${level}_[llength $next]]
+        lappend next [list $child $part]
+      }
+    }
+    set groups $next
+  }
+
+  # Sparse groups give more leaves than planned once wide clusters are
+  # halved, and such a node gets siblings on its own input net.
+  set leaves 0
+  set extra 0
+  foreach entry $groups {
+    lassign $entry parent group
+    set count [expr {max(1, round(double([llength $group]) / $core_leaf_size))}]
+    set clusters [tree_split_wide [tree_partition $group $count $tree_cut_window]]
+    set nodes [list $parent]
+    if {[llength $clusters] > $core_leaf_fanout + 1} {
+      set node [[$parent getFirstOutput] getInst]
+      set input [[$node findITerm A] getNet]
+      set entries [lmap cluster $clusters {list $cluster {*}[tree_centroid $cluster]}]
+      set parts [tree_partition $entries [expr {int(ceil(double([llength $clusters]) / $core_leaf_fanout))}] 0.0]
+      set nodes {}
+      foreach part $parts {
+        set members [concat {*}[lmap entry $part {lindex $entry 0}]]
+        lassign [tree_centroid $members] x y
+        lappend nodes [tree_stage sky130_fd_sc_hd__clkinv_16 $x $y $input ${name}_l${last}_extra_[incr extra]]
+      }
+      set clusters [lmap part $parts {lmap entry $part {lindex $entry 0}}]
+      tree_remove_stage $node
+    } else {
+      set clusters [list $clusters]
+    }
+    foreach node $nodes part $clusters {
+      foreach cluster $part {
+        lassign [tree_centroid $cluster] x y
+        set master [expr {$leaf_cell ne "" ? $leaf_cell : [tree_leaf_cell [llength $cluster]]}]
+      set child [tree_stage $master $x $y $node ${name}_leaf_[incr ::tree_leaf_index]]
+        foreach load $cluster {
+          tree_move_pin [lindex $load 0] $child
+        }
+        incr leaves
+      }
+    }
+  }
+  puts [format "layout: %s: %d sinks, %d leaves, fanouts %s" $name [llength $loads] $leaves $fanouts]
+}
+
+proc tree_setup {} {
+  global tree_dbu tree_macro_boxes tree_cells_added tree_leaf_index
+  set block [ord::get_db_block]
+  set tree_dbu [$block getDbUnitsPerMicron]
+  set tree_cells_added 0
+  set tree_macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] == "BLOCK"} {
+      set box [$inst getBBox]
+      lappend tree_macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        {expr {$value / double($tree_dbu)}}]
+    }
+  }
+}
+
+# Builds trunk inverters at a point, one for each named feed, and a region
+# tree below each root. Regions are {name x0 y0 x1 y1 fanouts root_cell
+# feed ?level_cell? ?leaf_cell?}, and every load lies in exactly one of them.
+proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky130_fd_sc_hd__clkinv_16} {repeaters {}}} {
+  set trunks [dict create]
+  foreach region $regions {
+    set feed [lindex $region 7]
+    if {![dict exists $trunks $feed]} {
+      dict set trunks $feed [tree_stage $trunk_cell $trunk_x $trunk_y $root_net ${tree}_trunk_$feed]
+    }
+  }
+  set placed 0
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1 fanouts cell feed level_cell leaf_cell
+    if {$level_cell eq ""} {
+      set level_cell sky130_fd_sc_hd__clkinv_16
+    }
+    set group {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend group $load
+      }
+    }
+    if {[llength $group] == 0} {
+      fail "$tree region $name has no sinks"
+    }
+    incr placed [llength $group]
+    lassign [tree_centroid $group] x y
+
+    # Repeaters split a long feed into equal spans, each a light load, so
+    # that the feed keeps its edges and its duty cycle.
+    set feed_net [dict get $trunks $feed]
+    set count [expr {[dict exists $repeaters $name] ? [dict get $repeaters $name] : 0}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set share [expr {double($index) / ($count + 1)}]
+      lassign [tree_point_clear [expr {$trunk_x + $share * ($x - $trunk_x)}] \
+        [expr {$trunk_y + $share * ($y - $trunk_y)}]] rx ry
+      set feed_net [tree_stage sky130_fd_sc_hd__clkbuf_16 $rx $ry $feed_net ${tree}_${name}_repeater_$index]
+    }
+    set root [tree_stage $cell $x $y $feed_net ${tree}_${name}_root]
+    puts [format "layout: %s %s root at %.1f %.1f over %d sinks" $tree $name $x $y [llength $group]]
+    tree_grow $root $group $fanouts ${tree}_${name} {} $level_cell $leaf_cell
+  }
+  if {$placed != [llength $loads]} {
+    fail "$tree regions hold $placed of [llength $loads] sinks"
+  }
+  return $trunks
+}
+
+proc build_core_tree {} {
+  global tree_dbu tree_cells_added lane_tree_fanouts
+  set block [ord::get_db_block]
+  tree_setup
+  set ::tree_leaf_index 0
+
+  set mux [$block findInst u_clock_mux.u_test_nand_o.gen_cell.u_cell]
+  if {$mux == "NULL"} {
+    fail "no core clock mux"
+  }
+  set root_net [[$mux findITerm Y] getNet]
+
+  # sinks of the core net and of each lane gate
+  set loads {}
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(buf|inv)} $master]} {
+      fail "core clock net already buffered at [$inst getName]"
+    }
+    if {[regexp {__s?dlclkp_} $master]} {
+      lappend gates $inst
+    } else {
+      lappend loads [tree_load $iterm]
+    }
+  }
+  if {[llength $gates] == 0 || [llength $loads] == 0} {
+    fail "core clock net has [llength $loads] sinks and [llength $gates] gates"
+  }
+
+  # Trunk inverters beside the mux, one for each south region and one for
+  # the north band, so that each long feed has a driver of its own. The
+  # macro row between the north band and the corridor divides the regions,
+  # and the sparse east end of the north band, among the lanes, has its own.
+  set mux_box [$mux getBBox]
+  lassign [tree_point_clear [expr {[$mux_box xMin] / double($tree_dbu)}] \
+    [expr {[$mux_box yMin] / double($tree_dbu) - 10.0}]] trunk_x trunk_y
+  tree_regions core_tree $root_net $loads $::core_tree_regions $trunk_x $trunk_y
+
+  # the lane gates and their own trees
+  # Each gate moves beside the mux, so that the mux output stays short, and
+  # drives its lane's tree from there.
+  set index 0
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    lassign [tree_point_clear [expr {$trunk_x + 12.0 * ($index - 1.5)}] [expr {$trunk_y - 15.0}]] x y
+    $gate setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
+    incr index
+    tree_move_pin $clock_pin $root_net
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks [tree_load $iterm]
+      }
+    }
+    set lane [regsub -all {[^A-Za-z0-9]+} [lindex [split [$gate getName] .] 0] _]
+    tree_grow $gated $sinks $lane_tree_fanouts lane_tree_${lane} [list $x $y]
+  }
+  puts "layout: core tree $tree_cells_added inverters"
+}
+
+# soft-bus clock tree
+# The two register stages sit at the west and east edges, 1.4 mm from the
+# clock pin, so each side gets its own trunk inverter at the pin.
+proc build_fec_tree {} {
+  global tree_dbu tree_cells_added
+  set block [ord::get_db_block]
+  tree_setup
+  place_fec_reset_sync
+  set port [$block findBTerm clk_fec]
+  set root_net [$port getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    lappend loads [tree_load $iterm]
+  }
+  lassign [$port getFirstPinLocation] found x y
+  lassign [tree_point_clear [expr {$x / double($tree_dbu)}] [expr {$y / double($tree_dbu) - 12.0}]] trunk_x trunk_y
+  tree_regions fec_tree $root_net $loads $::fec_tree_regions $trunk_x $trunk_y sky130_fd_sc_hd__clkbuf_16 \
+    $::fec_tree_repeaters
+  puts "layout: soft-bus tree $tree_cells_added inverters"
+}
+
+# The reset synchronizer of the soft bus moves beside the stage 1 registers,
+# whose tree then clocks it, as a lone pair of sinks far from both stages
+# would set the tree's skew.
+proc place_fec_reset_sync {} {
+  global tree_dbu
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match u_soft_bus.stage1_* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend xs [expr {[$box xMin] / double($tree_dbu)}]
+      lappend ys [expr {[$box yMax] / double($tree_dbu)}]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathfunc::max {*}$ys] + 8.0}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match u_fec_reset_sync.stage*_reg* [$inst getName]]} {
+      $inst setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
+      incr moved
+    }
+  }
+  if {$moved != 2} {
+    fail "found $moved soft-bus reset synchronizer stages, expected 2"
+  }
+}
+
+# branch balance
+# Each knob, a region root or the first inverter of a lane tree, is timed on
+# a trial global route, because the long feeds detour round the macros. An
+# early knob first gets small clock buffers in front of it, while each brings
+# the median arrival of its sinks nearer the target, and then the size among
+# tree_knob_sizes that brings it nearest. The sizes stop at clkinv_4, because a weaker
+# edge costs the duty cycle.
+set tree_knob_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+
+set tree_pad_cell sky130_fd_sc_hd__clkbuf_2
+
+proc tree_output {inst} {
+  return [$inst findITerm [expr {[$inst findITerm Y] != "NULL" ? "Y" : "X"}]]
+}
+
+proc tree_sink_pins {inst} {
+  set pins {}
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set child [$iterm getInst]
+    if {[regexp {__(clk)?(inv|buf)_} [[$child getMaster] getName]]} {
+      lappend pins {*}[tree_sink_pins $child]
+    } else {
+      lappend pins [get_pins [$child getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc tree_median {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Puts a small clock buffer in front of a knob, beside it, so that the knob
+# still drives its own loads.
+proc tree_pad {inst index} {
+  global tree_dbu tree_pad_cell
+  set input [$inst findITerm A]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $tree_dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $tree_dbu}]
+  set master [[ord::get_db] findMaster $tree_pad_cell]
+  set block [ord::get_db_block]
+  set name [regsub {_(inv|buf)$} [$inst getName] ""]_pad$index
+  set pad [odb::dbInst_create $block $master ${name}_buf]
+  $pad setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
+  $pad setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$pad findITerm A] connect [$input getNet]
+  [$pad findITerm X] connect $net
+  tree_move_pin $input $net
+  incr ::tree_cells_added
+  return $pad
+}
+
+proc tree_unpad {inst pad} {
+  set feed [[$pad findITerm A] getNet]
+  set net [[$pad findITerm X] getNet]
+  tree_move_pin [$inst findITerm A] $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  incr ::tree_cells_added -1
+}
+
+# Balances the knobs whose names match a pattern toward a target, or toward
+# the latest knob's median when no target is given.
+proc balance_branches {pattern {target ""}} {
+  global tree_knob_sizes
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  set knobs {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend knobs $inst
+    }
+  }
+  if {$target eq ""} {
+    set target -1e9
+    foreach inst $knobs {
+      set target [expr {max($target, [tree_median [tree_sink_pins $inst]])}]
+    }
+  }
+  foreach inst $knobs {
+    set pins [tree_sink_pins $inst]
+    set pads 0
+    while {[set early [tree_median $pins]] < $target && $pads < 8} {
+      set pad [tree_pad $inst [incr pads]]
+      if {abs([tree_median $pins] - $target) >= $target - $early} {
+        tree_unpad $inst $pad
+        incr pads -1
+        break
+      }
+    }
+    set best [[$inst getMaster] getName]
+    set best_error 1e9
+    set sizes $tree_knob_sizes
+    if {[string match *clkbuf* $best]} {
+      set sizes [string map {clkinv clkbuf} $tree_knob_sizes]
+    }
+    foreach size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set error [expr {abs([tree_median $pins] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $size
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "layout: tree %s %s with %d pads, median %.3f ns against %.3f ns" [$inst getName] \
+      [regsub {sky130_fd_sc_hd__} $best ""] $pads [tree_median $pins] $target]
+  }
+}

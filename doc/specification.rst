@@ -1388,6 +1388,55 @@ written are listed as such, and their targets are unchecked until they are.
        each reset
      - ``scripts/four_state.py`` (``make four-state``)
      - ``make signoff``
+   * - the 258 soft-bus registers of the final layout at the names and cells
+       that synthesis gave them
+     - ``scripts/check_floorplan.py --only busregs`` (``make
+       soft-bus-check``)
+     - ``make signoff``, and in CI on the placed block, where it must also
+       fail on a copy with one flop swapped and one removed
+   * - cells whose npc shapes can break rule npc.2 beside a neighbour, read
+       from the kit's cell layouts, equal to ``flow/npc_cells.tcl``
+     - ``scripts/npc_edge_cells.py`` (``make npc-cells``)
+     - CI. It must also fail on a wrong npc layer.
+
+Mutants that no test sees
+-------------------------
+
+Four of the thirty mutants of the sign-off draw survive every run of the
+testbench. Three change nothing at the ports for any input, and the fourth
+is seen only by a four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port shows it
+   * - ``u_score_table.read_pending`` never reset
+     - The flag still clears on the first core edge of a core reset, because
+       its request inputs are held at 0 in reset. The reset synchronizer
+       keeps the core in reset for two core edges after ``core_rst_n``
+       rises, so the flag is 0 before any request. At power-up it is unknown
+       until that edge, which only a four-state simulation shows (the first
+       ``SCORE_DATA`` read then times out in Poppy). The sign-off testbench
+       runs two-state, so this is a weakness of that run.
+   * - ``fw_env_en[1]`` stuck at 1 in the envelope buffer's enable
+     - The stuck enable adds reads of ``u_env1`` at the FFT's read address
+       when neither the frame writer nor the FFT uses it. A read leaves the
+       memory unchanged, and the FFT takes ``env1_rdata`` only two cycles
+       after its own read, when the wrapper holds the word of that read in
+       both designs.
+   * - the CIC clamp case for log2 R = 2 stuck at 0
+     - With cleared state the CIC is a 13-tap filter of non-negative
+       weights summing to R^4 = 2^8, and every envelope value is at most
+       2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
+       0, both clamp flags are 0 and ``cic_data`` is unchanged.
+   * - lane 3's ``phase_increment`` reloaded on every enabled edge
+     - The reload value depends only on the sequencer's lane step register,
+       which loads on the edge that starts a sweep or clears in a core reset,
+       after which no dwell begins before the next sweep start. Every extra
+       reload writes the value already held, and the increment is read only
+       after a sweep start.
 
 Sign-off names
 --------------

@@ -430,7 +430,7 @@ proc place_fec_reset_sync {} {
   set y [expr {[tcl::mathfunc::max {*}$ys] + 8.0}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {[string match u_fec_reset_sync.stage*_reg* [$inst getName]]} {
+    if {[string match u_fec_reset_sync.stage*_reg* [$inst getName]] && [is_flop [$inst getMaster]]} {
       $inst setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
       incr moved
     }

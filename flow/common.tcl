@@ -71,6 +71,23 @@ proc set_cell_rules {} {
   set_dont_touch $registers
 }
 
+# The scripted clock trees are balanced in their own stage, so no later
+# repair may buffer their nets or the mux output that feeds them.
+proc keep_clock_trees {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_mux.u_test_nand_o.gen_cell.u_cell]
+  set nets [list [[$mux findITerm Y] getNet]]
+  foreach net [$block getNets] {
+    if {[regexp {^(core|lane|fec)_tree_.*_clock$} [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "layout: [llength $nets] clock tree nets kept from repair"
+}
+
 proc fail {message} {
   puts "layout: error: $message"
   exit 1

@@ -14,7 +14,8 @@ set core_tree_regions {
   {north_west 0 1190 1250 1e9 {1 4 2} sky130_fd_sc_hd__clkinv_16 north}
   {north_east 1250 1190 1e9 1e9 {1 2 2} sky130_fd_sc_hd__clkinv_16 north}
   {south_west 0 0 1500 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_west}
-  {south_east 1500 0 1e9 1190 {2 4 2} sky130_fd_sc_hd__clkinv_16 south_east}
+  {south_middle 1500 0 2240 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_middle}
+  {south_east 2240 0 1e9 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_east}
 }
 set lane_tree_fanouts {1 1 4}
 # The soft-bus tree is built toward the decoder's 3.0 ns: its roots are
@@ -361,7 +362,9 @@ proc build_core_tree {} {
   # Trunk inverters beside the mux, one for each south region and one for
   # the north band, so that each long feed has a driver of its own. The
   # macro row between the north band and the corridor divides the regions,
-  # and the sparse east end of the north band, among the lanes, has its own.
+  # the sparse east end of the north band, among the lanes, has its own, and
+  # the corridor is cut at the score table's west edge, where the east
+  # logic below the score table begins.
   set mux_box [$mux getBBox]
   lassign [tree_point_clear [expr {[$mux_box xMin] / double($tree_dbu)}] \
     [expr {[$mux_box yMin] / double($tree_dbu) - 10.0}]] trunk_x trunk_y
@@ -443,13 +446,15 @@ proc place_fec_reset_sync {} {
 # branch balance
 # Each knob, a region root or the first inverter of a lane tree, is timed on
 # a trial global route, because the long feeds detour round the macros. An
-# early knob first gets small clock buffers in front of it, while each brings
-# the median arrival of its sinks nearer the target, and then the size among
-# tree_knob_sizes that brings it nearest. The sizes stop at clkinv_4, because a weaker
+# early knob first gets clock buffers in front of it, each of the size that
+# brings the median arrival of its sinks nearest the target, while one does,
+# and then the size among tree_knob_sizes that brings it nearest. The sizes stop at clkinv_4, because a weaker
 # edge costs the duty cycle.
 set tree_knob_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 
 set tree_pad_cell sky130_fd_sc_hd__clkbuf_2
+set tree_pad_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2}
 
 proc tree_output {inst} {
   return [$inst findITerm [expr {[$inst findITerm Y] != "NULL" ? "Y" : "X"}]]
@@ -478,13 +483,16 @@ proc tree_median {pins} {
 
 # Puts a small clock buffer in front of a knob, beside it, so that the knob
 # still drives its own loads.
-proc tree_pad {inst index} {
+proc tree_pad {inst index {cell ""}} {
   global tree_dbu tree_pad_cell
+  if {$cell eq ""} {
+    set cell $tree_pad_cell
+  }
   set input [$inst findITerm A]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $tree_dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $tree_dbu}]
-  set master [[ord::get_db] findMaster $tree_pad_cell]
+  set master [[ord::get_db] findMaster $cell]
   set block [ord::get_db_block]
   set name [regsub {_(inv|buf)$} [$inst getName] ""]_pad$index
   set pad [odb::dbInst_create $block $master ${name}_buf]
@@ -511,7 +519,7 @@ proc tree_unpad {inst pad} {
 # Balances the knobs whose names match a pattern toward a target, or toward
 # the latest knob's median when no target is given.
 proc balance_branches {pattern {target ""}} {
-  global tree_knob_sizes
+  global tree_knob_sizes tree_pad_sizes
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   set knobs {}
@@ -531,11 +539,22 @@ proc balance_branches {pattern {target ""}} {
     set pads 0
     while {[set early [tree_median $pins]] < $target && $pads < 8} {
       set pad [tree_pad $inst [incr pads]]
-      if {abs([tree_median $pins] - $target) >= $target - $early} {
+      set best_pad ""
+      set best_error [expr {$target - $early}]
+      foreach size $tree_pad_sizes {
+        $pad swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs([tree_median $pins] - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best_pad $size
+        }
+      }
+      if {$best_pad eq ""} {
         tree_unpad $inst $pad
         incr pads -1
         break
       }
+      $pad swapMaster [[ord::get_db] findMaster $best_pad]
     }
     set best [[$inst getMaster] getName]
     set best_error 1e9

@@ -187,8 +187,10 @@ clock_tree_synthesis -clk_nets [list [$ring_net getName]] \
 set_propagated_clock [all_clocks]
 
 # small clocks
-# The tree builder can leave a clock of ten registers or fewer without a
-# tree, so such a net from a clock port gets one buffer.
+# A clock of ten registers or fewer can be left without a tree, so such a net
+# from a clock port gets one buffer. On clk_w and clk_n it lies on the path to
+# every core sink, and the clkbuf_16 there rises and falls within 1 ps of each
+# other (R18 trace), so it adds nothing to the duty-cycle distortion.
 foreach port $clock_ports {
   set net [[$block findBTerm $port] getNet]
   set loads [expr {[llength [$net getITerms]] - ([driver_of $net] != "" ? 1 : 0)}]
@@ -199,7 +201,7 @@ foreach port $clock_ports {
     }
   }
   if {!$buffered && $loads > 1} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [sta::db_to_sta_net $net] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta::db_to_sta_net $net] \
       -buffer_name ${port}_leg -net_name ${port}_leg
     puts "layout: $port gets a buffer for its $loads loads"
   }

@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 set_estimate_rc
 set_signal_layers
 set_cell_rules
+keep_clock_trees
 
 # core reset removal in shift
 # The flow constraints take hold off the reset ports, but in shift core_rst_n

@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 set_estimate_rc
 set_signal_layers
 set_cell_rules
+keep_clock_trees
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_estimate_rc
 set_signal_layers
 set_cell_rules
+keep_clock_trees
 set block [ord::get_db_block]
 
 # soft bus first

@@ -287,11 +287,12 @@ soft-bus-check: $(LAYOUT_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only busregs --synth $(SYNTH_NETLIST) \
 	  --placed $(CHECK_DEF)
 
-own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check
+own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check \
+  model-check-views model-check-views-case pin-order-case abstract-case
 
 # every level from the sources to GDS, the sign-off command, then the own
 # checks; a failure of one check does not stop the others
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 8 -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

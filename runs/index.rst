@@ -94,13 +94,13 @@ SRAM views are estimates.
      - 7 (npc.2, npc-only check)
      - 505,930
      - ``r07_final_layout.rst``
-   * - R08 to R15
-     - b2c0465 (R15); R08 to R14 on working trees before it
+   * - R08 to R19
+     - b2c0465 (R15), f9ad698 (R19); the others on working trees before them
      - GDS, tree measure, flow timing
      - +0.523 (R15, 9_final, flow timing)
      - 0
-     - -0.012 (ff, before the ECO stage)
+     - -0.012 (ff, R15 before the ECO stage)
      - 0 (detailed route)
      - not run
      - see record
-     - ``r08_r15_tree_closure.rst``
+     - ``r08_r19_tree_closure.rst``

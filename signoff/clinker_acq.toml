@@ -150,3 +150,16 @@ reason = "the sequencer's copy of DWELL_LEN already takes 0 as 1, so the sweep n
 module = "acq_lock_lane"
 text = ["score <= magnitude_sum[32] ? 32'hFFFF_FFFF : magnitude_sum[31:0];"]
 reason = "each symbol adds at most 2^14 to a component, so 65,535 symbols keep both magnitudes below 2^30 and their sum below 2^32"
+
+# hand-off views: the committed copies equal what make views builds
+[[rebuilt]]
+committed = "views/clinker_acq.lef"
+built = "$layout/handoff/clinker_acq.lef"
+
+[[rebuilt]]
+committed = "views/clinker_acq_*.lib"
+built = "$layout/handoff/clinker_acq_*.lib"
+
+[[rebuilt]]
+committed = "views/clinker_acq_pins.csv"
+built = "$layout/handoff/clinker_acq_pins.csv"

@@ -1,13 +1,14 @@
-R08 to R15: scripted core and soft-bus trees
+R08 to R19: scripted core and soft-bus trees
 ============================================
 
 R07 missed the core tree's insertion (4.49 ns at ss against 3.5 ns) and its
 duty-cycle distortion (0.263 ns against 0.25 ns), because the tree builder
-put eight buffer levels below the mux. R08 to R15 replaced it with a tree
+put eight buffer levels below the mux. R08 to R19 replaced it with a tree
 built by ``flow/core_tree.tcl``. Each run went from synthesis to the routed
 block, and ``scripts/tree_measure.py`` measured it with extracted parasitics
 and the derates off. R08 to R14 ran on working trees that led to commit
-b2c0465; R15 ran the flow of that commit. Trials between the runs were
+b2c0465, R15 ran the flow of that commit, and R16 to R19 the fixes that
+followed it up to f9ad698. Trials between the runs were
 timed on placement estimates and, from R12 on, on a trial global route of
 the placed tree.
 
@@ -99,6 +100,30 @@ Runs
      - 0.429
      - 0.215
      - 2.739 / 0.273 / 0.083
+   * - R16
+     - common rules from global placement on (soft-bus registers kept)
+     - 3.554 / 3.533 / 3.026
+     - 0.388
+     - 0.230
+     - 2.744 / 0.114 / 0.065
+   * - R17
+     - pad size chosen per pad, clock-port legs as clkbuf_16
+     - 3.510 / 3.491 / 3.000
+     - 0.355
+     - 0.221
+     - 2.760 / 0.140 / 0.032
+   * - R18
+     - corridor east of the score table as a fifth region
+     - 3.390 / 3.372 / 2.886
+     - 0.368
+     - 0.319
+     - 2.731 / 0.113 / 0.024
+   * - R19
+     - mux legs dlclkp_2 and NAND nand2_4, tree nets kept from repair
+     - 3.422 / 3.437 / 2.978
+     - 0.494
+     - 0.178
+     - 2.728 / 0.124 / 0.024
 
 R09 and R10 show the cost of the gates on the mux output: the mux drove
 six loads and the south trunk 0.45 pF, and the late sinks lay under
@@ -119,20 +144,35 @@ driving 1.4 mm rose 0.136 ns later than it fell (trial trace). Buffer
 trunks with four repeaters on each feed keep each stage a light load, and
 bring the distortion to 0.083 ns.
 
-Figures of R15
+R15 passed the tree measure, but its soft-bus check failed: timing-driven
+global placement had resized 13 stage-2 registers, which the later
+dont_touch then kept. With the common rules from global placement on
+(R16), the new placement put the tree 0.1 ns later, over 3.5 ns; the
+latest region, the corridor east of the fft banks with the logic below the
+score table on one root, set the target that every other region was padded
+to. A fifth region with its own trunk (R18) brought insertion to 3.390 ns,
+but the distortion rose to 0.319 ns. Its trace showed a buf_12 that timing
+repair had put on the mux output after the tree (0.385 ns, 0.062 ns of the
+distortion), and 0.18 ns in the mux itself, where the falling edge ran
+ahead through dlclkp_1 and the nand2_2 before the output stage. R19 keeps
+the tree nets and the mux output from repair and sizes the mux's legs and
+NAND (dlclkp_2, nand2_4), chosen on placement trials among six sizings.
+
+Figures of R19
 --------------
 
 ::
 
   mode    corner        tree   sinks    min    max   skew    dcd
-  func_w  ss_100C_1v60  core    5489  2.979  3.409  0.429  0.210
-  func_w  ss_100C_1v60  fec      260  2.466  2.739  0.273  0.083
-  func_n  ss_100C_1v60  core    5489  3.007  3.437  0.429  0.215
-  shift   ss_100C_1v60  core    5489  2.471  2.901  0.429  0.145
+  func_w  ss_100C_1v60  core    5489  2.929  3.422  0.494  0.176
+  func_w  ss_100C_1v60  fec      260  2.604  2.728  0.124  0.024
+  func_n  ss_100C_1v60  core    5489  2.943  3.437  0.494  0.178
+  shift   ss_100C_1v60  core    5489  2.484  2.978  0.494  0.162
   tree_measure: PASS: 3 modes at 3 corners
 
-The worst setup slack of the routed block before the ECO fell from +1.118
-(R07) to +0.523 ns (func_w, ss, flow timing), and fast-corner hold was
--0.012 ns in shift before the ECO stage, which added 99 cells (92 of them
-clkbuf_1) to reach its 0.03 ns margin. The core insertion is 0.1 ns over
-the 3.3 ns aim; the whole sign-off of this flow is in the next record.
+The core insertion is 0.14 ns over the 3.3 ns aim and within the 3.5 ns
+target; the corridor region south of the fft banks is the latest. The ECO
+stage found fast-corner hold at +0.037 ns, over its 0.03 ns margin, and
+passed the database through. The flow of f9ad698 rebuilt from an empty
+build folder gives the same tree, and the whole sign-off of that build is
+R20.

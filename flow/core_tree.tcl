@@ -23,14 +23,15 @@ set lane_tree_fanouts {1 1 4}
 # trunks are buffers, whose balanced edges keep the duty cycle on the long
 # feeds, so each root drives its leaves directly.
 set fec_tree_regions {
-  {west 0 0 1426 1e9 {} sky130_fd_sc_hd__clkbuf_16 west sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
-  {east 1426 0 1e9 1e9 {} sky130_fd_sc_hd__clkbuf_16 east sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+  {west 0 0 1426 1e9 {} sky130_fd_sc_hd__clkbuf_16 west sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
+  {east 1426 0 1e9 1e9 {} sky130_fd_sc_hd__clkbuf_16 east sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
 }
 set fec_tree_repeaters {west 4 east 4}
 set fec_tree_target 2.8
 set core_leaf_size 22
 set core_leaf_fanout 5
 set core_leaf_span 250.0
+set tree_leaf_strong_ff 65.0
 set tree_macro_halo 6.0
 set tree_cut_window 0.1
 
@@ -158,7 +159,7 @@ proc tree_move_pin {iterm net} {
 }
 
 proc tree_remove_stage {inst} {
-  set net [[$inst findITerm Y] getNet]
+  set net [[tree_output $inst] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr ::tree_cells_added -1
@@ -182,9 +183,20 @@ proc tree_stage {master_name x y input_net name} {
   return $net
 }
 
-# The leaf inverter of a cluster is sized by its sink count.
-proc tree_leaf_cell {count} {
-  if {$count >= 8} {
+# The leaf inverter of a cluster is sized by its estimated load: 1.8 fF for
+# each clock pin and 0.25 fF for each micron of the cluster's width and
+# height. Above tree_leaf_strong_ff a clkinv_8 would give the sinks more than
+# the 0.15 ns of clock-pin slew allowed at the typical corner.
+proc tree_leaf_cell {cluster} {
+  set xs [lmap load $cluster {lindex $load 1}]
+  set ys [lmap load $cluster {lindex $load 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [expr {1.8 * [llength $cluster] + 0.25 * $span}]
+  if {$load > $::tree_leaf_strong_ff} {
+    return sky130_fd_sc_hd__clkinv_16
+  }
+  if {[llength $cluster] >= 8} {
     return sky130_fd_sc_hd__clkinv_8
   }
   return sky130_fd_sc_hd__clkinv_4
@@ -229,7 +241,7 @@ proc tree_grow {net loads fanouts name {anchor {}} {cell sky130_fd_sc_hd__clkinv
     set count [expr {max(1, round(double([llength $group]) / $core_leaf_size))}]
     set clusters [tree_split_wide [tree_partition $group $count $tree_cut_window]]
     set nodes [list $parent]
-    if {[llength $clusters] > $core_leaf_fanout + 1} {
+    if {[llength $fanouts] > 0 && [llength $clusters] > $core_leaf_fanout + 1} {
       set node [[$parent getFirstOutput] getInst]
       set input [[$node findITerm A] getNet]
       set entries [lmap cluster $clusters {list $cluster {*}[tree_centroid $cluster]}]
@@ -248,7 +260,7 @@ proc tree_grow {net loads fanouts name {anchor {}} {cell sky130_fd_sc_hd__clkinv
     foreach node $nodes part $clusters {
       foreach cluster $part {
         lassign [tree_centroid $cluster] x y
-        set master [expr {$leaf_cell ne "" ? $leaf_cell : [tree_leaf_cell [llength $cluster]]}]
+        set master [expr {$leaf_cell ne "" ? $leaf_cell : [tree_leaf_cell $cluster]}]
       set child [tree_stage $master $x $y $node ${name}_leaf_[incr ::tree_leaf_index]]
         foreach load $cluster {
           tree_move_pin [lindex $load 0] $child

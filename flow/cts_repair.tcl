@@ -30,7 +30,7 @@ foreach pin [get_pins -of_objects [get_cells u_core_reset_sync.stage*_reg*] -fil
 # and its margin covers the fast corner, where the port paths into the soft
 # bus came 0.013 ns short with a margin of 0.1 ns.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.2
 detailed_placement

@@ -66,8 +66,11 @@ estimate_parasitics -global_routing
 write_timing_reports 8_route.global
 
 # repair on global routes
+# Detailed routing detours some nets, and a 0.55 ns slew against the 0.5 ns
+# limit was left on one in R20, so the repair keeps a fifth of the slew limit
+# and a tenth of the load limit in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.2
 detailed_placement

@@ -260,6 +260,8 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF     ?= $(LAYOUT_DIR)/final.def
 CHECK_DIR     ?= build/checks
 SIGNOFF_OUT   ?= build/signoff/$(TOP)
+# --release for the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
 
 .PHONY: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check own-checks signoff readme-picture
 
@@ -294,7 +296,7 @@ own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bu
 # checks; a failure of one check does not stop the others
 signoff: final views
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 8 -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -18,6 +18,11 @@ set core_tree_regions {
   {south_east 2240 0 1e9 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_east}
 }
 set lane_tree_fanouts {1 1 4}
+
+# The mux output drives the trunks and the four lane gates, and with five
+# clkinv_16 trunks its slew reached 0.508 ns against 0.5 ns (R21). The north
+# trunk feeds only the early north regions, so it is a clkinv_8.
+set core_trunk_cells {north sky130_fd_sc_hd__clkinv_8}
 # The soft-bus tree is built toward the decoder's 3.0 ns: its roots are
 # balanced to 2.8 ns on the trial route, with the SDC's 5% late derate. Its
 # trunks are buffers, whose balanced edges keep the duty cycle on the long
@@ -290,12 +295,14 @@ proc tree_setup {} {
 # Builds trunk inverters at a point, one for each named feed, and a region
 # tree below each root. Regions are {name x0 y0 x1 y1 fanouts root_cell
 # feed ?level_cell? ?leaf_cell?}, and every load lies in exactly one of them.
-proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky130_fd_sc_hd__clkinv_16} {repeaters {}}} {
+proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky130_fd_sc_hd__clkinv_16} {repeaters {}}
+    {trunk_cells {}}} {
   set trunks [dict create]
   foreach region $regions {
     set feed [lindex $region 7]
     if {![dict exists $trunks $feed]} {
-      dict set trunks $feed [tree_stage $trunk_cell $trunk_x $trunk_y $root_net ${tree}_trunk_$feed]
+      set cell [expr {[dict exists $trunk_cells $feed] ? [dict get $trunk_cells $feed] : $trunk_cell}]
+      dict set trunks $feed [tree_stage $cell $trunk_x $trunk_y $root_net ${tree}_trunk_$feed]
     }
   }
   set placed 0
@@ -380,7 +387,8 @@ proc build_core_tree {} {
   set mux_box [$mux getBBox]
   lassign [tree_point_clear [expr {[$mux_box xMin] / double($tree_dbu)}] \
     [expr {[$mux_box yMin] / double($tree_dbu) - 10.0}]] trunk_x trunk_y
-  tree_regions core_tree $root_net $loads $::core_tree_regions $trunk_x $trunk_y
+  tree_regions core_tree $root_net $loads $::core_tree_regions $trunk_x $trunk_y \
+    sky130_fd_sc_hd__clkinv_16 {} $::core_trunk_cells
 
   # the lane gates and their own trees
   # Each gate moves beside the mux, so that the mux output stays short, and

@@ -73,6 +73,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.2
+
+# Timing repair can leave a long wire behind a new buffer, and behind a
+# soft-bus register, which may not grow, that gave 0.69 ns of slew in R22,
+# so the limits are repaired once more.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental

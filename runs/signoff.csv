@@ -1,16 +1,16 @@
 name,figure,value
 clinker_acq,bench_frame_cycles,8192
 clinker_acq,bench_retune_cycles,8
-clinker_acq,cell_area_um2,505930
+clinker_acq,cell_area_um2,501406
 clinker_acq,core_area_um2,4.97088e+06
 clinker_acq,die_area_um2,5.08432e+06
-clinker_acq,excepted_endpoints,1906
+clinker_acq,excepted_endpoints,1910
 clinker_acq,exceptions,47
-clinker_acq,hold_slack_ns,0.022988
+clinker_acq,hold_slack_ns,0.050905
 clinker_acq,max_delays_ns,88.809
 clinker_acq,period_ns,12.698
-clinker_acq,power_mw,114.007
-clinker_acq,setup_slack_ns,1.11823
-clinker_acq,synth_cells,37622
+clinker_acq,power_mw,112.245
+clinker_acq,setup_slack_ns,0.432767
+clinker_acq,synth_cells,37457
 clinker_acq,timed_endpoints,49276
-clinker_acq,wire_length_um,2.64589e+06
+clinker_acq,wire_length_um,2.62257e+06

@@ -7,8 +7,13 @@ Clinker-ACQ is a hard block of the demodulator top, one flat level named
 demodulator on its north edge, carries the demapper-to-decoder soft bus from
 west to east, and connects to the host's register ring on its south edge. The
 die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
-2,856.40 × 1,785.28 µm in the current layout. The outline follows the netlist
-until RTL freeze, and the delivered LEF gives the final one.
+2,852.26 × 1,782.56 µm in run R23. The delivered LEF gives the outline, with
+its origin at the south-west corner of the die.
+
+Figures marked R23 were measured on the database of that run after its hold
+ECO (``10_eco.odb``) and on the hand-off views written from it. The views are
+rebuilt from whatever database ``FINAL_STAGE`` names (see Building the views),
+so a later ECO's output replaces them as a whole.
 
 Pins and edges
 ==============
@@ -22,8 +27,8 @@ Pins and edges
      - layer
      - position
    * - north
-     - ``clk_ring``, ``clk_n``, ``clk_w``, ``scan_clk``, ``clk_fec``, 10 µm
-       apart, west to east
+     - ``clk_ring``, ``clk_n``, ``clk_w``, ``scan_clk``, ``clk_fec``, about
+       10 µm apart, west to east
      - met2
      - middle of the edge
    * - north
@@ -54,8 +59,32 @@ The soft-bus pins keep the neighbours' bit order, and each bit enters and
 leaves at the same height, so the top can run the bus straight through the
 block on met3.
 
-Clock switch
-============
+``views/clinker_acq_pins.csv`` gives every port with its direction, edge,
+layer, position and place along its edge (west to east on the north and south
+edges, south to north on the west and east edges). Positions are the pin
+centres in µm from the south-west corner of the die, as in the LEF.
+``scripts/pin_order.py`` writes it from the routed DEF and fails if a port of
+the table above is missing or on another edge, if the clocks are out of
+order or more than 30 µm from the middle of the north edge, or if a soft-bus
+bit is out of order, off met3 or at different heights west and east.
+
+Resets and clock switch
+=======================
+
+The block powers up as follows (the interface description gives the cycle
+counts):
+
+#. Assert all four resets. Start ``clk_w``, ``clk_ring`` and, for the soft
+   bus, ``clk_fec``.
+#. Release ``clk_rst_n`` and ``ring_rst_n`` in either order.
+#. Wait until ``CLK_STATUS`` shows the W leg enabled (bit 2), or 1 µs.
+#. Release ``core_rst_n``. ``fec_rst_n`` can be released at any time.
+
+``core_rst_n`` needs a running core clock to be released, because its
+synchronizer runs on the core clock. Each reset can later be asserted alone,
+with the effects listed in the interface description, but ``clk_rst_n`` only
+at power-on, together with ``core_rst_n``, or with ``PORT_HOLD`` set and
+acknowledged.
 
 The block runs mode W on ``clk_w`` and mode N on ``clk_n``, switched live by a
 glitch-free mux under the ring register ``CLK_SEL``. The host switches the
@@ -72,10 +101,13 @@ demodulator as follows:
 #. Clear ``PORT_HOLD``. If ``CTRL.run`` is 1, acquisition restarts from the
    first hypothesis of the new mode.
 
-The hold must stay set until the last block has switched. A ring reset clears
-``PORT_HOLD`` but not the quiet request of a switch in progress, so after a
-ring reset during a switch the host sets ``PORT_HOLD`` again before it goes
-on.
+The hold must stay set until the last block has switched. A ``CLK_SEL`` write
+during a switch is kept as the requested value and takes effect after the
+switch in progress has completed, so the last value written wins, and writing
+the live value back before ``sel_live`` has changed cancels the switch. A
+ring reset clears ``PORT_HOLD`` but not the quiet request of a switch in
+progress, so after a ring reset during a switch the host sets ``PORT_HOLD``
+again before it goes on.
 
 Limits of the block
 ===================
@@ -102,64 +134,374 @@ description.
 Timing at the boundary
 ======================
 
-The port budgets are a share of the port clock's period and count from the
-mean clock arrival at the block's registers. They are given in the
-specification (samples 40%, symbols 45%, NCO word 50%, configuration link 45%,
-soft bus 45%, ring and lock outputs 40%, scan ports 40%). Every input is
-assumed driven by ``sky130_fd_sc_hd__buf_2`` and every output loaded with
-10 fF. The top meets the remaining share of each period outside the block.
+Port budgets
+------------
 
-The block's clock insertion, from its clock pins to its registers, is part of
-its Liberty views. The core tree has at most 3.5 ns of insertion and 0.6 ns of
-skew in each mode. The ``clk_fec`` tree is built toward 3.0 ns with at most
-0.5 ns of skew, to match the decoder's registers, so the soft bus sees the
-same clock arrival on both sides. Until the trees are built, the
-specification gives the estimate from the placement, and the figures at each
-corner are measured once the trees exist.
+The port budgets are a share of the port clock's period (samples 40%, symbols
+45%, NCO word 50%, configuration link 45%, soft bus 45%, ring and lock 40%,
+scan ports 40%). They count from the mean clock arrival at the block's
+registers. Sign-off sets each budget against the register whose arrival lies
+nearest the mean at every corner, so an input's external delay starts at that
+register's clock edge (late arrival for setup, early for hold) and an
+output's required time ends there. Every input is driven by
+``sky130_fd_sc_hd__buf_2`` and every output loaded with 10 fF. The top meets
+the rest of each period outside the block, from registers whose clock it
+balances to the arrivals in the table below.
 
-The top's clock source latency is the top's own. The uncertainty inside the
-block is 3% of each period for setup and 50 ps for hold, before and after the
-tree, covering source jitter. The block's skew comes from its own tree, and
-the top should not add it again.
+The per-mode SDC files of the views state this for the block seen from its
+pins. They hold the clocks with their uncertainty, the case analysis on
+ports, the drivers and loads, the budgets and the bounds on the resets. Each
+budget adds the reference register's arrival at the session's corner (set
+``BLOCK_CORNER``, slow by default) to the share of the period, because the
+model's clock pins have no latency in front of them. Derates, case analysis
+on inner pins and the crossings between the block's clocks are left out, since
+the models contain them.
+
+Clock latency
+-------------
+
+Insertion and skew are measured from the clock pin, with the specified pin
+driver, to every register and SRAM clock pin of the tree, with extracted
+parasitics and no derates (``scripts/tree_measure.py`` on the views'
+parasitics). The arrival columns are the figures that the budgets count from,
+with the 5% derates: the mean over the clock's registers, and the early and
+late arrival at the reference register.
+
+.. list-table:: Core tree, R23
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - insertion min (ns)
+     - insertion max (ns)
+     - skew (ns)
+     - mean arrival (ns)
+     - reference early / late (ns)
+   * - ``func_w``
+     - ss_100C_1v60
+     - 2.863
+     - 3.330
+     - 0.467
+     - 3.124
+     - 2.961 / 3.286
+   * - ``func_w``
+     - tt_025C_1v80
+     - 1.592
+     - 1.893
+     - 0.301
+     - 1.756
+     - 1.662 / 1.849
+   * - ``func_w``
+     - ff_n40C_1v95
+     - 1.075
+     - 1.287
+     - 0.212
+     - 1.187
+     - 1.123 / 1.252
+   * - ``func_n``
+     - ss_100C_1v60
+     - 2.870
+     - 3.337
+     - 0.467
+     - 3.131
+     - 2.968 / 3.294
+   * - ``func_n``
+     - tt_025C_1v80
+     - 1.597
+     - 1.898
+     - 0.301
+     - 1.761
+     - 1.667 / 1.854
+   * - ``func_n``
+     - ff_n40C_1v95
+     - 1.079
+     - 1.291
+     - 0.212
+     - 1.191
+     - 1.127 / 1.256
+   * - ``shift``
+     - ss_100C_1v60
+     - 2.415
+     - 2.883
+     - 0.467
+     - 2.693
+     - 2.554 / 2.832
+   * - ``shift``
+     - tt_025C_1v80
+     - 1.352
+     - 1.653
+     - 0.301
+     - 1.524
+     - 1.444 / 1.604
+   * - ``shift``
+     - ff_n40C_1v95
+     - 0.918
+     - 1.130
+     - 0.212
+     - 1.036
+     - 0.980 / 1.091
+
+.. list-table:: ``clk_fec`` tree and ring tree, R23, the same in every mode
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion min (ns)
+     - insertion max (ns)
+     - skew (ns)
+     - mean arrival (ns)
+     - reference early / late (ns)
+   * - ``clk_fec``
+     - ss_100C_1v60
+     - 2.630
+     - 2.679
+     - 0.049
+     - 2.654
+     - 2.520 / 2.785
+   * - ``clk_fec``
+     - tt_025C_1v80
+     - 1.487
+     - 1.525
+     - 0.038
+     - 1.505
+     - 1.429 / 1.579
+   * - ``clk_fec``
+     - ff_n40C_1v95
+     - 0.997
+     - 1.028
+     - 0.032
+     - 1.012
+     - 0.960 / 1.061
+   * - ``clk_ring``
+     - ss_100C_1v60
+     -
+     -
+     -
+     - 2.707
+     - 2.568 / 2.845
+   * - ``clk_ring``
+     - tt_025C_1v80
+     -
+     -
+     -
+     - 1.512
+     - 1.435 / 1.590
+   * - ``clk_ring``
+     - ff_n40C_1v95
+     -
+     -
+     -
+     - 1.006
+     - 0.954 / 1.057
+
+The core tree meets its targets of 3.5 ns insertion and 0.6 ns skew in every
+mode at every corner, and its duty-cycle distortion from pin to sink is at
+most 0.183 ns against 0.25 ns (``func_w``, slow corner). The top balances its
+registers on the core ports to the core arrivals above. In ``shift`` the
+ring registers also run on ``scan_clk``, and ``clk_ring`` reaches no register.
+
+The ``clk_fec`` registers sit at a mean of 2.654 ns at the slow corner
+(2.679 ns at the latest), against the decoder's 3.0 ns. At that corner the
+top should bring ``clk_fec`` to the block's pin 0.35 ns later than to the
+decoder's clock root, or count those 0.35 ns as skew on the soft bus. At the
+typical and fast corners it compares the table with the decoder's own
+figures.
+
+The top's clock source latency is its own. The uncertainty inside the block
+is 3% of each period for setup and 50 ps for hold, covering source jitter.
+The block's skew comes from its own tree, and the top should not add it
+again.
+
+Timing models
+-------------
+
+Each Liberty model describes the block in one mode at one corner, written in
+a session with that corner alone from the mode's SDC without its driving
+cells and with that corner's extracted parasitics. The pin drivers then come
+from the top, where a model written with them would count them twice. The
+models contain the block's 5% early and late derates and the SRAM derates of
+the specification, so the top sets its own derate on the block's instance to
+1.0, with that reason, and does not derate it again. Each clock pin carries
+the tree's shortest and longest path (``min_clock_tree_path`` and
+``max_clock_tree_path``), which also cover the leg synchronizers on the raw
+clocks and, in ``shift``, the ring registers on ``scan_clk``.
+
+The resets are bounded inside the block to the period of the fastest clock
+they reach, from the pin and without clock latency. A model turns these
+bounds into setup arcs that count the latency, so the top times each reset
+up to the block's pin as an asynchronous input and leaves the rest to the
+block.
+
+Model check
+-----------
+
+``make model-check-views`` times each model in a wrapper whose ports connect
+straight to the block's, under the view SDC of its mode, and compares the
+worst setup and hold slack at every port with the flat routed block timed as
+sign-off times it (same parasitics, the committed SDC, derates on). The
+resets and the ports held by case analysis are not compared. It also compares
+each model's tree paths, evaluated at the slew of the pin driver, with the
+tree measurement.
+
+The tolerances follow from how the two sides are made. The models come from
+the layout tool's timer and the flat block from the sign-off timer, which read
+the same register clock pin up to 0.015 ns apart at the slow corner. An input
+path carries that difference once in the reference arrival (3.273 and 3.286 ns
+at ``gen_lane[1].u_lock_lane.sine[2]`` in ``func_w``) and once in the capture
+clock, and the table lookups add a few picoseconds, so inputs must agree
+within 0.03 ns. An output budget ends at the reference register, and the flat
+block takes the reconvergence credit that register shares with the launching
+one. A top register shares no part of the block's tree, so the model rightly
+reads up to the early-to-late spread at the reference register (0.325 ns in
+``func_w`` at the slow corner) lower, and never more than 0.03 ns higher. The
+longest tree path must lie within 0.015 ns of the measured insertion. The
+shortest may be shorter, and in ``shift`` the longest may be longer, because
+of the extra registers named above.
+
+.. list-table:: Worst port slack, flat block against model, R23 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - largest input difference
+   * - ``func_w``
+     - ss_100C_1v60
+     - 1.704 / 1.712
+     - 0.385 / 0.393
+     - 3.088 / 3.067
+     - 0.654 / 0.523
+     - +0.028
+   * - ``func_w``
+     - ff_n40C_1v95
+     - 4.949 / 4.952
+     - 0.076 / 0.081
+     - 4.991 / 4.977
+     - 0.152 / 0.092
+     - +0.016
+   * - ``func_n``
+     - ss_100C_1v60
+     - 3.707 / 3.718
+     - 0.385 / 0.393
+     - 4.420 / 4.347
+     - 0.654 / 0.527
+     - +0.023
+   * - ``func_n``
+     - ff_n40C_1v95
+     - 5.124 / 5.128
+     - 0.076 / 0.081
+     - 5.348 / 5.317
+     - 0.152 / 0.094
+     - +0.014
+   * - ``shift``
+     - ss_100C_1v60
+     - 3.707 / 3.718
+     - 0.319 / 0.327
+     - 4.420 / 4.347
+     - 0.642 / 0.542
+     - +0.020
+   * - ``shift``
+     - ff_n40C_1v95
+     - 5.124 / 5.128
+     - 0.076 / 0.081
+     - 5.348 / 5.317
+     - 0.148 / 0.102
+     - +0.010
+
+Every model passed. The outputs read 0.10 to 0.13 ns lower at the slow corner
+and 0.04 to 0.06 ns lower at the fast corner, as derived above, and the scan
+outputs in ``shift`` up to 0.027 ns higher at the slow corner. The models'
+longest tree paths lay within 0.013 ns of the measured insertion in the
+functional modes. Because the models read input hold up to 0.028 ns (slow) and
+0.016 ns (fast) above the flat block, the top keeps 0.03 ns of hold margin on
+its paths into the block. The check fails, as it must, when the fast corner is
+timed with the slow model (``make model-check-views-case``, input hold
+-1.366 ns against 0.076 ns).
 
 Power
 =====
 
 The grid uses met4 and met5 straps over met1 rails, and signals use met1 to
-met4. The met5 straps run to the west and east edges of the die, where they
-are the supply pins, so the top reaches the block's supplies on met5 at those
-edges. Strap widths and pitches are given in the specification.
+met4. The met5 straps, 3.2 µm wide at a 40.8 µm pitch, cross the die from
+the west edge to the east edge, ``VGND`` and ``VPWR`` in turn (43 of each),
+and each whole strap is a supply pin. The top reaches them on met5, at the
+west and east edges or by straps of its own laid exactly over them.
+
 The block keeps its static IR drop within 3% on each rail, counted from its
-own supply pins, with each SRAM taken as 8 mW. The top's drop to those pins
-adds to the block's, so the top must hold its own share of the chip's
-IR-drop limit. The block's power is measured by sign-off from the activity of
-the workload run.
+own supply pins, with each SRAM taken as 8 mW. Its own worst drop was
+0.0565% (1.02 mV at 1.80 V, on ``VGND``) at 112.2 mW in R23, with the whole
+met5 straps held as ideal supplies. The drops of the levels add, so the top
+may use the rest of the 3% on each rail up to the block's pins, 2.94% (53 mV
+at 1.80 V), less the margin it keeps for the block's figure to move. The
+block's power is measured by sign-off from the activity of the workload run.
+
+Routing and keep-outs
+=====================
+
+The LEF blocks met1 to met4 over the whole block except a notch at each pin,
+which is the pin shape widened by the layer's spacing to wide metal (0.28 µm
+on met2, 0.4 µm on met3), so the top reaches a pin only from outside the
+block. It blocks met5 between the supply straps, and li1 and the wells over
+the whole block. The top routes no signal and no grid over the block, apart
+from met5 straps on the block's own. The soft bus continues on met3 at the
+pin heights on both sides.
 
 Delivered views
 ===============
 
-The Makefile builds these from a clean checkout with the installed tools.
-
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
    * - view
      - contents
-   * - GDS
+   * - GDS (``clinker_acq.gds``)
      - the routed block with the seven SRAM macros merged, pin shapes on
        both pin datatypes (16 and 20) so that the top's wires reach them
-   * - LEF
-     - abstract with the outline, pins and routing obstructions
-   * - Liberty
+   * - LEF (``views/clinker_acq.lef``)
+     - abstract with the outline, the pins with their antenna figures, the
+       supply straps and the obstructions described above
+   * - Liberty (``views/clinker_acq_MODE_CORNER.lib``)
      - one model for each mode (``func_w``, ``func_n``, ``shift``) at each
        corner (``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``)
-   * - netlist
-     - the routed Verilog netlist with scan chains, power pins left out
-   * - SPEF
-     - parasitics for the max, nominal and min RC corners
-   * - SDC
-     - one constraint file for each mode (``func_w``, ``func_n``, ``shift``)
+   * - pin order (``views/clinker_acq_pins.csv``)
+     - every port with edge, layer, position and order along its edge
+   * - netlists (``clinker_acq.v``, ``clinker_acq.pg.v``)
+     - the routed Verilog netlist with scan chains, without and with supply
+       pins
+   * - SPEF (``clinker_acq_CORNER.spef``)
+     - parasitics at each corner, from the kit's max, nominal and min RC rules
+   * - SDC (``clinker_acq_MODE.sdc``)
+     - the block seen from its pins in each mode, as described under Port
+       budgets
 
-The models rest on the SRAMs' typical-only views with the derates given in
-the specification, so their SRAM arcs are estimates.
+The LEF, the models and the pin order are committed in ``views/``, and
+sign-off checks that they equal a fresh build. The other views are build
+products.
+
+The SRAMs have a typical view only. Their arcs in the models carry the
+specification's derates (the median ratio of the kit's cells to their
+typical corner, and 10% either way), so every model figure on a path through
+an SRAM is an estimate, and so are the power and the IR drop, which take each
+SRAM as 8 mW. The port paths and the clock trees contain no SRAM arc.
+
+Building the views
+==================
+
+From a clean checkout, ``make final`` builds the routed database, its hold
+ECO and the GDS, and ``make views`` writes every view into
+``build/layout/handoff``. By default the views come from the hold ECO's
+output, ``10_eco.odb``, and the flow's ``final.gds``, which is streamed from
+the same layout. A later ECO points ``FINAL_STAGE`` (and ``FINAL_GDS``) at
+its own output. The views are rebuilt when the checksum of that database or
+GDS changes, and never rebuild a layout stage. ``make views-update`` copies
+the LEF, the models and the pin order into ``views/`` for a commit.
+
+``make views`` also checks the abstract (``scripts/abstract_lef.py check``)
+and the pin order. ``make model-check-views`` runs the model check, with the
+tree measurement on the views' parasitics. ``make pin-order-case``,
+``make abstract-case`` and ``make model-check-views-case`` run each check on a
+bad input kept in ``tests/cases/`` and pass only when the check fails.

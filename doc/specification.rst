@@ -578,6 +578,50 @@ and with the table's figures the latest sink would come to at most about
 0.6 ns, which leaves the insertion unchanged. Skew and insertion are measured
 after the tree is built.
 
+Clock trees as built
+--------------------
+
+The core tree is built by ``flow/core_tree.tcl`` as an inverter tree, since
+a clkinv_16 has about half the intrinsic delay of a clkbuf_16 at the slow
+corner. Every path from the mux output to a sink has six inverters. Trunk
+inverters beside the mux feed one root in each of five regions: the north
+band west and east of x = 1,250 µm, and the corridor with the logic south of
+it, cut at x = 1,500 µm and at the score table's west edge. Each root drives
+levels whose groups are split by straight cuts of near equal count that keep
+them compact, so that no node reaches across a macro row, and a last-level
+node drives at most five leaf inverters. A leaf serves about 22 sinks and is
+a clkinv_16 where its estimated load is over 65 fF.
+
+The lane clock gates stand beside the mux on its output, so they gate the
+true clock and their enables have a whole cycle. Below each gate, the lane's
+tree has four inverters, the first beside the gate driving the wire to the
+lane. The mux's last NAND is a nand2_8, its legs dlclkp_2 and the NAND ahead
+of the output a nand2_4, which keeps the duty-cycle distortion of mux and
+tree under 0.2 ns.
+
+On a trial global route of the placed tree, each region root and the first
+inverter of each lane tree are balanced: an early branch gets clock buffers
+in front of its root, each of the size that brings the median arrival of its
+sinks nearest the latest branch's median, and then the root size that brings
+it nearest. The soft-bus tree has a buffer trunk at the pin for each stage,
+with four repeaters on the 1.4 mm feed, and is balanced to 2.8 ns with the
+5% derate. Its reset synchronizer is placed beside the stage 1 registers.
+The tree nets and the mux output are kept from every later repair, and the
+trunk, root and first-level nets are routed with twice the width and spacing
+on met3 and met4. The ring tree is left to the tree builder.
+
+Hold ECO
+--------
+
+The last stage of the flow, ``10_eco``, works on the routed and filled
+database. It times hold in each mode at the fast corner with the minimum RC
+rules and, where the worst slack is under 0.03 ns, repairs it with every
+existing cell locked, routes the touched nets incrementally, fills again and
+checks setup in each mode at the slow corner. The clock trees and the
+soft-bus registers are kept. With nothing to repair it passes the database
+through. It writes ``final.odb``, ``final.def`` and ``final.v``, from which
+the GDS and the hand-off views are made.
+
 Duty cycle
 ----------
 

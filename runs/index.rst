@@ -104,3 +104,33 @@ SRAM views are estimates.
      - not run
      - see record
      - ``r08_r19_tree_closure.rst``
+   * - R20
+     - f9ad698
+     - GDS, whole sign-off, own checks
+     - +1.175 (func_w, ss)
+     - 0
+     - +0.049 (ff)
+     - 0 (detailed route)
+     - 0
+     - 505,160
+     - ``r20_r23_signoff.rst``
+   * - R21, R22
+     - 57159d5, 7328706
+     - GDS, tree measure, electrical and clocks checks
+     - see record
+     - 
+     - 
+     - 0 (detailed route)
+     - not run
+     - see record
+     - ``r20_r23_signoff.rst``
+   * - R23
+     - d4e263b (views 25e9c45, release run on 5c7d0f2)
+     - GDS, whole sign-off with the release bars, own checks
+     - +0.433 (func_w, ss)
+     - 0
+     - +0.051 (ff)
+     - 0 (detailed route)
+     - 0
+     - 501,410
+     - ``r20_r23_signoff.rst``

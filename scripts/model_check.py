@@ -18,7 +18,7 @@ INSTANCE = "u_block"
 
 # Tolerances in ns, derived in the integration notes. The models come from
 # the layout tool's timer and the flat reference from the sign-off timer,
-# which read the same clock pins up to 0.014 ns apart at the slow corner
+# which read the same clock pins up to 0.015 ns apart at the slow corner
 # (R23; 0.010 ns in R07), and the difference enters both the budget's
 # reference and the capture clock. Outputs may also read low by the
 # reconvergence credit that the flat block takes between its launching

@@ -73,7 +73,9 @@ sign-off timer read the same clock pins up to 0.015 ns apart.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its sign-off verdict, from
+Release 1.0 is the commit tagged `v1.0`, which adds only documents and a
+comment to commit 5c7d0f2, the commit of the release run. Its sign-off
+verdict, from
 `signoff run signoff/clinker_acq.toml --release` on the build of run R23,
 is `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels,
 faults`, with nothing left open. The release record is

@@ -35,8 +35,8 @@ report or failing test.
 |---|---|---|---|
 | clock | 78.75 MHz at ss in every mode | setup slack +0.433 ns (func_w, ss), every mode and corner met | R23, d4e263b |
 | hold | met in all modes at both corners | +0.051 ns (ff), every mode met | R23, d4e263b |
-| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192; transform and average 5,709 cycles | bench `test=workload` |
-| retune latency | at most 9 cycles | `retune_cycles` 8 | bench `test=workload` |
+| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192; transform and average 5,709 cycles | bench `test=workload`, R23 release run |
+| retune latency | at most 9 cycles | `retune_cycles` 8 | bench `test=workload`, R23 release run |
 | size | about 38,000 instances | 37,457 synthesized cells at 4 lanes (36,994 logic cells after the layout) | R23, d4e263b |
 | outline | 1.6:1, long side west-east, 46% starting utilization | die 2,852.26 x 1,782.56 um (1.60009:1), 46.05% | R23, d4e263b |
 | core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.330 / 3.337 / 2.883 ns (func_w / func_n / shift), skew 0.467 ns at ss | R23, tree script |
@@ -70,6 +70,13 @@ seen only by a four-state simulator, which the sign-off bench does not use.
 The model check of the views holds input and output slacks to 0.03 ns of
 the flat block, because the layout timer that writes the models and the
 sign-off timer read the same clock pins up to 0.015 ns apart.
+
+The clock structure changed after the plan's review: the core tree is an
+inverter tree with its lane clock gates beside the mux at the top of the
+tree, where the plan put the datapath gates at its lowest level. The change
+is described in the specification (Clock trees as built) and its cases are
+covered by the gating checks, the tree measure and the switch test, but it
+has not had the separate review that the plan's own changes had.
 
 ## Release 1.0
 

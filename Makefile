@@ -47,9 +47,10 @@ route:        $(LAYOUT_DIR)/8_route.odb
 final:        $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # continuous integration: the model's self-check, sign-off of the lock,
-# design and bench, the flow through placement with its own checks,
-# equivalence of its last netlist, the early sign-off of the placed block and
-# the lane-count runs; scripts/ci.sh counts the steps
+# design and bench of 1.0 and of the 1.1 ECO, the 1.1 bench on the released
+# RTL, the flow through placement with its own checks, equivalence of its last
+# netlist, the early sign-off of the placed block and the lane-count runs;
+# scripts/ci.sh counts the steps
 ci:
 	scripts/ci.sh
 
@@ -263,7 +264,7 @@ SIGNOFF_OUT   ?= build/signoff/$(TOP)
 # --release for the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
 
-.PHONY: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check own-checks signoff readme-picture
+.PHONY: four-state scan-shift switch-test tree-measure tree-nets gating-checks soft-bus-check own-checks signoff readme-picture
 
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
@@ -278,6 +279,13 @@ switch-test: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 
 tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/tree_measure.py --def $(CHECK_DEF) --extract --out $(CHECK_DIR)/tree_measure
+
+# length and worst slew of every trunk and lane-feed net of the core tree
+tree-nets: $(LAYOUT_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$(CHECK_DEF) OUT_DIR=$(CHECK_DIR)/tree_nets THREADS=4 openroad -no_init -no_splash -exit \
+	  scripts/tree_nets.tcl > $(CHECK_DIR)/tree_nets.log 2>&1 || { tail -20 $(CHECK_DIR)/tree_nets.log; exit 1; }
+	@grep "^tree_nets:" $(CHECK_DIR)/tree_nets.log | tail -3
 
 # The sign-off reports list only the worst paths of each group, which can
 # leave out a leg's gating check, so the timer writes every one of them here.
@@ -308,3 +316,6 @@ readme-picture: $(LAYOUT_DIR)/final.def
 
 # hand-off views
 include views.mk
+
+# release 1.1, the functional ECO on the 1.0 block
+include eco1.mk

@@ -14,3 +14,17 @@ clinker_acq,setup_slack_ns,0.432767
 clinker_acq,synth_cells,37457
 clinker_acq,timed_endpoints,49276
 clinker_acq,wire_length_um,2.62257e+06
+clinker_acq_eco1,bench_frame_cycles,8192
+clinker_acq_eco1,bench_retune_cycles,8
+clinker_acq_eco1,cell_area_um2,501412
+clinker_acq_eco1,core_area_um2,4.97088e+06
+clinker_acq_eco1,die_area_um2,5.08432e+06
+clinker_acq_eco1,excepted_endpoints,1918
+clinker_acq_eco1,exceptions,47
+clinker_acq_eco1,hold_slack_ns,0.050905
+clinker_acq_eco1,max_delays_ns,88.809
+clinker_acq_eco1,period_ns,12.698
+clinker_acq_eco1,power_mw,112.245
+clinker_acq_eco1,setup_slack_ns,0.432767
+clinker_acq_eco1,synth_cells,37731
+clinker_acq_eco1,wire_length_um,2.62258e+06

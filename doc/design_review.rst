@@ -220,3 +220,87 @@ and each is settled in the specification and the interface description.
        estimates.
      - sign-off ``slack`` at the slow and fast corners with the derates, and
        ``sdc`` and ``exceptions`` for the constraints
+
+Clock structure as built
+========================
+
+This table covers the clock structure as built after release 1.0 (see the
+specification, Clocks and modes), which was reviewed in the same way from
+the specification's sections on clocks, resets, scan and floorplan. The
+review also found these sound: the hold of the lane-gate enables, the
+polarity of every path, hold in the three modes on one tree, the lane trees
+in ``shift``, a live switch with both legs closed, scan shift through the
+lane gates, the 6.0 ns minimum phase, ``core_rst_n`` and ``ring_rst_n``
+alone, and the SRAM read budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - In mode W, ``clk_rst_n`` alone is asserted while a configuration word
+       is on offer with ``cfg_ready`` low. Both gates close and the core
+       clock stops with ``cfg_valid`` still high. The demodulator stays on
+       its own ``clk_w``, raises ``cfg_ready`` and takes the word on every
+       edge until the core clock runs again (at least 80 + 40 + 25.4 ns, so
+       11 copies or more), while the core counts one transfer. A pulse on
+       ``nco_load`` is held high in the same way.
+     - moderate
+     - Release 1.1 resets the core with ``clk_rst_n`` as well. The core
+       reset is asserted at once and released through the core's own
+       synchronizer once the clock runs, so ``cfg_valid`` and ``nco_load``
+       fall with the reset. An integration rule alone was not enough,
+       because a port would still offer a transfer while the logic behind
+       it cannot act. The change is a functional ECO on the 1.0 database.
+     - bench runs ``test=resets`` and ``test=resets_n`` of the 1.1
+       testbench (``clk_rst_n`` alone in mid-traffic, with a word on offer
+       and with ``nco_load`` high), which fail on the 1.0 RTL
+   * - CR-2
+     - The port budgets were read as counting from the clock pin once the
+       clocks are propagated, which would let a 10 ns path from ``smp_``
+       pass a 40% budget.
+     - none
+     - None needed. Every budget is set against the register whose clock
+       arrival lies nearest the mean, as stated in the specification, Port
+       budgets.
+     - sign-off ``slack`` in every mode and corner, and ``make
+       model-check-views``
+   * - CR-3
+     - Each trunk inverter beside the mux drives 1.4 to 1.8 mm of wire to
+       its region roots (0.24 to 0.34 pF) with no repeater, and the tree nets
+       are kept from repair, so a slow edge would reach sign-off unrepaired.
+     - low
+     - None needed. The slews are measured on the routed layout. In R23
+       every net met the 0.5 ns limit, the worst feed nets being the north
+       trunk at 0.496 ns and the mux output at 0.458 ns, so a load added to
+       the north band must be checked against that margin.
+     - sign-off ``electrical``, and ``make tree-nets``
+       (``scripts/tree_nets.tcl``), which lists the length and worst slew of
+       every trunk and lane-feed net (``runs/r24_release_1_1.rst``)
+   * - CR-4
+     - The ``clk_fec`` tree is balanced to 2.8 ns with the 5% derate
+       (2.68 ns extracted) against the decoder's 3.0 ns. The offset of about
+       0.3 ns stays within the 0.5 ns skew but comes off the soft-bus
+       budgets at the top.
+     - low
+     - None in the block. The top delays ``clk_fec`` to the block by 0.35 ns
+       at the slow corner or counts it as skew.
+     - integration notes, Clock latency
+   * - CR-5
+     - The specification still gave the planned tree's figures. The lane
+       gates were said to give their enables a whole cycle, but a gate
+       clocks at about 1.4 ns and its enable is launched from a leaf at
+       about 3.3 ns, which leaves 12.698 − 1.971 − 0.381 ns less clock-to-Q
+       and setup. The insertion budget, the tree estimate and a 0.05 ns
+       duty-cycle estimate described gates at the lowest level, where R23
+       measured 0.183 ns.
+     - low
+     - The specification's Clock-tree insertion budget, Clock trees as built
+       and Duty cycle sections now give the paths measured on R23.
+     - ``scripts/tree_measure.py`` on R23 and the clock-gating setup of
+       the lane gates in sign-off ``slack``

@@ -11,7 +11,9 @@ die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
 its origin at the south-west corner of the die.
 
 Figures marked R23 were measured on the database of that run after its hold
-ECO (``10_eco.odb``) and on the hand-off views written from it. The views are
+ECO (``10_eco.odb``) and on the hand-off views written from it. They hold for
+release 1.1 as well, whose ECO (R24) adds one gate on the core reset path and
+leaves the pins, the clock trees and every other cell in place. The views are
 rebuilt from whatever database ``FINAL_STAGE`` names (see Building the views),
 so a later ECO's output replaces them as a whole.
 
@@ -82,9 +84,11 @@ counts):
 
 ``core_rst_n`` needs a running core clock to be released, because its
 synchronizer runs on the core clock. Each reset can later be asserted alone,
-with the effects listed in the interface description, but ``clk_rst_n`` only
-at power-on, together with ``core_rst_n``, or with ``PORT_HOLD`` set and
-acknowledged.
+with the effects listed in the interface description. ``clk_rst_n`` resets
+the core together with the clock mux, so the host sets up the core registers
+and starts acquisition again after it. Release 1.0 does not reset the core
+with ``clk_rst_n``, and there it may be asserted only at power-on, together
+with ``core_rst_n``, or with ``PORT_HOLD`` set and acknowledged.
 
 The block runs mode W on ``clk_w`` and mode N on ``clk_n``, switched live by a
 glitch-free mux under the ring register ``CLK_SEL``. The host switches the
@@ -116,12 +120,16 @@ Limits of the block
   clock stops while its gate is open cannot close, so a switch away from a
   stopped clock never completes and the core clock stays stopped until the
   stopped clock runs again.
-- ``clk_rst_n`` is a power-on reset. Asserted alone during operation it stops
-  the core clock and restarts it on ``clk_w`` with the core's registers kept
-  and acquisition restarted, so it must come with ``core_rst_n`` or with
-  ``PORT_HOLD`` set and acknowledged.
+- ``core_rst_n`` and ``clk_rst_n`` each reset the core and drop a
+  configuration word on offer. A configuration cut short in this way ends
+  without its apply word (address 0x3F), and acquisition stays stopped until
+  the host sets it up again.
+- ``clk_rst_n`` holds the ring node's word position, so the node takes every
+  word for a header while it is asserted. No ring packet may reach the block
+  then, nor before the fourth ring edge after the release.
 - The demodulator must take an offered configuration word in finite time,
-  because the link never withdraws a word and a switch waits for it.
+  because the link withdraws a word only in a core reset and a switch waits
+  for it.
 - ``clk_w`` must reach its pin with each phase at least 6.25 ns long.
 - The acquisition ranges assume one sample on every core cycle at ``smp_``.
   At a lower sample rate every rate scales with it.
@@ -480,7 +488,9 @@ Delivered views
 
 The LEF, the models and the pin order are committed in ``views/``, and
 sign-off checks that they equal a fresh build. The other views are build
-products.
+products. Release 1.1 delivers the same set from its ECO database. Its LEF
+and pin order equal those of 1.0, and its models are committed in
+``views/1.1/``.
 
 The SRAMs have a typical view only. Their arcs in the models carry the
 specification's derates (the median ratio of the kit's cells to their
@@ -499,6 +509,10 @@ the same layout. A later ECO points ``FINAL_STAGE`` (and ``FINAL_GDS``) at
 its own output. The views are rebuilt when the checksum of that database or
 GDS changes, and never rebuild a layout stage. ``make views-update`` copies
 the LEF, the models and the pin order into ``views/`` for a commit.
+For release 1.1, ``make eco1-views`` writes the views of the ECO database
+into ``build/eco1/layout/handoff``, and ``make eco1-views-update`` checks that
+its LEF and pin order equal the committed ones and copies its models into
+``views/1.1/``.
 
 ``make views`` also checks the abstract (``scripts/abstract_lef.py check``)
 and the pin order. ``make model-check-views`` runs the model check, with the

@@ -66,7 +66,7 @@ live select. "core" in the clock column means that clock.
      - in
      - 1
      - async
-     - clock mux and clock select reset, active low, for power-on
+     - clock mux and clock select reset, active low, which also resets the core
    * - ``smp_i``, ``smp_q``
      - in
      - 12 each
@@ -243,8 +243,9 @@ Each reset alone
      - after release
    * - ``core_rst_n``
      - ``smp_`` and ``sym_`` are ignored. ``nco_load`` and ``cfg_valid`` are
-       low, and a configuration word on offer is dropped, the only case in
-       which an offered word is withdrawn. ``nco_word`` is 0 with no load.
+       low, and a configuration word on offer is dropped. A core reset, by
+       this pin or by ``clk_rst_n``, is the only case in which an offered
+       word is withdrawn. ``nco_word`` is 0 with no load.
        The ``lock_`` pins fall within four ring cycles.
        ``CORE_STATUS.ready`` reads 0 and ``CLK_STATUS.quiet_ack`` reads 1. A
        core access in progress ends with an error, and a new ``CORE_CMD`` is
@@ -276,17 +277,23 @@ Each reset alone
      - a word with ``soft_in_valid`` on the edge after the bus leaves reset
        appears at ``soft_out`` two edges later.
    * - ``clk_rst_n``
-     - both legs close in a low phase of their clocks, so the core clock
-       stops after a whole pulse and the core's ports take no transfer. The
-       core keeps its state. ``CLK_SEL`` and the live select return to W, and
-       the quiet request is set.
-     - the W leg opens a few ring and ``clk_w`` cycles later. The core keeps
-       its registers, sees the quiet request until the switch to W has
-       completed and, if ``CTRL.run`` is 1, then restarts from the first
-       hypothesis of mode W. A word that was on offer at ``cfg_`` or a pulse
-       at ``nco_load`` stays frozen while the clock is stopped, so
-       ``clk_rst_n`` alone must be asserted only with ``PORT_HOLD`` set and
-       ``quiet_ack`` seen, or together with ``core_rst_n``.
+     - holds the core in reset as ``core_rst_n`` does, asserted at once, so
+       ``nco_load`` and ``cfg_valid`` fall, a word on offer is dropped and
+       ``smp_`` and ``sym_`` are ignored. A core access in progress ends with
+       an error. Both legs close in a low phase of their clocks, so the core
+       clock stops after a whole pulse. ``CLK_SEL`` and the live select
+       return to W, and the quiet request is set. The ring node's word
+       position is held at a packet's start, so the node takes every word for
+       a header and answers no packet correctly. The soft bus goes on.
+     - the ring node leaves reset on the second or third ring edge and serves
+       packets from the next edge on, with ``CORE_CMD`` refused until
+       ``CORE_STATUS.ready`` reads 1. The W leg opens a few ring and
+       ``clk_w`` cycles later. The core leaves reset on the second or third
+       edge of the running core clock, with every core register at its reset
+       value and the sequencer idle, and ``CORE_STATUS.ready`` rises two or
+       three ring cycles after that. The quiet request falls once the switch
+       to W has completed and ``PORT_HOLD`` is clear. Acquisition starts
+       again when the host sets ``CTRL.run``.
 
 Sample and symbol inputs
 ========================
@@ -327,7 +334,8 @@ which ``cfg_valid`` rises until that edge, ``cfg_valid``, ``cfg_addr`` and
 ``cfg_data`` do not change. The next word may be offered in the cycle after
 the transfer, so ``cfg_valid`` can stay high through a run of words. The link
 never withdraws an offered word, not on a quiet request, nor when ``CTRL.run``
-falls. Only ``core_rst_n`` clears it. ``cfg_ready`` may be high or low in any
+falls. Only a core reset clears it (``core_rst_n``, or ``clk_rst_n``, which
+resets the core as well). ``cfg_ready`` may be high or low in any
 cycle and may rise before ``cfg_valid``. The link waits for ``cfg_ready``
 without limit, and the sequencer waits with it.
 
@@ -560,8 +568,8 @@ Core registers
 
 All core registers are 32 bits. Unknown addresses (0x17 and 0x20 to 0xFF) read
 0 and ignore writes with no error. Writes to read-only registers are ignored.
-Result registers are written by the core alone and cleared only by
-``core_rst_n``.
+Result registers are written by the core alone and cleared only by a core
+reset (``core_rst_n`` or ``clk_rst_n``).
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +808,14 @@ These rules bind the demodulator top and its host software:
   configuration word could be counted as sent but missed by the demodulator.
 - The demodulator must take an offered configuration word in finite time,
   because a switch waits for it.
-- ``clk_rst_n`` is asserted only at power-on, together with ``core_rst_n``, or
-  with ``PORT_HOLD`` set and ``quiet_ack`` seen.
+- ``clk_rst_n`` can be asserted alone in mid-traffic at the demodulator's
+  ports. It resets the core as well as the clock mux, so afterwards the host
+  waits for ``CORE_STATUS.ready``, programs the core registers again and sets
+  ``CTRL.run``. No ring packet may reach the block while ``clk_rst_n`` is
+  asserted and before the fourth ring edge after its release, because the ring
+  node's word position is held. Release 1.0 does not reset the core with it,
+  and there ``clk_rst_n`` is asserted only at power-on, together with
+  ``core_rst_n``, or with ``PORT_HOLD`` set and ``quiet_ack`` seen.
 - A ring master never breaks a packet. One request at a time on the ring is
   not required, because responses travel in place.
 - ``DWELL_GAP`` is programmed from the demodulator's delay, as given above.

@@ -499,10 +499,11 @@ Clock-tree insertion budget
 ---------------------------
 
 The core tree must have at most 0.6 ns of skew and 3.5 ns of insertion in each
-mode, from the clock port to every register and SRAM clock pin. The budget
-below is taken at the slow corner from the kit's Liberty (mean of rise and
-fall, 0.1 to 0.2 ns input slew, at the loads shown) before any tree is
-built.
+mode, from the clock port to every register and SRAM clock pin. The table
+gives the path to the latest core sink as built, measured in run R23 in mode
+``func_w`` at the slow corner, with parasitics extracted with the kit's
+maximum RC rules and without derates. Each delay includes the wire to the
+next stage.
 
 .. list-table::
    :header-rows: 1
@@ -511,44 +512,57 @@ built.
    * - stage
      - cells
      - ss delay (ns)
-   * - port buffer
-     - ``clkbuf_16`` at the pin, 50 fF
-     - 0.30
+   * - pin and port buffer
+     - specified pin driver 0.085, ``clkbuf_16`` 0.246
+     - 0.331
    * - mux
-     - ``dlclkp_4`` 0.39, ``clkinv_4`` 0.15, join ``nand2_4`` 0.19, test mux
-       ``nand2_4`` 0.18 and ``nand2_8`` 0.18
-     - 1.10
+     - leg ``dlclkp_2`` 0.297, ``clkinv_2`` 0.093, join ``nand2_2`` 0.108,
+       test mux ``nand2_4`` 0.129 and ``nand2_8`` 0.394 at 0.18 pF
+     - 1.021
    * - trunk
-     - ``clkbuf_16`` about every 0.75 mm of met3 or met4 (about 0.16 pF,
-       0.45 ns each), 0.6 ns/mm over 1.5 mm
-     - 0.90
-   * - gate and leaf
-     - ``sdlclkp_4`` at 60 fF 0.51, leaf ``clkbuf_8`` at 60 fF 0.38
-     - 0.90
-   * - sum
+     - ``clkinv_16`` beside the mux, 1.46 mm of wire to the root
+     - 0.496
+   * - root
+     - ``clkinv_8``
+     - 0.392
+   * - three levels
+     - ``clkinv_16`` 0.232, 0.296 and 0.325
+     - 0.853
+   * - leaf
+     - ``clkinv_8``
+     - 0.237
+   * - insertion
      -
-     - 3.20
-   * - reserve
-     - one further branching level or detours
-     - 0.30
+     - 3.330
+   * - left to the target
+     -
+     - 0.170
 
-The sum reaches 3.5 ns at 1.5 mm of trunk. The clock pins therefore sit at
-the middle of the north edge with the mux directly below them, the datapath
-clock gates act as the lowest tree level, and the core logic is kept in band N
-and the middle of the corridor. The outer macros turn their control edges
-toward the middle of the die, and the reserve covers the detours to their
-clock pins.
+A lane sink is reached from the mux output through its lane gate
+(``sdlclkp_4``, 0.44 ns), a balance buffer and four inverters, and arrives
+at 3.01 to 3.23 ns. The insertion is 3.337 ns in ``func_n`` and 2.883 ns in
+``shift``, and the skew is 0.467 ns in every mode.
+
+Before the tree was built, a budget from the kit's Liberty came to 3.2 ns
+with 1.5 mm of trunk, which leaves 0.3 ns for one further level or detours.
+The clock pins therefore sit at the middle of the north edge with the mux
+directly below them, and the core logic is kept in band N and the middle of
+the corridor. The outer macros turn their control edges toward the middle of
+the die, which shortens the detours to their clock pins.
 
 The ``clk_fec`` tree has at most 0.5 ns of skew and 3.0 ns of insertion. It is
 built toward 3.0 ns, within its skew budget, because the decoder's registers
 sit at that latency and the soft-bus port budgets assume the same arrival on
 both sides.
 
-The tree estimate (``scripts/tree_estimate.py``) runs on every placement. It
-takes the Manhattan wire from the clock pin through the mux to each sink at
-0.6 ns/mm, in buffer stages of 300 µm, with 0.3 ns for the port buffer,
-0.8 ns for the mux, and 0.8 ns for a datapath clock gate and leaf buffer or
-0.5 ns for a leaf buffer alone. Its figures at the slow corner are estimates:
+The tree estimate (``scripts/tree_estimate.py``) runs on every placement,
+before the tree is built. It takes the Manhattan wire from the clock pin
+through the mux to each sink at 0.6 ns/mm, in buffer stages of 300 µm, with
+0.3 ns for the port buffer, 0.8 ns for the mux, and 0.8 ns for a datapath
+clock gate and leaf buffer or 0.5 ns for a leaf buffer alone. It models the
+planned tree, with buffers along the wire and the gates at the lowest level,
+so its figures are estimates of the placement only. On the placement of R23
+it gives:
 
 .. list-table::
    :header-rows: 1
@@ -569,35 +583,46 @@ takes the Manhattan wire from the clock pin through the mux to each sink at
      -
      - 0.5
 
-About 29% of the core sinks lie more than 1.5 mm of wire from the clock
-pins, so the placement does not keep every sink within 1.5 mm as the budget
-above assumed. The farthest sink still fits 3.5 ns at 0.6 ns/mm. The script's
-mux and gate figures are 0.3 ns and 0.1 ns below those of the table above,
-and with the table's figures the latest sink would come to at most about
-3.4 ns. The tree must delay the nearest core sinks to bring the spread down to
-0.6 ns, which leaves the insertion unchanged. Skew and insertion are measured
-after the tree is built.
+The built core tree comes to 3.330 ns, 0.29 ns above the estimate, mostly
+because the mux takes 1.021 ns where the estimate allows 0.8 ns. From the mux
+output, the latest sink takes 1.978 ns in the built tree and 1.94 ns in the
+estimate. Balancing brought the spread of 1.26 ns down to a skew of
+0.467 ns. About 30% of the core sinks (1,641 of 5,489) lie more than 1.5 mm
+of wire from the clock pins.
 
 Clock trees as built
 --------------------
 
 The core tree is built by ``flow/core_tree.tcl`` as an inverter tree, since
 a clkinv_16 has about half the intrinsic delay of a clkbuf_16 at the slow
-corner. Every path from the mux output to a sink has six inverters. Trunk
-inverters beside the mux feed one root in each of five regions: the north
-band west and east of x = 1,250 µm, and the corridor with the logic south of
-it, cut at x = 1,500 µm and at the score table's west edge. Each root drives
-levels whose groups are split by straight cuts of near equal count that keep
-them compact, so that no node reaches across a macro row, and a last-level
-node drives at most five leaf inverters. A leaf serves about 22 sinks and is
-a clkinv_16 where its estimated load is over 65 fF.
+corner. Every path from the mux output to a sink has six inverters. Four
+trunk inverters beside the mux feed the roots of five regions. The north
+band, split at x = 1,250 µm, has one trunk (a clkinv_8) for both of its
+roots. The corridor with the logic south of it is cut at x = 1,500 µm and at
+the score table's west edge, and each of its three regions has a clkinv_16
+trunk of its own. Each root drives levels whose groups are split by straight
+cuts of near equal count that keep them compact, so that no node reaches
+across a macro row, and a last-level node drives at most five leaf
+inverters. A leaf serves about 22 sinks and is a clkinv_16 where its
+estimated load is over 65 fF.
 
-The lane clock gates stand beside the mux on its output, so they gate the
-true clock and their enables have a whole cycle. Below each gate, the lane's
-tree has four inverters, the first beside the gate driving the wire to the
-lane. The mux's last NAND is a nand2_8, its legs dlclkp_2 and the NAND ahead
-of the output a nand2_4, which keeps the duty-cycle distortion of mux and
-tree under 0.2 ns.
+The lane clock gates stand beside the mux on its output and gate the true
+clock. In R23 (``func_w``, slow corner, no derates) a gate's clock arrives at
+1.359 ns, and its enable is launched by core registers whose clock arrives up
+to 3.330 ns, 1.971 ns later. The enable therefore has 12.698 − 1.971 − 0.381
+= 10.346 ns less the clock-to-Q of the launching register and the gate's
+setup. From the kit's Liberty at the slow corner, the launching ``sdfrtp``
+registers take up to 0.868 ns (``sdfrtp_2`` at 20 fF), and the enable setup
+of ``sdlclkp_4`` at the mux output's 0.45 ns slew is 0.25 ns for a rising and
+0.37 ns for a falling enable. That leaves 9.10 ns for the enable logic and
+its wire. The worst enable path (lane 3, from ``u_sweep.nco_load``) uses
+5.30 ns of it, and its clock-gating setup slack is 3.93 ns, or 3.52 ns with
+the 5% derates.
+
+Below each gate, the lane's tree has four inverters, the first beside the
+gate driving the wire to the lane. The mux's last NAND is a nand2_8, its legs
+dlclkp_2 and the NAND ahead of the output a nand2_4, which keeps the
+duty-cycle distortion of mux and tree to 0.183 ns in R23 (see Duty cycle).
 
 On a trial global route of the placed tree, each region root and the first
 inverter of each lane tree are balanced: an early branch gets clock buffers
@@ -606,9 +631,12 @@ sinks nearest the latest branch's median, and then the root size that brings
 it nearest. The soft-bus tree has a buffer trunk at the pin for each stage,
 with four repeaters on the 1.4 mm feed, and is balanced to 2.8 ns with the
 5% derate. Its reset synchronizer is placed beside the stage 1 registers.
-The tree nets and the mux output are kept from every later repair, and the
-trunk, root and first-level nets are routed with twice the width and spacing
-on met3 and met4. The ring tree is left to the tree builder.
+The tree nets and the mux output are kept from every later repair. The
+north trunk, the root and first-level nets and the lane feeds are routed with
+twice the width and spacing on met3 and met4. In R23 the three south trunks,
+the longest feeds at 1.46 to 1.84 mm, have the default rule, because the
+routing step's name pattern does not match them, and their worst slew is
+0.42 ns. The ring tree is left to the tree builder.
 
 Hold ECO
 --------
@@ -622,6 +650,25 @@ soft-bus registers are kept. With nothing to repair it passes the database
 through. It writes ``final.odb``, ``final.def`` and ``final.v``, from which
 the GDS and the hand-off views are made.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 is a functional ECO on the routed 1.0 database, which make still
+builds from the released RTL and scripts. ``make eco1`` applies
+``flow/eco1.tcl`` to ``build/layout/final.odb``. The script finds the core
+reset synchronizer's reset pins and its test-mode path by query, adds one
+``and2_1`` of ``core_rst_n`` and ``clk_rst_n`` ahead of the synchronizer's
+two removal delay cells, places it in a free site beside them with every
+other cell locked, and routes the four nets at its pins. The router also
+redoes a few untouched wires when it runs on a routed block, so only those
+four nets are taken from its session, and ``scripts/splice_def.py`` gives
+every other net its 1.0 wiring back. ``flow/eco1_check.tcl`` checks the
+spliced layout and writes ``build/eco1/layout/final.*``. The sign-off
+configuration ``signoff/clinker_acq_eco1.toml`` holds the ports, the clock
+trees, the placement of every 1.0 cell, the pins, their order and the outline
+to the 1.0 layout, and bounds the change to one added cell and four rerouted
+nets. Equivalence is proved against the synthesis of the patched RTL.
+
 Duty cycle
 ----------
 
@@ -632,10 +679,16 @@ An OR join and a mux cell fall slower than they rise at the slow corner
 takes about 0.46 ns from the low phase and leaves 5.9 ns. The mux is built
 from inverting stages instead. Each stage turns a rising edge into a falling
 one, so the rise-fall difference of one stage is largely cancelled by the
-next. From the kit's Liberty at the slow corner, the path from pin to a gated
-sink (port buffer, ``dlclkp``, inverter, three NAND2, two trunk buffers,
-``sdlclkp``, leaf buffer) distorts the duty cycle by about 0.05 ns, which is an
-estimate before layout.
+next. As built, a core path has the port buffer, a ``dlclkp_2`` leg, a
+``clkinv_2``, three NAND2 and six inverters, and a lane path has the lane's
+``sdlclkp_4``, a balance buffer and four inverters after the mux. R23
+measured at most 0.183 ns of duty-cycle distortion from pin to sink
+(``func_w``, slow corner, extracted, no derates), 0.182 ns in ``func_n`` and
+0.167 ns in ``shift``. The worst sinks are the registers of the north-east
+region, where the 6.349 ns high phase of ``clk_w`` comes to 6.277 ns at the
+mux output and 6.166 ns at the sink. Of the 0.111 ns lost below the mux,
+0.081 ns is lost in the north trunk, a clkinv_8 with 1.42 mm of wire and
+0.5 ns edges, and in the root that it drives.
 
 The budget from pin to sink is 0.25 ns of duty-cycle distortion. Every mode's
 constraints set a 6.0 ns minimum pulse width on the core clock pins, so that
@@ -899,20 +952,28 @@ in reset. The outcome at the ports is given in the interface description.
    * - ``clk_rst_n``
      - mux legs, ``CLK_SEL``, ``sel_live``, ``req_w``, ``req_n``,
        ``quiet_req``, the ring node's word position, the ring-side
-       synchronizers of the leg enables, ``quiet_ack`` and ``core_up``
-     - closes both gates, then selects W with ``quiet_req`` set. Meant for
-       power-on.
+       synchronizers of the leg enables, ``quiet_ack`` and ``core_up``, and
+       every core-domain register
+     - resets the core as ``core_rst_n`` does, so ``nco_load`` and
+       ``cfg_valid`` fall at once, then closes both gates and selects W with
+       ``quiet_req`` set. The core leaves reset on the second or third core
+       clock edge after the W leg opens. In release 1.0 it leaves the core's
+       registers as they are, with its ports frozen while the clock is
+       stopped.
 
 The resets are released by ``u_core_reset_sync`` on the core clock,
 ``u_ring_reset_sync`` on the ring tree and ``u_fec_reset_sync`` on
 ``clk_fec``. Inside ``u_clock_mux``, ``u_reset_sync_w`` and ``u_reset_sync_n``
 release the legs on the raw ``clk_w`` and ``clk_n``, and ``u_reset_sync_ring``
 releases the ring-side clock-select state on the ring tree. Both enables reset
-low and the select resets to W, so the core clock runs before ``core_rst_n``
-is released. ``ring_rst_n`` leaves the clock select and the quiet request
-alone, so a ring reset never moves the core to another clock while its
-neighbours stay on the old one, and a ring reset during a switch keeps the
-core quiet.
+low and the select resets to W, so the core clock runs before the core reset
+is released. ``u_core_reset_sync`` is reset by ``core_rst_n`` and by
+``clk_rst_n``, so either pin holds the core in reset. In test mode the core
+reset bypasses it and follows ``core_rst_n`` alone, so scan keeps sole
+control of the core reset. ``ring_rst_n`` leaves the
+clock select and the quiet request alone, so a ring reset never moves the
+core to another clock while its neighbours stay on the old one, and a ring
+reset during a switch keeps the core quiet.
 
 The ring node's word position also runs on the clock-select reset and not on
 ``ring_rst_n``. It keeps counting the words of a packet that arrives while the
@@ -1322,7 +1383,10 @@ The testbench is self-checking against the reference model and is written from
 this specification and the interface description. Its symbol source models
 the demodulator's delay from an ``nco_load`` to the first symbol made with the
 new word, and restarts its carrier phase on every new NCO word. It has twelve
-runs:
+runs. The rows give the bench of release 1.1, which is the released bench with
+``eco/eco1_bench.patch`` applied. In release 1.0, ``test=resets`` asserted the
+clock reset alone only after a run had stopped, and ``test=resets_n`` not at
+all.
 
 .. list-table::
    :header-rows: 1
@@ -1350,13 +1414,25 @@ runs:
    * - ``test=resets``
      - in mode W, a core reset alone in mid-sweep with samples and symbols
        running across its release, a ring reset alone in mid-sweep that cuts
-       a packet, a packet on the first ring edge after the release, a
-       soft-bus reset alone and a clock reset alone
+       a packet, a packet on the first ring edge after the release, and a
+       soft-bus reset alone. A clock reset alone is applied once with a
+       configuration word waiting on ``cfg_ready`` low and once with
+       ``nco_load`` high, and no word or load may be taken from then until
+       ``CORE_STATUS.ready`` reads 1. No ring packet is sent before the fourth
+       ring edge after the release, where a ``RING_ID`` read must be answered
+       and a ``CORE_CMD`` refused with ``CORE_STATUS.error`` set, and once the
+       core is ready a ``CORE_CMD`` is served, the core registers, ``CLK_SEL``
+       and the ``lock_`` pins show their reset values and a rate is acquired
+       again
    * - ``test=resets_n``
      - the power-up order with a core access refused while the core is in
        reset, a core reset alone in mid-frame on ``clk_n`` with an access in
        the first cycle after the release, and a ring reset alone in mid-sweep
-       on ``clk_n``, which keeps ``CLK_SEL`` and the clock
+       on ``clk_n``, which keeps ``CLK_SEL`` and the clock. A clock reset
+       alone on ``clk_n`` follows twice, with a configuration word on offer
+       and with ``nco_load`` high, and is checked as in ``test=resets``. It
+       must also bring the live clock back to ``clk_w``, and ``HYP3``, set to
+       R = 2 for the run, must read its reset value afterwards
    * - ``test=hold``
      - ``PORT_HOLD`` in mid-sweep (quiet ports, state 7, no ``nco_load``), a
        switch to ``clk_n`` under the hold with the neighbours following, the

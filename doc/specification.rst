@@ -1522,9 +1522,11 @@ written are listed as such, and their targets are unchecked until they are.
 Mutants that no test sees
 -------------------------
 
-Four of the thirty mutants of the sign-off draw survive every run of the
+Four of the thirty mutants of the 1.0 sign-off draw survive every run of the
 testbench. Three change nothing at the ports for any input, and the fourth
-is seen only by a four-state simulator.
+is seen only by a four-state simulator. The draw of release 1.1, taken from
+the patched RTL, leaves out the ``fw_env_en[1]`` mutant and draws the other
+three again, which survive for the same reasons.
 
 .. list-table::
    :header-rows: 1
@@ -1571,6 +1573,11 @@ Sign-off names
    * - configuration
      - ``signoff/clinker_acq.toml``, including the locked
        ``signoff/clinker_acq.limits.toml``
+   * - release 1.1 configuration
+     - ``signoff/clinker_acq_eco1.toml`` (name ``clinker_acq_eco1``), with the
+       same locked limits, a ``[frozen]`` table on the 1.0 layout and the
+       goals ``cells_added`` at most 1, ``nets_rerouted`` at most 4 and
+       ``cells_moved``, ``cells_removed`` and ``cells_resized`` 0
    * - modes
      - ``func_w`` (main), ``func_n``, ``shift``
    * - corners

@@ -27,4 +27,5 @@ clinker_acq_eco1,period_ns,12.698
 clinker_acq_eco1,power_mw,112.245
 clinker_acq_eco1,setup_slack_ns,0.432767
 clinker_acq_eco1,synth_cells,37731
+clinker_acq_eco1,timed_endpoints,49182
 clinker_acq_eco1,wire_length_um,2.62258e+06

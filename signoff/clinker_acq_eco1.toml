@@ -155,9 +155,12 @@ module = "acq_lock_lane"
 text = ["score <= magnitude_sum[32] ? 32'hFFFF_FFFF : magnitude_sum[31:0];"]
 reason = "each symbol adds at most 2^14 to a component, so 65,535 symbols keep both magnitudes below 2^30 and their sum below 2^32"
 
-# What the ECO leaves alone. It adds one gate ahead of the core reset
-# synchronizer and reroutes the nets at its pins, so the netlist, the logic
-# and the base layers change, and the wires near the gate may move.
+# What the ECO leaves alone: the ports, pins, pin order and outline, which
+# the top has built on; the clock trees, whose balance 1.0 was signed off
+# with; and the place of every 1.0 cell, so that no path but those through
+# the new gate changes. It adds one gate ahead of the core reset
+# synchronizer, so the netlist and the logic change, and the gate's cell and
+# its four nets change the base layers and the wiring.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]

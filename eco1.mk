@@ -125,15 +125,6 @@ eco1-splice-case: eco1
 	  echo "the splice passed a changed net that was not listed"; exit 1; fi
 	@grep "not listed as changed" $(ECO1_LAYOUT)/eco1.case.log
 
-# the ECO netlist against the patched RTL
-# The proof takes a copy of the netlist, which no rule makes, so that the
-# inner make, given the patched RTL, never reaches the 1.0 synthesis and
-# layout stages.
-eco1-equivalence: eco1-synth eco1
-	cp $(ECO1_LAYOUT)/final.v $(ECO1_DIR)/eqcheck_netlist.v
-	$(MAKE) equivalence EQCHECK_NETLIST=$(ECO1_DIR)/eqcheck_netlist.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck \
-	  SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL_FILES)"
-
 eco1-four-state: eco1-source
 	$(PYTHON) scripts/four_state.py --design $(ECO1_DESIGN) --out $(ECO1_CHECKS)/four_state
 

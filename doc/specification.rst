@@ -1540,7 +1540,7 @@ three again, which survive for the same reasons.
        keeps the core in reset for two core edges after ``core_rst_n``
        rises, so the flag is 0 before any request. At power-up it is unknown
        until that edge, which only a four-state simulation shows (the first
-       ``SCORE_DATA`` read then times out in Poppy). The sign-off testbench
+       ``SCORE_DATA`` read then times out there). The sign-off testbench
        runs two-state, so this is a weakness of that run.
    * - ``fw_env_en[1]`` stuck at 1 in the envelope buffer's enable
      - The stuck enable adds reads of ``u_env1`` at the FFT's read address

@@ -132,7 +132,6 @@ The own checks of ``make eco1-own-checks`` then passed on the ECO database:
 
   four_state: PASS: 18621 samples of the control outputs, none unknown
   bench_runs: PASS: 12 runs as expected, 2 of them failing
-  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
   scan_shift: PASS: 8 chains, 5732 flops
   ss_100C_1v60  w_to_n         200     6.277    6.421      6.174     6.429
   switch_test: PASS: no core clock phase under 6.0 ns at 2 corners
@@ -145,7 +144,9 @@ The own checks of ``make eco1-own-checks`` then passed on the ECO database:
   splice_def: net net15 changed its pins but is not listed as changed
 
 The last line is the splice's failing case, and the model check, the pin
-order and the abstract check each failed on their bad inputs as well.
+order and the abstract check each failed on their bad inputs as well. The
+equivalence proof of the ECO netlist against the patched RTL
+(``make eco1-equivalence``, with ``scan_en`` held at 0) also passed.
 
 Before and after
 ----------------

@@ -304,3 +304,159 @@ alone, and the SRAM read budget.
        and Duty cycle sections now give the paths measured on R23.
      - ``scripts/tree_measure.py`` on R23 and the clock-gating setup of
        the lane gates in sign-off ``slack``
+
+Port behaviour at resets as built
+=================================
+
+This table covers the port behaviour at each reset alone and at the live
+clock switch in release 1.1, reviewed in the same way from the
+specification's reset and clocking sections, the interface description, the
+integration notes and the RTL with the 1.1 patch (RR-1 to RR-4). The planned
+change of release 1.2 was then reviewed from the requirements, the changed
+sections, the planned netlist change and the patched RTL of the ring
+interface, the clock mux, the configuration link and the sweep, working the
+four cases and the other combinations of the resets through it (RV-1 to
+RV-7). That review found sound: each reset alone in mode W and mode N at
+rest and in mid-traffic, ``clk_rst_n`` during a switch, with a stopped clock
+and with a ``CLK_SEL`` write during the reset, the order of the legs against
+the ring-side release, ``core_rst_n`` with ``clk_rst_n`` in both orders, scan
+control of every reset including ``overlap_rst_n``, the synchronized select
+reset used as data, the polarity of the three new gates, and the count of
+flops leaving reset (41 + 40 + 24). It did not read the testbench, the
+datapath units, the constraints or the ECO script, and simulated nothing at
+gate level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - While ``clk_rst_n`` alone is held, the word position stays at 0, so
+       every valid word is taken for a header. A write of 0x01230000 to node
+       2 arrives there as 0xA1230000 and reports success, and read data
+       passing back is changed the same way. The 1.1 integration rule
+       therefore stopped all ring traffic.
+     - serious
+     - Release 1.2 resets the word position only while the ring and
+       clock-select resets are asserted together, so it follows the packet
+       framing through either alone. The node keeps serving packets, since
+       no register behind it is then in reset: ``CLK_SEL`` leaves that reset,
+       ``PORT_HOLD`` and the mailbox registers are on ``ring_rst_n``,
+       ``CLK_STATUS`` reads the reset state, and a ``CORE_CMD`` is refused.
+       The 1.1 rule is withdrawn.
+     - bench run ``test=clock_reset_ring`` (``clk_rst_n`` alone held across
+       packets to this node and others, asserted and released at each word
+       position, every word at the ring output checked), and the adapted
+       ``test=resets``, which fail on 1.1
+   * - RR-2
+     - In mode N, ``clk_rst_n`` alone returns the select to W. On release
+       the ports reopen on ``clk_w`` while the sources and the demodulator
+       stay on ``clk_n``, and with ``clk_w`` stopped the block cannot come
+       back to N.
+     - serious
+     - ``CLK_SEL`` and ``sel_live`` leave the clock-select reset, and while
+       it holds both legs closed ``sel_live`` follows ``CLK_SEL``, so the
+       block restarts on its own clock, or on one written into ``CLK_SEL``
+       during the reset, whether the other clock runs or not. The reset sets
+       ``PORT_HOLD``, so the ports stay quiet until the host's acknowledge
+       (a write of 0) after the recovery sequence in the interface
+       description.
+     - bench runs ``test=clock_reset_mode_n`` (``clk_w`` running),
+       ``test=clock_reset_stopped`` (``clk_w`` stopped),
+       ``test=clock_reset_select`` (``CLK_SEL`` written during the reset)
+       and the adapted ``test=resets_n``, which fail on 1.1
+   * - RR-3
+     - A ring reset alone during a mailbox access clears the command
+       registers while the core samples them, so the core can read
+       ``CTRL`` or write the ``DWELL`` value into ``CTRL`` and set ``run``.
+     - moderate
+     - The mailbox command registers (direction, address, write data) have
+       no reset. They change only when a command is accepted with no access
+       in flight, so a cut access is performed as issued or not at all.
+     - bench run ``test=ring_reset_mailbox`` (``ring_rst_n`` alone at each
+       10 ns step of a mailbox access in both modes), which fails on 1.1
+   * - RR-4
+     - ``cfg_addr``, ``cfg_data`` and ``nco_word`` are cleared with
+       ``cfg_valid`` and ``nco_load``, so a reset that reaches
+       ``nco_word[12]`` before the demodulator's edge and ``nco_load`` after
+       it loads 0x106000 for 0x107000.
+     - low
+     - The three output words have no reset, so a core reset clears only
+       the strobes and a receiver takes the whole word or nothing. They are
+       undefined until the first word, and the four-state check reads
+       ``nco_word`` only with ``nco_load``, as it reads ``cfg_addr`` and
+       ``cfg_data`` with ``cfg_valid``.
+     - bench runs ``test=reset_phase_core`` and ``test=reset_phase_clock``
+       (the reset at ten phases of the receiver's clock), which fail on 1.1
+   * - RV-1
+     - An overlap of ``ring_rst_n`` and ``clk_rst_n`` during back-to-back
+       ring traffic restarts the word position at an arbitrary word, and it
+       stays out of step until a cycle with ``ring_in_valid`` low. A data
+       word can then be taken as a write to this node's ``CLK_SEL``.
+     - moderate
+     - Stated, not changed in the ECO: a framing flag would add a flop to
+       the ring tree. The overlap is the power-up reset, used only at
+       power-up, and the power-up sequence leaves one idle ring cycle before
+       the first packet. The position realigns at any idle cycle.
+     - interface description, Power-up order and Recovery after
+       ``clk_rst_n``; integration notes
+   * - RV-2
+     - The overlap of ``ring_rst_n`` and ``clk_rst_n`` in mode N returns the
+       select to W. With ``clk_w`` stopped the core never gets a clock, and
+       with it running the ports can reopen on ``clk_w`` without the host's
+       acknowledge if ``clk_rst_n`` is released first.
+     - moderate
+     - Stated as a rule: the two are asserted together only as a power-up
+       reset, with ``clk_w`` running and ``core_rst_n`` asserted, and the
+       host then runs the power-up sequence. The reset table gives the
+       overlap its own row.
+     - specification, Resets; interface description and integration notes
+   * - RV-3
+     - ``PORT_HOLD`` after power-up is not always 0: the two ring-clock
+       reset synchronizers resolve independently, so with both pins released
+       together the ring logic can leave reset one edge before the
+       clock-select logic, which sets the hold.
+     - moderate
+     - The power-up sequence ends with a write of ``PORT_HOLD`` = 0.
+     - interface description, Power-up order
+   * - RV-4
+     - During ``clk_rst_n`` a ``PORT_HOLD`` write of 0 is answered without
+       an error, but the reset sets the hold again on the next edge.
+     - moderate
+     - Stated, not changed: refusing it would need a new decode of the
+       header in the ECO. The hold is a status set by hardware while the
+       clock-select logic is in reset, and the recovery sequence clears it
+       only once the leg enable shows that logic out of reset, from which
+       point every write is taken.
+     - interface description, Recovery after ``clk_rst_n``
+   * - RV-5
+     - A ``CORE_CMD`` whose header arrives on the first or second ring edge
+       after ``core_rst_n`` falls is accepted, because ``core_up`` reaches the
+       ring through a synchronizer, and then ends with
+       ``CORE_STATUS.error``. The interface said that it was refused.
+     - low
+     - The interface description now states the two-edge window. No change,
+       since the access ends with an error and performs nothing.
+     - interface description, Each reset alone
+   * - RV-6
+     - ``clk_rst_n`` clears the leg enables asynchronously, so the last core
+       clock pulse can be cut short. The interface said that the clock
+       stops after a whole pulse.
+     - low
+     - The interface description now says that the last pulse can be cut
+       short. It reaches a core whose reset is already on its way, and the
+       registers without reset keep their values, because their enables are
+       low from the reset on. Not simulated at gate level.
+     - interface description, Each reset alone
+   * - RV-7
+     - If one ring-clock reset is released in the same instant as the other
+       is asserted, the OR of the two can give a runt reset, and the select
+       can end at either value.
+     - low
+     - Stated: the case is an overlap, handled as RV-1 and RV-2.
+     - specification, Resets

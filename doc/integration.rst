@@ -78,17 +78,24 @@ counts):
 
 #. Assert all four resets. Start ``clk_w``, ``clk_ring`` and, for the soft
    bus, ``clk_fec``.
-#. Release ``clk_rst_n`` and ``ring_rst_n`` in either order.
+#. Release ``clk_rst_n``, and ``ring_rst_n`` with it or after it.
 #. Wait until ``CLK_STATUS`` shows the W leg enabled (bit 2), or 1 µs.
 #. Release ``core_rst_n``. ``fec_rst_n`` can be released at any time.
+#. Write ``PORT_HOLD`` = 0, after at least one idle ring cycle.
 
 ``core_rst_n`` needs a running core clock to be released, because its
 synchronizer runs on the core clock. Each reset can later be asserted alone,
 with the effects listed in the interface description. ``clk_rst_n`` resets
-the core together with the clock mux, so the host sets up the core registers
-and starts acquisition again after it. Release 1.0 does not reset the core
-with ``clk_rst_n``, and there it may be asserted only at power-on, together
-with ``core_rst_n``, or with ``PORT_HOLD`` set and acknowledged.
+the core together with the clock mux and sets ``PORT_HOLD``, while the clock
+select keeps its value. After it the block opens the leg that ``CLK_SEL``
+names, the host sets up the core registers again, and the ports reopen only
+when the host clears ``PORT_HOLD``, once the neighbours run on the block's
+live clock. The interface description gives the recovery sequence. Ring
+traffic goes on through ``clk_rst_n``. Release 1.1 returns the block to W on
+``clk_rst_n`` and needs a pause of ring traffic around it, and release 1.0
+does not reset the core with ``clk_rst_n``, so there it may be asserted only
+at power-on, together with ``core_rst_n``, or with ``PORT_HOLD`` set and
+acknowledged.
 
 The block runs mode W on ``clk_w`` and mode N on ``clk_n``, switched live by a
 glitch-free mux under the ring register ``CLK_SEL``. The host switches the
@@ -119,14 +126,18 @@ Limits of the block
 - A switch needs both core clocks running until it completes. A leg whose
   clock stops while its gate is open cannot close, so a switch away from a
   stopped clock never completes and the core clock stays stopped until the
-  stopped clock runs again.
+  stopped clock runs again, or until the host writes ``CLK_SEL`` with the
+  running clock and pulses ``clk_rst_n``. The reset closes the stopped
+  clock's gate only if that clock stopped low. A clock that stops high with
+  its gate open holds the core clock high until it runs again.
+- ``ring_rst_n`` and ``clk_rst_n`` together are a power-up reset. Their
+  overlap returns the clock select to W and restarts the ring node's word
+  position, so the host uses it only at power-up, with ``clk_w`` running and
+  an idle ring cycle before the first packet.
 - ``core_rst_n`` and ``clk_rst_n`` each reset the core and drop a
   configuration word on offer. A configuration cut short in this way ends
   without its apply word (address 0x3F), and acquisition stays stopped until
   the host sets it up again.
-- ``clk_rst_n`` holds the ring node's word position, so the node takes every
-  word for a header while it is asserted. No ring packet may reach the block
-  then, nor before the fourth ring edge after the release.
 - The demodulator must take an offered configuration word in finite time,
   because the link withdraws a word only in a core reset and a switch waits
   for it.

@@ -223,10 +223,22 @@ Power-up order
 
 #. Assert all four resets. Start ``clk_w``, ``clk_ring`` and, for the soft bus,
    ``clk_fec``.
-#. Release ``clk_rst_n`` and ``ring_rst_n`` in either order.
+#. Release ``clk_rst_n``, and ``ring_rst_n`` with it or after it.
 #. Wait until ``CLK_STATUS`` shows the W leg enabled (bit 2), which takes a few
    ring cycles and a few ``clk_w`` cycles, or wait 1 µs.
 #. Release ``core_rst_n``. ``fec_rst_n`` can be released at any time.
+#. Leave ``ring_in_valid`` low for at least one cycle, then write
+   ``PORT_HOLD`` = 0.
+
+The two reset synchronizers of the ring clock resolve independently, so
+even when ``ring_rst_n`` is released with ``clk_rst_n`` there can be one ring
+edge at which the ring logic is out of reset while the clock-select logic is
+not, and that edge sets ``PORT_HOLD``. The last step clears it in every case.
+The word position starts at 0 and finds the packet framing at the first
+cycle with ``ring_in_valid`` low, so until then a data word of a packet
+already under way would be taken for a header. ``nco_word``, ``cfg_addr`` and
+``cfg_data`` have no reset and are undefined until the first ``nco_load`` and
+the first offered word.
 
 ``core_rst_n`` needs a running core clock to be released, because its
 synchronizer runs on the core clock.
@@ -245,11 +257,17 @@ Each reset alone
      - ``smp_`` and ``sym_`` are ignored. ``nco_load`` and ``cfg_valid`` are
        low, and a configuration word on offer is dropped. A core reset, by
        this pin or by ``clk_rst_n``, is the only case in which an offered
-       word is withdrawn. ``nco_word`` is 0 with no load.
+       word is withdrawn. ``nco_word``, ``cfg_addr`` and ``cfg_data`` keep
+       their values, because they have no reset, so a receiver whose edge
+       meets the reset takes either the whole word or no word.
        The ``lock_`` pins fall within four ring cycles.
        ``CORE_STATUS.ready`` reads 0 and ``CLK_STATUS.quiet_ack`` reads 1. A
        core access in progress ends with an error, and a new ``CORE_CMD`` is
-       refused. The clock, the clock select, the ring and the soft bus go on.
+       refused. A ``CORE_CMD`` whose header arrives on the first or second
+       ring edge after the assertion can still be accepted, because the ring
+       side sees the core go down through a synchronizer, and then ends with
+       ``CORE_STATUS.error``. The clock, the clock select, the ring and the
+       soft bus go on.
      - every core register holds its reset value and the sequencer is idle.
        ``CORE_STATUS.ready`` rises two or three ring cycles later. The first
        ``CORE_CMD`` whose header arrives after that is served, and one
@@ -257,8 +275,12 @@ Each reset alone
    * - ``ring_rst_n``
      - the node drops every word (``ring_out_valid`` low), so a packet on its
        way is lost. The mailbox request drops and ``busy`` clears at once. A
-       core access in flight may or may not be performed by the core, and its
-       result is lost. ``PORT_HOLD`` and the ``lock_`` pins are cleared.
+       core access in flight is performed by the core exactly as issued or not
+       at all, because the command registers behind the request (direction,
+       address, data) have no reset. It is performed for certain if the reset
+       falls more than two core clock periods plus 5 ns after the ring edge
+       that took the ``CORE_CMD`` packet's last word, because the core has
+       then sampled the request. Its result is lost. ``PORT_HOLD`` and the ``lock_`` pins are cleared.
        The clock select, the quiet request, a switch in progress and the
        core's acquisition go on.
      - a packet whose header arrived while the reset was asserted is dropped
@@ -281,19 +303,57 @@ Each reset alone
        ``nco_load`` and ``cfg_valid`` fall, a word on offer is dropped and
        ``smp_`` and ``sym_`` are ignored. A core access in progress ends with
        an error. Both legs close in a low phase of their clocks, so the core
-       clock stops after a whole pulse. ``CLK_SEL`` and the live select
-       return to W, and the quiet request is set. The ring node's word
-       position is held at a packet's start, so the node takes every word for
-       a header and answers no packet correctly. The soft bus goes on.
-     - the ring node leaves reset on the second or third ring edge and serves
-       packets from the next edge on, with ``CORE_CMD`` refused until
-       ``CORE_STATUS.ready`` reads 1. The W leg opens a few ring and
-       ``clk_w`` cycles later. The core leaves reset on the second or third
-       edge of the running core clock, with every core register at its reset
-       value and the sequencer idle, and ``CORE_STATUS.ready`` rises two or
-       three ring cycles after that. The quiet request falls once the switch
-       to W has completed and ``PORT_HOLD`` is clear. Acquisition starts
-       again when the host sets ``CTRL.run``.
+       clock stops within one cycle. The enables fall asynchronously, so the
+       last pulse can be cut short, and it reaches a core whose reset is
+       already on its way. The quiet request and ``PORT_HOLD``
+       are set. ``CLK_SEL`` keeps its value and can be written, and the live
+       select follows it. The ring node serves every packet and passes other
+       nodes' words unchanged. ``CLK_STATUS`` reads switch in progress, both
+       legs off, ``quiet_ack`` 0 and ``quiet_req`` 1, and a ``CORE_CMD`` is
+       refused. The soft bus goes on.
+     - the clock-select logic leaves reset on the second or third ring edge.
+       The leg that ``CLK_SEL`` names opens a few ring cycles and a few cycles
+       of its clock later, so the block returns to the clock it ran on, or to
+       the one written into ``CLK_SEL`` during the reset, whether the other
+       clock runs or not. The core leaves reset on the second or third edge
+       of the running core clock, with every core register at its reset value
+       and the sequencer idle, and ``CORE_STATUS.ready`` rises two or three
+       ring cycles after that. The ports stay quiet until the host clears
+       ``PORT_HOLD``, as the recovery sequence below describes.
+
+Recovery after ``clk_rst_n``
+----------------------------
+
+``clk_rst_n`` is held low for at least three ring cycles. The sequence is the
+same in mode W and mode N:
+
+#. To change the clock, or to leave a switch that cannot complete because a
+   clock has stopped, write ``CLK_SEL`` with the wanted clock before
+   releasing ``clk_rst_n``. Otherwise leave it.
+#. Release ``clk_rst_n``. Ring packets may reach the block at any time.
+#. Wait until ``CLK_STATUS`` shows the leg that ``CLK_SEL`` names enabled
+   (bit 2 for W, bit 3 for N) and ``CORE_STATUS.ready`` reads 1.
+#. Program the core registers again through the mailbox.
+#. Once the sample source, the symbol source and the demodulator run on the
+   block's live clock, write ``PORT_HOLD`` = 0 and set ``CTRL.run``.
+   Acquisition starts from the first hypothesis.
+
+Until the host clears ``PORT_HOLD`` no port transfer takes place. The
+clock-select reset sets ``PORT_HOLD`` on every ring edge until the
+clock-select logic leaves reset, on the second or third ring edge after
+``clk_rst_n`` rises. A write of 0 whose last word arrives from the fourth
+edge on is taken. One arriving earlier is answered without an error, but it
+may be overridden, so the host clears the hold only in step 5, when the leg
+enable shows that the clock-select logic has long left reset.
+
+``ring_rst_n`` and ``clk_rst_n`` are asserted together only as a power-up
+reset, with ``clk_w`` running and ``core_rst_n`` asserted, followed by the
+power-up sequence. Otherwise one of them is released before the other is
+asserted. An overlap of the two returns ``CLK_SEL`` and the live select to W,
+leaves ``PORT_HOLD`` at 0 or 1 depending on which is released first, and
+restarts the word position, which finds the packet framing at the next cycle
+with ``ring_in_valid`` low. If one is released in the same instant as the
+other is asserted, the select can end at either value.
 
 Sample and symbol inputs
 ========================
@@ -335,7 +395,8 @@ which ``cfg_valid`` rises until that edge, ``cfg_valid``, ``cfg_addr`` and
 the transfer, so ``cfg_valid`` can stay high through a run of words. The link
 never withdraws an offered word, not on a quiet request, nor when ``CTRL.run``
 falls. Only a core reset clears it (``core_rst_n``, or ``clk_rst_n``, which
-resets the core as well). ``cfg_ready`` may be high or low in any
+resets the core as well). The reset clears ``cfg_valid`` alone, and
+``cfg_addr`` and ``cfg_data`` keep their values. ``cfg_ready`` may be high or low in any
 cycle and may rise before ``cfg_valid``. The link waits for ``cfg_ready``
 without limit, and the sequencer waits with it.
 
@@ -384,7 +445,8 @@ Packets
 A packet is three 16-bit words on three consecutive cycles with
 ``ring_in_valid`` high. The word position counts consecutive valid cycles
 modulo 3, and any cycle with ``ring_in_valid`` low returns it to 0. It is reset
-by ``clk_rst_n`` only, so it keeps counting through a ring reset. Packets may
+only while ``ring_rst_n`` and ``clk_rst_n`` are asserted together, so it keeps
+counting through either reset alone. Packets may
 follow back to back. A master must never break a packet, because the word
 after a gap is taken as a header.
 
@@ -441,7 +503,7 @@ Ring registers
    * - 0x01
      - ``CLK_SEL``
      - RW
-     - 0 (``clk_rst_n``)
+     - 0 (power-up)
      - [0] sel, requested core clock: 0 ``clk_w``, 1 ``clk_n``
    * - 0x02
      - ``CLK_STATUS``
@@ -453,7 +515,7 @@ Ring registers
    * - 0x03
      - ``PORT_HOLD``
      - RW
-     - 0
+     - 0, 1 (``clk_rst_n``)
      - [0] hold: ports quiet and acquisition held while set
    * - 0x04
      - ``CORE_ADDR``
@@ -488,7 +550,10 @@ Ring registers
      - [0] searching, [1] rate, [2] locked, [3] failed, as the ``lock_`` pins
 
 Addresses 0x0A to 0xFF are unknown. All ring registers except ``CLK_SEL`` are
-reset by ``ring_rst_n``.
+reset by ``ring_rst_n``. ``CLK_SEL`` and the live select are reset only while
+``ring_rst_n`` and ``clk_rst_n`` are asserted together, as at power-up.
+``clk_rst_n`` sets ``PORT_HOLD``, and a write of 0 clears it only once the
+clock-select logic has left reset.
 
 Clock select and port hold
 --------------------------
@@ -499,14 +564,15 @@ switch is in progress (``CLK_STATUS`` bit 1). The block raises its quiet
 request whenever ``PORT_HOLD`` is set or a switch is in progress. While the
 core is quiet it ignores ``smp_`` and ``sym_``, keeps ``nco_load`` low,
 completes a configuration word that it has already offered, offers no new
-word and holds the sequencer (``STATUS`` state 7). The core acknowledges
+word and holds a running sequencer (``STATUS`` state 7). The core acknowledges
 quiet once its sequencer has stopped searching and ``cfg_valid`` and
 ``nco_load`` have been seen low.
 ``sel_live`` takes the requested value only when the previous switch has
 completed and the core has acknowledged quiet. A quiet request raised after
 an earlier one has ended waits until the core has dropped its acknowledge (or
 is in reset) and 16 ring cycles have passed. The quiet request is set by
-``clk_rst_n`` and kept through a ring reset.
+``clk_rst_n`` and kept through a ring reset. While ``clk_rst_n`` holds both
+legs closed, the live select takes the value of ``CLK_SEL``.
 
 When the quiet request falls, that is when the switch has completed and
 ``PORT_HOLD`` is clear, the ports reopen and, if ``CTRL.run`` is 1, acquisition
@@ -728,9 +794,10 @@ Acquisition control
 -------------------
 
 With ``CTRL.run`` at 1, the block walks the hypotheses of the live mode, sends
-the configuration for the first that passes and sweeps the carrier. A quiet
-request in any state, including locked and failed, puts the sequencer in hold
-(``STATUS`` state 7), and when the quiet request ends acquisition restarts
+the configuration for the first that passes and sweeps the carrier. With
+``run`` at 1, a quiet request in any state, including locked and failed, puts
+the sequencer in hold (``STATUS`` state 7), while an idle sequencer stays idle
+(state 0), and when the quiet request ends acquisition restarts
 from the first hypothesis of the live mode. Clearing ``run`` returns it to
 idle. The rate, locked and failed bits of ``STATUS``, and with them
 ``lock_rate``, ``lock_locked`` and ``lock_failed``, are kept during hold and
@@ -799,7 +866,10 @@ These rules bind the demodulator top and its host software:
 - Both core clocks must run until a switch has completed (``CLK_STATUS`` bit
   1 low). A leg whose clock stops while its gate is open cannot close, so a
   switch away from a stopped clock never completes and the core clock stays
-  stopped. This is a limit of the block.
+  stopped. This is a limit of the block. The host brings such a block back
+  by writing ``CLK_SEL`` with the running clock and pulsing ``clk_rst_n``,
+  provided that the stopped clock stopped low. A clock that stops high with
+  its gate open holds the core clock high until it runs again.
 - The host sets ``PORT_HOLD`` before it switches the clock of any block,
   switches every block, waits until each shows its switch completed, and
   clears ``PORT_HOLD`` only after the last block has switched. The ports stay
@@ -809,13 +879,14 @@ These rules bind the demodulator top and its host software:
 - The demodulator must take an offered configuration word in finite time,
   because a switch waits for it.
 - ``clk_rst_n`` can be asserted alone in mid-traffic at the demodulator's
-  ports. It resets the core as well as the clock mux, so afterwards the host
-  waits for ``CORE_STATUS.ready``, programs the core registers again and sets
-  ``CTRL.run``. No ring packet may reach the block while ``clk_rst_n`` is
-  asserted and before the fourth ring edge after its release, because the ring
-  node's word position is held. Release 1.0 does not reset the core with it,
-  and there ``clk_rst_n`` is asserted only at power-on, together with
-  ``core_rst_n``, or with ``PORT_HOLD`` set and ``quiet_ack`` seen.
+  ports. It resets the core as well as the clock mux and sets ``PORT_HOLD``,
+  so afterwards the host follows the recovery sequence above. Ring traffic
+  needs no pause around it. In release 1.1 it returned the block to W and
+  left ``PORT_HOLD`` alone, and no ring packet could reach the block while it
+  was asserted or before the fourth ring edge after its release. Release 1.0
+  does not reset the core with it, and there ``clk_rst_n`` is asserted only at
+  power-on, together with ``core_rst_n``, or with ``PORT_HOLD`` set and
+  ``quiet_ack`` seen.
 - A ring master never breaks a packet. One request at a time on the ring is
   not required, because responses travel in place.
 - ``DWELL_GAP`` is programmed from the demodulator's delay, as given above.

@@ -669,6 +669,37 @@ trees, the placement of every 1.0 cell, the pins, their order and the outline
 to the 1.0 layout, and bounds the change to one added cell and four rerouted
 nets. Equivalence is proved against the synthesis of the patched RTL.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 is a functional ECO on the routed 1.1 database, which make still
+builds from the released RTL and scripts and the 1.1 patches. ``make eco2``
+applies ``flow/eco2.tcl`` to ``build/eco1/layout/final.odb``. The script finds
+the ring interface's registers and the two reset branches by query and makes
+the netlist change of the 1.2 patch:
+
+* an ``or2_1`` of the ring and clock-select resets drives the reset pins of
+  the word position, ``CLK_SEL`` and ``sel_live``,
+* a ``mux2_1`` ahead of ``sel_live`` takes ``CLK_SEL`` while the clock-select
+  reset is asserted,
+* an ``or2b_1`` ahead of ``PORT_HOLD`` sets it during that reset,
+* tie cells hold the reset pins of the 105 flops that leave reset (the
+  mailbox command, ``cfg_addr``, ``cfg_data`` and ``nco_word``) high. Where a
+  whole branch of a reset tree serves only such flops, its top buffer takes
+  the tie and the branch keeps its cells and wires, so that no 1.1 cell is
+  left driving nothing.
+
+The new cells go into free sites beside their loads with every other cell
+locked. Only the nets whose pins changed are routed again, and every other
+wire is held fixed while the router runs, so it keeps the 1.1 wiring exactly.
+``scripts/compare_wiring.py`` checks that net by net. No flop is added, and
+the scan chains, the clock trees and the soft-bus registers are unchanged.
+The sign-off configuration ``signoff/clinker_acq_eco2.toml`` holds the ports,
+the clock trees, the placement of every 1.1 cell, the pins, their order and
+the outline to the 1.1 layout, and bounds the change to the cells and nets
+above. Equivalence is proved against the synthesis of the RTL with both
+patches.
+
 Duty cycle
 ----------
 
@@ -941,45 +972,74 @@ in reset. The outcome at the ports is given in the interface description.
        ``cfg_valid`` are low while it is asserted. The clock, the clock
        select and the ring domain are untouched.
    * - ``ring_rst_n``
-     - ring node except its word position, mailbox, ``PORT_HOLD``,
-       ``lock_`` outputs
+     - ring node except its word position, mailbox except its command
+       registers, ``PORT_HOLD``, ``lock_`` outputs
      - drops every ring word while asserted, and clears a pending mailbox
-       access and the port hold. The clock select, the quiet request and the
-       core keep running.
+       request and the port hold. The command that the core may be sampling
+       stays as issued. The clock select, the quiet request and the core keep
+       running.
    * - ``fec_rst_n``
      - soft-bus valid bits
      - clears both valid bits. The data bits are not reset.
    * - ``clk_rst_n``
-     - mux legs, ``CLK_SEL``, ``sel_live``, ``req_w``, ``req_n``,
-       ``quiet_req``, the ring node's word position, the ring-side
+     - mux legs, ``req_w``, ``req_n``, ``quiet_req``, the ring-side
        synchronizers of the leg enables, ``quiet_ack`` and ``core_up``, and
-       every core-domain register
+       every core-domain register. Sets ``PORT_HOLD``
      - resets the core as ``core_rst_n`` does, so ``nco_load`` and
-       ``cfg_valid`` fall at once, then closes both gates and selects W with
-       ``quiet_req`` set. The core leaves reset on the second or third core
-       clock edge after the W leg opens. In release 1.0 it leaves the core's
-       registers as they are, with its ports frozen while the clock is
-       stopped.
+       ``cfg_valid`` fall at once, then closes both gates with ``quiet_req``
+       and ``PORT_HOLD`` set, while ``sel_live`` follows ``CLK_SEL``. The leg
+       that ``CLK_SEL`` names opens after the release, and the core leaves
+       reset on its second or third edge. The ports stay quiet until the host
+       clears ``PORT_HOLD``. The ring node goes on serving packets.
+   * - ``ring_rst_n`` and ``clk_rst_n`` together
+     - all of the above, and ``CLK_SEL``, ``sel_live`` and the ring node's
+       word position
+     - the power-up reset of the ring and clock-select logic. The select
+       returns to W.
 
 The resets are released by ``u_core_reset_sync`` on the core clock,
 ``u_ring_reset_sync`` on the ring tree and ``u_fec_reset_sync`` on
 ``clk_fec``. Inside ``u_clock_mux``, ``u_reset_sync_w`` and ``u_reset_sync_n``
 release the legs on the raw ``clk_w`` and ``clk_n``, and ``u_reset_sync_ring``
 releases the ring-side clock-select state on the ring tree. Both enables reset
-low and the select resets to W, so the core clock runs before the core reset
-is released. ``u_core_reset_sync`` is reset by ``core_rst_n`` and by
+low and the select resets to W at power-up, so the core clock runs before the
+core reset is released. ``u_core_reset_sync`` is reset by ``core_rst_n`` and by
 ``clk_rst_n``, so either pin holds the core in reset. In test mode the core
 reset bypasses it and follows ``core_rst_n`` alone, so scan keeps sole
-control of the core reset. ``ring_rst_n`` leaves the
+control of the core reset. ``ring_rst_n`` alone leaves the
 clock select and the quiet request alone, so a ring reset never moves the
 core to another clock while its neighbours stay on the old one, and a ring
-reset during a switch keeps the core quiet.
+reset during a switch keeps the core quiet. Both resets together are the
+power-up reset of the ring and clock-select logic, and the host uses them
+together only at power-up.
 
-The ring node's word position also runs on the clock-select reset and not on
-``ring_rst_n``. It keeps counting the words of a packet that arrives while the
-ring reset is asserted, so such a packet is dropped whole after the release.
-Its data words are neither forwarded nor taken for a header, and the next
-packet is served normally.
+The ring node's word position, ``CLK_SEL`` and ``sel_live`` are reset by
+``overlap_rst_n``, the OR of the synchronized ring and clock-select resets,
+which is asserted only while both are. The position keeps counting the words
+of a packet through either reset alone. A packet that arrives while the ring
+reset is asserted is dropped whole after the release, with its data words
+neither forwarded nor taken for a header. Through ``clk_rst_n`` alone the
+node serves every packet and passes other nodes' words unchanged. After an
+overlap the position starts at 0 and finds the packet framing at the first
+cycle with ``ring_in_valid`` low. The OR cannot glitch into a reset unless
+one reset is released in the same instant as the other is asserted, which
+can leave the select at either value and is treated as an overlap.
+
+While the clock-select reset is asserted, ``sel_live`` takes ``CLK_SEL`` on
+every ring edge and ``PORT_HOLD`` is set on every ring edge. Both legs are
+held closed then, so the live select can change without a switch, and the
+block restarts on the clock that ``CLK_SEL`` names with its ports quiet until
+the host has brought the neighbours to that clock and cleared the hold. Both
+registers take the synchronized reset as data. It falls asynchronously, so
+the first edge after the assertion may resolve either way, and the next edge
+sets the value. ``clk_rst_n`` is held for at least three ring cycles.
+
+The mailbox command registers (direction, address and write data) and the
+output words ``cfg_addr``, ``cfg_data`` and ``nco_word`` have no reset. The
+command changes only when a command is accepted, with no access in flight,
+so a ring reset never changes what the core samples. A core reset clears
+``cfg_valid`` and ``nco_load`` alone, so a receiver whose edge meets the
+reset takes the whole word or nothing.
 
 Scan
 ====

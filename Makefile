@@ -319,3 +319,4 @@ include views.mk
 
 # release 1.1, the functional ECO on the 1.0 block
 include eco1.mk
+include eco2.mk

@@ -128,7 +128,7 @@ module four_state_tb;
     if (armed) begin
       samples++;
       if ($isunknown(nco_load)) unknown("nco_load", $sformatf("%h", nco_load));
-      if ($isunknown(nco_word)) unknown("nco_word", $sformatf("%h", nco_word));
+      if (nco_load === 1'b1 && $isunknown(nco_word)) unknown("nco_word", $sformatf("%h", nco_word));
       if ($isunknown(cfg_valid)) unknown("cfg_valid", $sformatf("%h", cfg_valid));
       if (cfg_valid === 1'b1 && $isunknown(cfg_addr)) unknown("cfg_addr", $sformatf("%h", cfg_addr));
       if (cfg_valid === 1'b1 && $isunknown(cfg_data)) unknown("cfg_data", $sformatf("%h", cfg_data));

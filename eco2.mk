@@ -107,10 +107,10 @@ eco2-views-update: eco2-views
 	mkdir -p $(ECO2_VIEWS)
 	cp $(ECO2_LAYOUT)/handoff/$(TOP)_*_*.lib $(ECO2_VIEWS)/
 
-# The new bench runs on the 1.1 RTL must fail, each with its own check's
-# message, while every other run still passes there.
+# The runs that hold the new checks must fail on the 1.1 RTL, each with every
+# message listed for it, while every other run still passes there.
 eco2-bench-1.1: $(ECO2_DIR)/bench_1.1/patched
-	$(PYTHON) scripts/bench_runs.py --design $(ECO2_DESIGN) --source $(ECO2_DIR)/bench_1.1 \
+	$(PYTHON) scripts/bench_runs.py --design design.json --source $(ECO2_DIR)/bench_1.1 \
 	  --out $(ECO2_DIR)/bench_1.1/runs --expect-fail tests/cases/eco2_bench_1.1.expected
 
 # the wiring comparison must fail when a changed net is left off its list

@@ -349,10 +349,10 @@ gate level.
        ``PORT_HOLD`` and the mailbox registers are on ``ring_rst_n``,
        ``CLK_STATUS`` reads the reset state, and a ``CORE_CMD`` is refused.
        The 1.1 rule is withdrawn.
-     - bench run ``test=clock_reset_ring`` (``clk_rst_n`` alone held across
-       packets to this node and others, asserted and released at each word
-       position, every word at the ring output checked), and the adapted
-       ``test=resets``, which fail on 1.1
+     - bench run ``test=resets``: its clock-reset part (``clk_rst_n`` alone
+       held across packets to this node and others, asserted and released at
+       each word position, every word at the ring output checked) and its
+       1.1 checks, which now send packets through the reset, fail on 1.1
    * - RR-2
      - In mode N, ``clk_rst_n`` alone returns the select to W. On release
        the ports reopen on ``clk_w`` while the sources and the demodulator
@@ -366,10 +366,9 @@ gate level.
        ``PORT_HOLD``, so the ports stay quiet until the host's acknowledge
        (a write of 0) after the recovery sequence in the interface
        description.
-     - bench runs ``test=clock_reset_mode_n`` (``clk_w`` running),
-       ``test=clock_reset_stopped`` (``clk_w`` stopped),
-       ``test=clock_reset_select`` (``CLK_SEL`` written during the reset)
-       and the adapted ``test=resets_n``, which fail on 1.1
+     - bench run ``test=resets_n``: its parts with ``clk_w`` running, with
+       ``clk_w`` stopped and with ``CLK_SEL`` written during the reset, and
+       its 1.1 checks, fail on 1.1
    * - RR-3
      - A ring reset alone during a mailbox access clears the command
        registers while the core samples them, so the core can read
@@ -378,8 +377,9 @@ gate level.
      - The mailbox command registers (direction, address, write data) have
        no reset. They change only when a command is accepted with no access
        in flight, so a cut access is performed as issued or not at all.
-     - bench run ``test=ring_reset_mailbox`` (``ring_rst_n`` alone at each
-       10 ns step of a mailbox access in both modes), which fails on 1.1
+     - bench run ``test=mailbox``: its ring-reset part (``ring_rst_n`` alone
+       at 24 points of a mailbox access in each mode, 10 ns apart around the
+       point where the core samples the request) fails on 1.1
    * - RR-4
      - ``cfg_addr``, ``cfg_data`` and ``nco_word`` are cleared with
        ``cfg_valid`` and ``nco_load``, so a reset that reaches
@@ -391,8 +391,9 @@ gate level.
        undefined until the first word, and the four-state check reads
        ``nco_word`` only with ``nco_load``, as it reads ``cfg_addr`` and
        ``cfg_data`` with ``cfg_valid``.
-     - bench runs ``test=reset_phase_core`` and ``test=reset_phase_clock``
-       (the reset at ten phases of the receiver's clock), which fail on 1.1
+     - bench runs ``test=resets`` and ``test=backpressure``: their parts
+       that assert ``core_rst_n`` or ``clk_rst_n`` at four phases of the
+       receiver's clock and one after its edge fail on 1.1
    * - RV-1
      - An overlap of ``ring_rst_n`` and ``clk_rst_n`` during back-to-back
        ring traffic restarts the word position at an arbitrary word, and it

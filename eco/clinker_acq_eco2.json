@@ -111,14 +111,7 @@
       "+test=registers",
       "+test=mailbox",
       "+test=sweep",
-      "+test=last_step",
-      "+test=clock_reset_ring",
-      "+test=clock_reset_mode_n",
-      "+test=clock_reset_stopped",
-      "+test=clock_reset_select",
-      "+test=ring_reset_mailbox",
-      "+test=reset_phase_core",
-      "+test=reset_phase_clock"
+      "+test=last_step"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Builds the testbench from a tree of sources and runs every run of design.json.
 
-Runs named in the expectations file must fail and print their message there;
+Runs named in the expectations file must fail and print each of their messages there;
 every other run must pass.
 """
 import argparse
@@ -42,7 +42,7 @@ if args.expect_fail:
         run, separator, message = line.partition(":")
         if not separator or not message.strip():
             sys.exit(f"bench_runs: unparsed line in {args.expect_fail}: {line}")
-        expected[run.strip()] = message.strip()
+        expected.setdefault(run.strip(), []).append(message.strip())
 
 kit = Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 bench = design["bench"]
@@ -84,14 +84,17 @@ for name, words in zip(names, runs):
     passed = (result is not None and result.returncode == 0 and verdicts and verdicts[-1] == "BENCH PASS"
               and "BENCH FAIL" not in verdicts)
     if name in expected:
-        lines = [line for line in text.splitlines() if expected[name] in line]
-        if passed or not lines:
-            print(f"bench_runs: {name}: MISS, expected to fail with '{expected[name]}', see {log_path}")
+        found = {message: [line for line in text.splitlines() if message in line] for message in expected[name]}
+        missing = [message for message, lines in found.items() if not lines]
+        if passed or missing:
+            wanted = "' and '".join(missing or expected[name])
+            print(f"bench_runs: {name}: MISS, expected to fail with '{wanted}', see {log_path}")
             misses += 1
         else:
             print(f"bench_runs: {name}: fails as expected")
-            for line in lines[:3]:
-                print(f"  {line}")
+            for lines in found.values():
+                for line in lines[:2]:
+                    print(f"  {line}")
     elif passed:
         print(f"bench_runs: {name}: passes")
     else:

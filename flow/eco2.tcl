@@ -9,6 +9,15 @@ set_route_adjustments
 set_cell_rules
 keep_clock_trees
 
+# The 1.1 database was read back from a DEF and holds no supply rules, so
+# new cells and fill would be left off the supplies.
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+
 # start state
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -418,6 +427,17 @@ check_placement
 set faults [check_wiring]
 if {$faults > 0} {
   fail "$faults wiring faults"
+}
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  fail "[llength $floating] supply pins on no supply net: [lrange $floating 0 9]"
 }
 set violations [route_and_count $drc_report -check_only]
 puts "layout: router violations $violations after fill"

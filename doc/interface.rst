@@ -619,8 +619,11 @@ counts as finished only after the synchronized acknowledge has been low for
        have been performed in the core. A read's data is dropped, and
        ``CORE_RDATA`` is unchanged
    * - after an error
-     - busy stays set until the core's acknowledge has been seen low for 16
-       ring cycles
+     - busy clears once the core's acknowledge has been seen low for 16 ring
+       cycles since it was last high, which is on the next ring edge when the
+       core has not acknowledged. An acknowledge that arrives after the error
+       restarts that count, and a ``CORE_CMD`` before it ends is refused with
+       the error bit
    * - ``ring_rst_n`` during an access
      - see the reset table: busy clears at once, and new commands are
        refused until the mailbox has settled

@@ -1586,7 +1586,13 @@ Four of the thirty mutants of the 1.0 sign-off draw survive every run of the
 testbench. Three change nothing at the ports for any input, and the fourth
 is seen only by a four-state simulator. The draw of release 1.1, taken from
 the patched RTL, leaves out the ``fw_env_en[1]`` mutant and draws the other
-three again, which survive for the same reasons.
+three again, which survive for the same reasons. The draw of release 1.2
+adds one in the averager's bin tags, which is equivalent, and the table
+gives the reason for each. Of the twenty mutants in control logic drawn for
+1.2, one is equivalent (the sweep's dwell increment loaded one edge late,
+which no retune reads before the load) and one changes bit 16 of
+``FRAME_COUNT``, which moves only after 65,536 frames, about 6.8 s of
+simulated time and several hours of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1613,6 +1619,11 @@ three again, which survive for the same reasons.
        weights summing to R^4 = 2^8, and every envelope value is at most
        2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
        0, both clamp flags are 0 and ``cic_data`` is unchanged.
+   * - the averager's ``tag_last`` bit 2 set at a hypothesis start
+     - ``tag_last`` is read only through ``write_last``, the AND of
+       ``tag_valid[3]`` and ``tag_last[3]``. The set bit reaches bit 3 one
+       edge after the hypothesis start, when ``tag_valid[3]`` holds the
+       cleared ``tag_valid[2]``, and it is shifted out on the next edge.
    * - lane 3's ``phase_increment`` reloaded on every enabled edge
      - The reload value depends only on the sequencer's lane step register,
        which loads on the edge that starts a sweep or clears in a core reset,
@@ -1637,6 +1648,11 @@ Sign-off names
      - ``signoff/clinker_acq_eco1.toml`` (name ``clinker_acq_eco1``), with the
        same locked limits, a ``[frozen]`` table on the 1.0 layout and the
        goals ``cells_added`` at most 1, ``nets_rerouted`` at most 4 and
+       ``cells_moved``, ``cells_removed`` and ``cells_resized`` 0
+   * - release 1.2 configuration
+     - ``signoff/clinker_acq_eco2.toml`` (name ``clinker_acq_eco2``), with the
+       same locked limits, a ``[frozen]`` table on the 1.1 layout and the
+       goals ``cells_added`` at most 12, ``nets_rerouted`` at most 39 and
        ``cells_moved``, ``cells_removed`` and ``cells_resized`` 0
    * - modes
      - ``func_w`` (main), ``func_n``, ``shift``

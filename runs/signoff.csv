@@ -29,3 +29,18 @@ clinker_acq_eco1,setup_slack_ns,0.432767
 clinker_acq_eco1,synth_cells,37731
 clinker_acq_eco1,timed_endpoints,49182
 clinker_acq_eco1,wire_length_um,2.62258e+06
+clinker_acq_eco2,bench_frame_cycles,8192
+clinker_acq_eco2,bench_retune_cycles,8
+clinker_acq_eco2,cell_area_um2,501471
+clinker_acq_eco2,core_area_um2,4.97088e+06
+clinker_acq_eco2,die_area_um2,5.08432e+06
+clinker_acq_eco2,excepted_endpoints,1922
+clinker_acq_eco2,exceptions,47
+clinker_acq_eco2,hold_slack_ns,0.050905
+clinker_acq_eco2,max_delays_ns,88.809
+clinker_acq_eco2,period_ns,12.698
+clinker_acq_eco2,power_mw,112.248
+clinker_acq_eco2,setup_slack_ns,0.432767
+clinker_acq_eco2,synth_cells,38130
+clinker_acq_eco2,timed_endpoints,48867
+clinker_acq_eco2,wire_length_um,2.62296e+06

@@ -31,6 +31,8 @@ step model make model-check
 step function signoff run signoff/clinker_acq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step eco1-function bash -c "make eco1-source && signoff run signoff/clinker_acq_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco1-function"
 step eco1-bench-1.0 make eco1-bench-1.0
+step eco2-function bash -c "make eco2-source && signoff run signoff/clinker_acq_eco2.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco2-function"
+step eco2-bench-1.1 make eco2-bench-1.1
 step flow make ci-flow
 step equivalence make equivalence
 step early signoff run signoff/clinker_acq.toml -j 8 --early build/layout/5_detail_place.def --out build/ci/signoff-early

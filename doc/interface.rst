@@ -280,9 +280,9 @@ Each reset alone
        address, data) have no reset. It is performed for certain if the reset
        falls more than two core clock periods plus 5 ns after the ring edge
        that took the ``CORE_CMD`` packet's last word, because the core has
-       then sampled the request. Its result is lost. ``PORT_HOLD`` and the ``lock_`` pins are cleared.
-       The clock select, the quiet request, a switch in progress and the
-       core's acquisition go on.
+       then sampled the request. Its result is lost. ``PORT_HOLD`` and the
+       ``lock_`` pins are cleared. The clock select, the quiet request, a
+       switch in progress and the core's acquisition go on.
      - a packet whose header arrived while the reset was asserted is dropped
        whole, and its remaining words are neither forwarded nor taken for a
        header. A header sampled on the edge after the node leaves reset, and
@@ -305,8 +305,8 @@ Each reset alone
        an error. Both legs close in a low phase of their clocks, so the core
        clock stops within one cycle. The enables fall asynchronously, so the
        last pulse can be cut short, and it reaches a core whose reset is
-       already on its way. The quiet request and ``PORT_HOLD``
-       are set. ``CLK_SEL`` keeps its value and can be written, and the live
+       already on its way. The quiet request and ``PORT_HOLD`` are set.
+       ``CLK_SEL`` keeps its value and can be written, and the live
        select follows it. The ring node serves every packet and passes other
        nodes' words unchanged. ``CLK_STATUS`` reads switch in progress, both
        legs off, ``quiet_ack`` 0 and ``quiet_req`` 1, and a ``CORE_CMD`` is

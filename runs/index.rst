@@ -5,9 +5,10 @@ Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
 Its rows named ``clinker_acq`` were written on the layout of R23, and those
-named ``clinker_acq_eco1`` on the 1.1 ECO of R24, each by a run of the size,
-bench, placement, routing, power, slack, SDC, exception and goal checks of its
-configuration. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
+named ``clinker_acq_eco1`` on the 1.1 ECO of R24 and those named
+``clinker_acq_eco2`` on the 1.2 ECO of R25, each by a run of the size, bench,
+placement, routing, power, slack, SDC, exception and goal checks of its
+configuration (with the constraint check for the two ECOs). Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
 SRAM views are estimates.
@@ -136,7 +137,7 @@ SRAM views are estimates.
      - 501,410
      - ``r20_r23_signoff.rst``
    * - R24
-     - R24_COMMIT
+     - 6fc43e5
      - release 1.1 ECO on the R23 block, whole sign-off of its own configuration with the release bars, own checks
      - +0.433 (func_w, ss)
      - 0
@@ -145,3 +146,13 @@ SRAM views are estimates.
      - 0
      - 501,412
      - ``r24_release_1_1.rst``
+   * - R25
+     - 56e504a
+     - release 1.2 ECO on the R24 block, whole sign-off of its own configuration with the release bars, own checks
+     - +0.433 (func_w, ss)
+     - 0
+     - +0.051 (ff)
+     - 0 (detailed route)
+     - 0
+     - 501,471
+     - ``r25_release_1_2.rst``

@@ -191,7 +191,6 @@ The own checks of ``make eco2-own-checks`` on the 1.2 database:
 
   four_state: PASS: 18621 samples of the control outputs, none unknown
   bench_runs: PASS: 12 runs as expected, 4 of them failing
-  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
   compare_wiring: net _33504_ changed but is not listed as changed
   scan_shift: PASS: 8 chains, 5732 flops
   ss_100C_1v60  w_to_n         200     6.277    6.421      6.174     6.429
@@ -203,10 +202,10 @@ The own checks of ``make eco2-own-checks`` on the 1.2 database:
   soft bus: 258 registers, unchanged
   model_check: PASS: 9 models
 
-The equivalence line is the proof of the ECO netlist against the synthesis
-of the RTL with both patches (``make eco2-equivalence``), and the
-``compare_wiring`` line is the comparison's failing case, with the first
-changed net left off its list. The model check, the pin order and the
+The proof of the ECO netlist against the synthesis of the RTL with both
+patches (``make eco2-equivalence``, with ``scan_en`` held at 0) passed as
+well. The ``compare_wiring`` line is the comparison's failing case, with the
+first changed net left off its list. The model check, the pin order and the
 abstract check each failed on their bad inputs as well.
 
 CI

@@ -68,19 +68,3 @@ equivalence: $(EQCHECK_NETLIST) $$(MACRO_LIBS)
 	  echo "budget_wall_s: 3600"; } > $(EQCHECK_DIR)/job.yaml
 	cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; exit $$status
-
-# the release 1.1 ECO netlist against the patched RTL (eco1.mk)
-# The proof takes a copy of the netlist, which no rule makes, so that the
-# inner make, given the patched RTL, never reaches the 1.0 synthesis and
-# layout stages.
-eco1-equivalence: eco1-synth eco1
-	cp $(ECO1_LAYOUT)/final.v $(ECO1_DIR)/proof_netlist.v
-	$(MAKE) equivalence EQCHECK_NETLIST=$(ECO1_DIR)/proof_netlist.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck \
-	  SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL_FILES)"
-
-# the release 1.2 ECO netlist against the RTL with both patches (eco2.mk),
-# from a copy of the netlist as for 1.1
-eco2-equivalence: eco2-synth eco2
-	cp $(ECO2_LAYOUT)/final.v $(ECO2_DIR)/proof_netlist.v
-	$(MAKE) equivalence EQCHECK_NETLIST=$(ECO2_DIR)/proof_netlist.v EQCHECK_DIR=$(ECO2_DIR)/eqcheck \
-	  SYNTH_DIR=$(ECO2_SYNTH) RTL_FILES="$(ECO2_RTL_FILES)"

@@ -47,10 +47,9 @@ route:        $(LAYOUT_DIR)/8_route.odb
 final:        $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # continuous integration: the model's self-check, sign-off of the lock,
-# design and bench of 1.0 and of the 1.1 ECO, the 1.1 bench on the released
-# RTL, the flow through placement with its own checks, equivalence of its last
-# netlist, the early sign-off of the placed block and the lane-count runs;
-# scripts/ci.sh counts the steps
+# design, bench, coverage and mutants, the flow through placement with its own
+# checks, equivalence of its last netlist, the early sign-off of the placed
+# block and the lane-count runs; scripts/ci.sh counts the steps
 ci:
 	scripts/ci.sh
 
@@ -317,6 +316,10 @@ readme-picture: $(LAYOUT_DIR)/final.def
 # hand-off views
 include views.mk
 
-# release 1.1, the functional ECO on the 1.0 block
-include eco1.mk
-include eco2.mk
+# an earlier release, built from its own commit in build/release/NAME with
+# its whole sign-off under the release bars and its own checks
+RELEASE ?=
+
+.PHONY: release
+release:
+	scripts/release_build.sh $(RELEASE)

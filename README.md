@@ -35,13 +35,12 @@ command with the release bars on its own configuration
     SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults
 
 and every own check passed on the ECO database. Releases 1.1 and 1.0 stay
-buildable and signed off. In the same session
-`make eco1-signoff SIGNOFF_FLAGS=--release` gave
-`SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable: levels, faults`
-and `make signoff SIGNOFF_FLAGS=--release` gave
-`SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults`,
-each followed by its own checks, all passing. The clean build of R25 gave the
-1.0, 1.1 and 1.2 layouts identical to those of the working build.
+buildable and signed off (see Releases).
+
+The sources in `rtl/` now hold the 1.2 function itself, and `tb/` is the 1.2
+testbench. Release 2.0, a new layout from these sources with clock gating
+for workload power, is in progress and not signed off. `make signoff` builds
+and judges that layout; the figures below are those of the released blocks.
 
 The table gives each figure with the run it comes from. R23 is the 1.0 block
 (the flow of commit d4e263b), R24 the 1.1 ECO on it (the scripts of commit
@@ -107,8 +106,9 @@ is fixed too: those checks sweep three phases and the new ones four or more.
 The planned change was reviewed before its RTL patch, and the seven further
 findings (RV-1 to RV-7) are settled in the same table, by rules and wording
 in the specification and interface description. The change is twelve cells
-on the routed 1.1 database, made by `flow/eco2.tcl` from the RTL patch in
-[eco/](eco), with every other wire of 1.1 kept exactly.
+on the routed 1.1 database, made by `flow/eco2.tcl` of commit 9b5272e from
+the RTL patch in its `eco/` folder, with every other wire of 1.1 kept
+exactly. That patch and the 1.1 patch are now part of `rtl/`.
 
 In release 1.1, `clk_rst_n` alone had stopped the core clock with the core
 out of reset, so a word on offer or an `nco_load` pulse was taken again on
@@ -148,22 +148,31 @@ listed:
 
 ## Releases
 
-Release 1.2 is the commit tagged `v1.2`. Its sign-off verdict, from
+Each release is built from its own commit by
+
+    make release RELEASE=1.2
+
+which unpacks the commit into `build/release/1.2/source`, runs that
+release's own make target there (`eco2-signoff` for 1.2, `eco1-signoff` for
+1.1, `signoff` for 1.0) with `SIGNOFF_FLAGS=--release`, and ends with the
+verdict and the status of the release's own checks in
+`build/release/1.2/result.txt`. The release's sources, flow and sign-off
+configuration are those of its commit. No lock lies beside that folder, so
+the sign-off command reports its lock check as not applicable there.
+
+Release 1.2 is the commit tagged `v1.2` (9b5272e). Its sign-off verdict, from
 `signoff run signoff/clinker_acq_eco2.toml --release` on the ECO database
 of run R25, is `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults`. Its deliverables are the GDS, netlists and
-SPEF of `make eco2-views`, the Liberty models committed in
+SPEF that its `make eco2-views` writes, the Liberty models committed in
 [views/1.2/](views/1.2), and the LEF and pin order of 1.0 in [views/](views),
 which the 1.2 views equal.
 
-Release 1.1 is the commit tagged `v1.1`. Its sign-off verdict, from
+Release 1.1 is the commit tagged `v1.1` (ecf5068). Its sign-off verdict, from
 `signoff run signoff/clinker_acq_eco1.toml --release` on the ECO database
 of run R24, is `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable:
-levels, faults`, and the same again on the build of this session. Its
-deliverables are the GDS, netlists and SPEF of `make eco1-views`, the
-Liberty models committed in [views/1.1/](views/1.1), and the LEF and pin
-order of 1.0 in [views/](views), which the 1.1 views equal.
+levels, faults`. Its Liberty models are in `views/1.1/` at its commit.
 
-Release 1.0 is the commit tagged `v1.0`. Its sign-off verdict, from
+Release 1.0 is the commit tagged `v1.0` (53e5e3c). Its sign-off verdict, from
 `signoff run signoff/clinker_acq.toml --release` on the build of run R23, is
 `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels,
 faults`. Its release record is
@@ -177,44 +186,30 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's self-check, `signoff run` on the lock, design,
-bench, coverage and mutant checks of all three releases (side by side), the
-1.1 bench on
-the released RTL and the 1.2 bench on the 1.1 RTL (where the runs that hold
-their new checks must fail, each with its listed messages), synthesis and
-the layout through detailed placement with the floorplan, soft-bus and npc
-checks and the tree estimate, an equivalence proof of the placed netlist
-against the RTL, `signoff run --early` on the placed block, and the bench at
-three and five lanes (`scripts/run_lanes.sh`). It closes with a line
-`N passed, M failed`.
+bench, coverage and mutant checks, synthesis and the layout through detailed
+placement with the floorplan, soft-bus and npc checks and the tree estimate,
+an equivalence proof of the placed netlist against the RTL,
+`signoff run --early` on the placed block, and the bench at three and five
+lanes (`scripts/run_lanes.sh`). It closes with a line `N passed, M failed`.
 
-`make signoff` rebuilds release 1.0 from the sources to GDS, through the hold
+`make signoff` builds the block from the sources to GDS, through the hold
 ECO stage, writes the hand-off views, runs the whole sign-off and then the
 project's own checks (`four-state`, `scan-shift`, `switch-test`,
 `tree-measure`, `gating-checks`, `soft-bus-check` and the model check of the
-views with its failing cases). `make eco1-signoff` builds the 1.0 block,
-applies the 1.1 ECO, writes its views and runs its whole sign-off and own
-checks, which add the equivalence proof of the ECO netlist, the 1.1 bench on
-the 1.0 RTL, the trunk and feed nets (`tree-nets`) and the splice's failing
-case. `make eco2-signoff` builds the 1.1 database the same way, applies the
-1.2 ECO, writes its views and runs its whole sign-off and own checks, with
-the 1.2 bench on the 1.1 RTL and the wiring comparison's failing case in
-place of 1.1's. `SIGNOFF_FLAGS=--release` applies the release bars to any of
-them. Stage targets: `synth`, `place`, `cts`, `route`, `final` (with the
-hold ECO stage), `final-timing`, `views`, `eco1`, `eco1-views`, `eco2`,
-`eco2-views`, `layout-picture`.
+views with its failing cases). `SIGNOFF_FLAGS=--release` applies the release
+bars. Stage targets: `synth`, `place`, `cts`, `route`, `final` (with the
+hold ECO stage), `final-timing`, `views`, `layout-picture`.
 
 ## Hand-off views
 
 `make views` writes the GDS, the abstract LEF, a Liberty model for each mode
 at the slow, typical and fast corners, the netlists with and without supply
 pins, SPEF at each corner, per-mode SDC for the top and the pin order into
-`build/layout/handoff`, and `make eco1-views` and `make eco2-views` write the
-same for 1.1 and 1.2 into `build/eco1/layout/handoff` and
-`build/eco2/layout/handoff`. The LEF, the Liberty models and the pin order
-are committed in [views/](views), with the 1.1 and 1.2 models in
-[views/1.1/](views/1.1) and [views/1.2/](views/1.2), and sign-off checks
-that they equal a fresh build. Their use is described in the integration
-notes.
+`build/layout/handoff`. The LEF, the Liberty models and the pin order are
+committed in [views/](views), with the 1.2 models in
+[views/1.2/](views/1.2), and sign-off checks that they equal a fresh build.
+A release built by `make release` writes its views under its own folder.
+Their use is described in the integration notes.
 
 ## Tools
 

@@ -10,12 +10,12 @@ die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
 2,852.26 × 1,782.56 µm in run R23. The delivered LEF gives the outline, with
 its origin at the south-west corner of the die.
 
-Figures marked R23 were measured on the database of that run after its hold
-ECO (``10_eco.odb``) and on the hand-off views written from it. They hold for
-release 1.1 as well, whose ECO (R24) adds one gate on the core reset path and
-leaves the pins, the clock trees and every other cell in place. The views are
-rebuilt from whatever database ``FINAL_STAGE`` names (see Building the views),
-so a later ECO's output replaces them as a whole.
+Figures marked R23 were measured on the database of that run (release 1.0)
+after its hold ECO (``10_eco.odb``) and on the hand-off views written from
+it. Releases 1.1 and 1.2 were made from that routed database (runs R24 and
+R25) and keep its pins, pin order, outline and clock trees, so the pin and
+outline figures hold for them as well. The views are rebuilt as a whole from
+whatever database ``FINAL_STAGE`` names (see Building the views).
 
 Pins and edges
 ==============
@@ -91,11 +91,7 @@ select keeps its value. After it the block opens the leg that ``CLK_SEL``
 names, the host sets up the core registers again, and the ports reopen only
 when the host clears ``PORT_HOLD``, once the neighbours run on the block's
 live clock. The interface description gives the recovery sequence. Ring
-traffic goes on through ``clk_rst_n``. Release 1.1 returns the block to W on
-``clk_rst_n`` and needs a pause of ring traffic around it, and release 1.0
-does not reset the core with ``clk_rst_n``, so there it may be asserted only
-at power-on, together with ``core_rst_n``, or with ``PORT_HOLD`` set and
-acknowledged.
+traffic goes on through ``clk_rst_n``.
 
 The block runs mode W on ``clk_w`` and mode N on ``clk_n``, switched live by a
 glitch-free mux under the ring register ``CLK_SEL``. The host switches the
@@ -499,9 +495,8 @@ Delivered views
 
 The LEF, the models and the pin order are committed in ``views/``, and
 sign-off checks that they equal a fresh build. The other views are build
-products. Release 1.1 delivers the same set from its ECO database. Its LEF
-and pin order equal those of 1.0, and its models are committed in
-``views/1.1/``.
+products. The views of each release come from its own commit, as Building the
+views describes.
 
 The SRAMs have a typical view only. Their arcs in the models carry the
 specification's derates (the median ratio of the kit's cells to their
@@ -516,14 +511,34 @@ From a clean checkout, ``make final`` builds the routed database, its hold
 ECO and the GDS, and ``make views`` writes every view into
 ``build/layout/handoff``. By default the views come from the hold ECO's
 output, ``10_eco.odb``, and the flow's ``final.gds``, which is streamed from
-the same layout. A later ECO points ``FINAL_STAGE`` (and ``FINAL_GDS``) at
-its own output. The views are rebuilt when the checksum of that database or
-GDS changes, and never rebuild a layout stage. ``make views-update`` copies
-the LEF, the models and the pin order into ``views/`` for a commit.
-For release 1.1, ``make eco1-views`` writes the views of the ECO database
-into ``build/eco1/layout/handoff``, and ``make eco1-views-update`` checks that
-its LEF and pin order equal the committed ones and copies its models into
-``views/1.1/``.
+the same layout. ``FINAL_STAGE`` (and ``FINAL_GDS``) can name the output of
+another stage instead. The views are rebuilt when the checksum of that
+database or GDS changes, and never rebuild a layout stage. ``make
+views-update`` copies the LEF, the models and the pin order into ``views/``
+for a commit.
+
+``make release RELEASE=NAME`` builds a release from its own commit in
+``build/release/NAME/source`` and runs its whole sign-off, which writes its
+views into the folder given below. The views committed with a release can
+also be taken from its tag. At the tags of 1.1 and 1.2 the models lie in
+``views/1.1/`` and ``views/1.2/``, and the LEF and pin order, which equal
+those of 1.0, in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - tag
+     - views after ``make release``
+   * - 1.0
+     - ``v1.0``
+     - ``build/release/1.0/source/build/layout/handoff``
+   * - 1.1
+     - ``v1.1``
+     - ``build/release/1.1/source/build/eco1/layout/handoff``
+   * - 1.2
+     - ``v1.2``
+     - ``build/release/1.2/source/build/eco2/layout/handoff``
 
 ``make views`` also checks the abstract (``scripts/abstract_lef.py check``)
 and the pin order. ``make model-check-views`` runs the model check, with the

@@ -884,12 +884,7 @@ These rules bind the demodulator top and its host software:
 - ``clk_rst_n`` can be asserted alone in mid-traffic at the demodulator's
   ports. It resets the core as well as the clock mux and sets ``PORT_HOLD``,
   so afterwards the host follows the recovery sequence above. Ring traffic
-  needs no pause around it. In release 1.1 it returned the block to W and
-  left ``PORT_HOLD`` alone, and no ring packet could reach the block while it
-  was asserted or before the fourth ring edge after its release. Release 1.0
-  does not reset the core with it, and there ``clk_rst_n`` is asserted only at
-  power-on, together with ``core_rst_n``, or with ``PORT_HOLD`` set and
-  ``quiet_ack`` seen.
+  needs no pause around it.
 - A ring master never breaks a packet. One request at a time on the ring is
   not required, because responses travel in place.
 - ``DWELL_GAP`` is programmed from the demodulator's delay, as given above.

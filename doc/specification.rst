@@ -460,7 +460,8 @@ The host writes the requested select ``CLK_SEL.sel``. A switch is in progress
 while the requested value differs from ``sel_live`` or while the two
 synchronized enables disagree with ``sel_live``. ``sel_live`` takes the
 requested value only when the previous switch has completed and the core has
-acknowledged quiet.
+acknowledged quiet, or while the clock-select reset holds both legs closed
+(see Resets).
 
 The quiet request ``quiet_req`` is a ring-side register. It is wanted while
 ``PORT_HOLD.hold`` is set or a switch is in progress, and it falls as soon as
@@ -649,56 +650,6 @@ checks setup in each mode at the slow corner. The clock trees and the
 soft-bus registers are kept. With nothing to repair it passes the database
 through. It writes ``final.odb``, ``final.def`` and ``final.v``, from which
 the GDS and the hand-off views are made.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 is a functional ECO on the routed 1.0 database, which make still
-builds from the released RTL and scripts. ``make eco1`` applies
-``flow/eco1.tcl`` to ``build/layout/final.odb``. The script finds the core
-reset synchronizer's reset pins and its test-mode path by query, adds one
-``and2_1`` of ``core_rst_n`` and ``clk_rst_n`` ahead of the synchronizer's
-two removal delay cells, places it in a free site beside them with every
-other cell locked, and routes the four nets at its pins. The router also
-redoes a few untouched wires when it runs on a routed block, so only those
-four nets are taken from its session, and ``scripts/splice_def.py`` gives
-every other net its 1.0 wiring back. ``flow/eco1_check.tcl`` checks the
-spliced layout and writes ``build/eco1/layout/final.*``. The sign-off
-configuration ``signoff/clinker_acq_eco1.toml`` holds the ports, the clock
-trees, the placement of every 1.0 cell, the pins, their order and the outline
-to the 1.0 layout, and bounds the change to one added cell and four rerouted
-nets. Equivalence is proved against the synthesis of the patched RTL.
-
-Release 1.2 ECO
----------------
-
-Release 1.2 is a functional ECO on the routed 1.1 database, which make still
-builds from the released RTL and scripts and the 1.1 patches. ``make eco2``
-applies ``flow/eco2.tcl`` to ``build/eco1/layout/final.odb``. The script finds
-the ring interface's registers and the two reset branches by query and makes
-the netlist change of the 1.2 patch:
-
-* an ``or2_1`` of the ring and clock-select resets drives the reset pins of
-  the word position, ``CLK_SEL`` and ``sel_live``,
-* a ``mux2_1`` ahead of ``sel_live`` takes ``CLK_SEL`` while the clock-select
-  reset is asserted,
-* an ``or2b_1`` ahead of ``PORT_HOLD`` sets it during that reset,
-* tie cells hold the reset pins of the 105 flops that leave reset (the
-  mailbox command, ``cfg_addr``, ``cfg_data`` and ``nco_word``) high. Where a
-  whole branch of a reset tree serves only such flops, its top buffer takes
-  the tie and the branch keeps its cells and wires, so that no 1.1 cell is
-  left driving nothing.
-
-The new cells go into free sites beside their loads with every other cell
-locked. Only the nets whose pins changed are routed again, and every other
-wire is held fixed while the router runs, so it keeps the 1.1 wiring exactly.
-``scripts/compare_wiring.py`` checks that net by net. No flop is added, and
-the scan chains, the clock trees and the soft-bus registers are unchanged.
-The sign-off configuration ``signoff/clinker_acq_eco2.toml`` holds the ports,
-the clock trees, the placement of every 1.1 cell, the pins, their order and
-the outline to the 1.1 layout, and bounds the change to the cells and nets
-above. Equivalence is proved against the synthesis of the RTL with both
-patches.
 
 Duty cycle
 ----------
@@ -966,7 +917,7 @@ in reset. The outcome at the ports is given in the interface description.
      - acts on
      - alone
    * - ``core_rst_n``
-     - every core-domain register
+     - every core-domain register that has a reset
      - stops acquisition and clears the datapath, status and results. Sets
        ``quiet_ack`` to 1 and ``core_up`` to 0. ``nco_load`` and
        ``cfg_valid`` are low while it is asserted. The clock, the clock
@@ -984,7 +935,7 @@ in reset. The outcome at the ports is given in the interface description.
    * - ``clk_rst_n``
      - mux legs, ``req_w``, ``req_n``, ``quiet_req``, the ring-side
        synchronizers of the leg enables, ``quiet_ack`` and ``core_up``, and
-       every core-domain register. Sets ``PORT_HOLD``
+       every core-domain register that has a reset. Sets ``PORT_HOLD``
      - resets the core as ``core_rst_n`` does, so ``nco_load`` and
        ``cfg_valid`` fall at once, then closes both gates with ``quiet_req``
        and ``PORT_HOLD`` set, while ``sel_live`` follows ``CLK_SEL``. The leg
@@ -1035,11 +986,11 @@ the first edge after the assertion may resolve either way, and the next edge
 sets the value. ``clk_rst_n`` is held for at least three ring cycles.
 
 The mailbox command registers (direction, address and write data) and the
-output words ``cfg_addr``, ``cfg_data`` and ``nco_word`` have no reset. The
-command changes only when a command is accepted, with no access in flight,
-so a ring reset never changes what the core samples. A core reset clears
-``cfg_valid`` and ``nco_load`` alone, so a receiver whose edge meets the
-reset takes the whole word or nothing.
+output words ``cfg_addr``, ``cfg_data`` and ``nco_word`` have no reset, 105
+flops in all. The command changes only when a command is accepted, with no
+access in flight, so a ring reset never changes what the core samples. A core
+reset clears ``cfg_valid`` and ``nco_load`` alone, so a receiver whose edge
+meets the reset takes the whole word or nothing.
 
 Scan
 ====
@@ -1443,10 +1394,9 @@ The testbench is self-checking against the reference model and is written from
 this specification and the interface description. Its symbol source models
 the demodulator's delay from an ``nco_load`` to the first symbol made with the
 new word, and restarts its carrier phase on every new NCO word. It has twelve
-runs. The rows give the bench of release 1.1, which is the released bench with
-``eco/eco1_bench.patch`` applied. In release 1.0, ``test=resets`` asserted the
-clock reset alone only after a run had stopped, and ``test=resets_n`` not at
-all.
+runs. Some runs go on with further parts, each from its own power-up, and a
+part can also be run alone by its name (``test=clock_reset_ring``, for
+example).
 
 .. list-table::
    :header-rows: 1
@@ -1462,7 +1412,9 @@ all.
    * - ``test=rates_w``
      - 15 MBd at R = 2 with every bin read back, 7 MBd at R = 4, 2 MBd
        walking from R = 4 to R = 8, a run in which every hypothesis fails
-       (failed state and ``lock_`` pins), and the repeat bit
+       (failed state and ``lock_`` pins), the repeat bit, an empty window
+       with ``AVG_FRAMES`` 0, log2 R of 4, 5, 7 and 9 (clamped to 8), and
+       15 MBd over 8 frames with the held bank read back between frames
    * - ``test=rates_n``
      - a live switch to ``clk_n``, then 2 MBd at R = 8 and 0.1 MBd at R = 64
        with ``clk_w`` stopped
@@ -1470,29 +1422,51 @@ all.
      - select writes during a switch and back to back in both directions,
        acquisition on ``clk_n`` after a live switch with ``run`` set, the
        restart on hypothesis 0 after the switch back, and a switch toward a
-       stopped ``clk_n``, which waits with both legs off
+       stopped ``clk_n``, which waits with both legs off. A core read in that
+       state must end at the mailbox time-out (1,024 ring cycles) with
+       ``CORE_RDATA`` unchanged
    * - ``test=resets``
      - in mode W, a core reset alone in mid-sweep with samples and symbols
        running across its release, a ring reset alone in mid-sweep that cuts
        a packet, a packet on the first ring edge after the release, and a
-       soft-bus reset alone. A clock reset alone is applied once with a
-       configuration word waiting on ``cfg_ready`` low and once with
-       ``nco_load`` high, and no word or load may be taken from then until
-       ``CORE_STATUS.ready`` reads 1. No ring packet is sent before the fourth
-       ring edge after the release, where a ``RING_ID`` read must be answered
-       and a ``CORE_CMD`` refused with ``CORE_STATUS.error`` set, and once the
-       core is ready a ``CORE_CMD`` is served, the core registers, ``CLK_SEL``
-       and the ``lock_`` pins show their reset values and a rate is acquired
-       again
+       soft-bus reset alone. A clock reset alone is applied at three phases
+       of ``clk_w`` with a configuration word waiting on ``cfg_ready`` low,
+       and at three phases of an ``nco_load`` pulse. While it is asserted,
+       ``PORT_HOLD`` must read 1, ``CLK_SEL`` its value and ``CLK_STATUS``
+       both legs off, and a ``CORE_CMD`` must be refused. Packets follow
+       from the first ring edge after the release, where a ``CORE_CMD`` must
+       be refused. No word or load may be taken from the fall of
+       ``clk_rst_n`` until the host clears ``PORT_HOLD``, and the block must
+       come back on ``clk_w`` with ``PORT_HOLD`` set, ``CLK_SEL`` kept and
+       the core registers and ``lock_`` pins at their reset values. A rate is
+       then acquired again.
+       Part ``clock_reset_ring`` powers up with ``ring_rst_n`` released
+       first, holds the clock reset across bursts of packets for this node
+       and for others, asserted and released at each word position, and
+       checks every word at the ring output. It also clears ``PORT_HOLD``
+       with a write whose last word arrives on the fourth ring edge after the
+       release. Part ``reset_phase_core`` asserts ``core_rst_n`` at five
+       phases of the receiver's clock while a load or a word is on offer.
+       The receiver must take the whole word once or not at all, and
+       ``nco_word``, ``cfg_addr`` and ``cfg_data`` must keep their values
    * - ``test=resets_n``
      - the power-up order with a core access refused while the core is in
        reset, a core reset alone in mid-frame on ``clk_n`` with an access in
        the first cycle after the release, and a ring reset alone in mid-sweep
        on ``clk_n``, which keeps ``CLK_SEL`` and the clock. A clock reset
-       alone on ``clk_n`` follows twice, with a configuration word on offer
-       and with ``nco_load`` high, and is checked as in ``test=resets``. It
-       must also bring the live clock back to ``clk_w``, and ``HYP3``, set to
-       R = 2 for the run, must read its reset value afterwards
+       alone on ``clk_n`` follows at three phases with a configuration word
+       on offer and at three with ``nco_load`` high, and is checked as in
+       ``test=resets``. The block must come back on ``clk_n``, and ``HYP3``,
+       set to R = 2 for the run, must read its reset value afterwards. Parts
+       ``clock_reset_mode_n`` and ``clock_reset_stopped`` assert the clock
+       reset alone in mid-traffic on ``clk_n``, with ``clk_w`` running and
+       stopped. The neighbours, counting on their own clocks, must take no
+       word or load until acquisition restarts, and a rate is acquired again
+       on ``clk_n``. With ``clk_w`` running, ``CTRL.run`` is also set again
+       before the hold is cleared, which must leave the sequencer in state 7.
+       Part ``clock_reset_select`` stops ``clk_w`` in mode W and writes
+       ``CLK_SEL`` during the clock reset, and the block must come up and
+       acquire on ``clk_n``
    * - ``test=hold``
      - ``PORT_HOLD`` in mid-sweep (quiet ports, state 7, no ``nco_load``), a
        switch to ``clk_n`` under the hold with the neighbours following, the
@@ -1500,18 +1474,27 @@ all.
    * - ``test=backpressure``
      - random ``cfg_ready`` back-pressure, a select write while a word waits
        with ``cfg_ready`` low (the word is neither withdrawn nor repeated), and
-       a select write within a burst of words
+       a select write within a burst of words. Part ``reset_phase_clock``
+       asserts ``clk_rst_n`` at five phases of the receiver's clock and is
+       checked as ``reset_phase_core``
    * - ``test=registers``
      - reset values and defined bits of every ring and core register,
        read-only and unknown addresses, a command while busy, forwarding of
        other nodes' packets and of responses, a cut packet, and soft-bus
        traffic across a soft-bus reset
    * - ``test=mailbox``
-     - accesses while the core is in reset, and core and ring resets at
-       several offsets into a pending access, with no repeated or false
-       access afterwards. A core reset at each core cycle around a
-       ``SCORE_DATA`` readback, each release followed by commands back to back
-       until the core serves one
+     - accesses while the core is in reset, core and ring resets at several
+       offsets into a pending access, with no repeated or false access
+       afterwards, and accesses with ``test_mode`` high. A core reset at each
+       core cycle around a ``SCORE_DATA`` readback, each release followed by
+       commands back to back until the core serves one. Part
+       ``ring_reset_mailbox`` asserts ``ring_rst_n`` alone at 24 points of a
+       mailbox write or read in each mode, followed by commands from the
+       first ring edge after the release. A write whose reset falls more
+       than two core clock periods plus 5 ns after the ring edge that took
+       its last word must have been performed. Part ``clock_reset_mailbox``
+       asserts ``clk_rst_n`` at 5 ns steps during a read, and a command must
+       be refused until a late acknowledge has been low for 16 ring cycles
    * - ``test=sweep``
      - a sweep whose step words wrap modulo 2^24 and whose lock threshold no
        score reaches, every score read back. With ``CTRL.repeat`` set, the
@@ -1522,7 +1505,7 @@ all.
 
 The 0.1 MBd case of ``test=rates_n`` uses ``HYP6`` (R = 64) with its window
 moved to bins 100 to 420, where its line lies at bin 164, to keep the run
-near 4 s. The mailbox time-out is not reached by any run.
+near 4 s.
 
 The project's own scripts cover what sign-off does not measure. Those not yet
 written are listed as such, and their targets are unchecked until they are.
@@ -1577,54 +1560,58 @@ written are listed as such, and their targets are unchecked until they are.
    * - cells whose npc shapes can break rule npc.2 beside a neighbour, read
        from the kit's cell layouts, equal to ``flow/npc_cells.tcl``
      - ``scripts/npc_edge_cells.py`` (``make npc-cells``)
-     - CI. It must also fail on a wrong npc layer.
+     - CI, where it must also fail on a wrong npc layer.
 
 Mutants that no test sees
 -------------------------
 
-Four of the thirty mutants of the 1.0 sign-off draw survive every run of the
-testbench. Three change nothing at the ports for any input, and the fourth
-is seen only by a four-state simulator. The draw of release 1.1, taken from
-the patched RTL, leaves out the ``fw_env_en[1]`` mutant and draws the other
-three again, which survive for the same reasons. The draw of release 1.2
-adds one in the averager's bin tags, which is equivalent, and the table
-gives the reason for each. Of the twenty mutants in control logic drawn for
-1.2, one is equivalent (the sweep's dwell increment loaded one edge late,
-which no retune reads before the load) and one changes bit 16 of
+Four of the thirty mutants drawn in the sign-off of run R25 (release 1.2)
+survive every run of the testbench. Three change nothing at the ports for
+any input, and the fourth is seen only by a four-state simulator. The table
+gives the reason for each and the sign-off runs in which it survived (R23
+for release 1.0, R24 for release 1.1). Of the twenty mutants in control logic
+drawn in R25, one is equivalent (the sweep's dwell increment loaded one edge
+late, which no retune reads before the load) and one changes bit 16 of
 ``FRAME_COUNT``, which moves only after 65,536 frames, about 6.8 s of
 simulated time and several hours of the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 14 58
 
    * - mutant
+     - survived in
      - why no port shows it
    * - ``u_score_table.read_pending`` never reset
+     - R23, R24, R25
      - The flag still clears on the first core edge of a core reset, because
        its request inputs are held at 0 in reset. The reset synchronizer
-       keeps the core in reset for two core edges after ``core_rst_n``
-       rises, so the flag is 0 before any request. At power-up it is unknown
-       until that edge, which only a four-state simulation shows (the first
+       keeps the core in reset for two core edges after its release, so
+       the flag is 0 before any request. At power-up it is unknown until
+       that edge, which only a four-state simulation shows (the first
        ``SCORE_DATA`` read then times out there). The sign-off testbench
        runs two-state, so this is a weakness of that run.
    * - ``fw_env_en[1]`` stuck at 1 in the envelope buffer's enable
+     - R23
      - The stuck enable adds reads of ``u_env1`` at the FFT's read address
        when neither the frame writer nor the FFT uses it. A read leaves the
        memory unchanged, and the FFT takes ``env1_rdata`` only two cycles
        after its own read, when the wrapper holds the word of that read in
        both designs.
    * - the CIC clamp case for log2 R = 2 stuck at 0
+     - R23, R24, R25
      - With cleared state the CIC is a 13-tap filter of non-negative
        weights summing to R^4 = 2^8, and every envelope value is at most
        2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
        0, both clamp flags are 0 and ``cic_data`` is unchanged.
    * - the averager's ``tag_last`` bit 2 set at a hypothesis start
+     - R25
      - ``tag_last`` is read only through ``write_last``, the AND of
        ``tag_valid[3]`` and ``tag_last[3]``. The set bit reaches bit 3 one
        edge after the hypothesis start, when ``tag_valid[3]`` holds the
        cleared ``tag_valid[2]``, and it is shifted out on the next edge.
    * - lane 3's ``phase_increment`` reloaded on every enabled edge
+     - R23, R24, R25
      - The reload value depends only on the sequencer's lane step register,
        which loads on the edge that starts a sweep or clears in a core reset,
        after which no dwell begins before the next sweep start. Every extra
@@ -1644,16 +1631,9 @@ Sign-off names
    * - configuration
      - ``signoff/clinker_acq.toml``, including the locked
        ``signoff/clinker_acq.limits.toml``
-   * - release 1.1 configuration
-     - ``signoff/clinker_acq_eco1.toml`` (name ``clinker_acq_eco1``), with the
-       same locked limits, a ``[frozen]`` table on the 1.0 layout and the
-       goals ``cells_added`` at most 1, ``nets_rerouted`` at most 4 and
-       ``cells_moved``, ``cells_removed`` and ``cells_resized`` 0
-   * - release 1.2 configuration
-     - ``signoff/clinker_acq_eco2.toml`` (name ``clinker_acq_eco2``), with the
-       same locked limits, a ``[frozen]`` table on the 1.1 layout and the
-       goals ``cells_added`` at most 12, ``nets_rerouted`` at most 39 and
-       ``cells_moved``, ``cells_removed`` and ``cells_resized`` 0
+   * - configuration of an earlier release
+     - that of the release's own commit, run by ``make release`` (see
+       Releases)
    * - modes
      - ``func_w`` (main), ``func_n``, ``shift``
    * - corners
@@ -1667,3 +1647,33 @@ Sign-off names
    * - CI time
      - printed for each step and in total by ``scripts/ci.sh``, aimed at 20
        minutes
+
+Releases
+========
+
+Release 1.0 is the block of run R23. Releases 1.1 and 1.2 were functional
+ECOs on the routed block, 1.1 on that of 1.0 (run R24) and 1.2 on that of 1.1
+(run R25). This specification describes the function of 1.2.
+``make release RELEASE=NAME`` unpacks the commit of a release into
+``build/release/NAME/source`` and runs that release's whole sign-off there
+under the release bars, with its own configuration and checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - tag
+     - commit
+     - configuration in that commit
+   * - 1.0
+     - ``v1.0``
+     - 53e5e3c
+     - ``signoff/clinker_acq.toml``
+   * - 1.1
+     - ``v1.1``
+     - ecf5068
+     - ``signoff/clinker_acq_eco1.toml``
+   * - 1.2
+     - ``v1.2``
+     - 9b5272e
+     - ``signoff/clinker_acq_eco2.toml``

@@ -296,8 +296,61 @@ soft-bus-check: $(LAYOUT_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only busregs --synth $(SYNTH_NETLIST) \
 	  --placed $(CHECK_DEF)
 
+# power of each unit from the sign-off's power report
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_REPORT    ?= $(SIGNOFF_OUT)/report.json
+POWER_NETLIST   ?= $(CHECK_NETLIST)
+POWER_CASES     := power_instance_renamed power_row_cut
+
+.PHONY: power-breakdown power-breakdown-case gate-activity gate-activity-case
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
+	  --report $(POWER_REPORT)
+
+# a row renamed to an instance that the netlist lacks, and a cut last row,
+# must each fail for that reason
+power-breakdown-case:
+	@mkdir -p $(CHECK_DIR)/power_breakdown
+	@for case in $(POWER_CASES); do \
+	  echo "power_breakdown on $$case, which must fail:"; \
+	  sed -f tests/cases/$$case.sed $(POWER_INSTANCES) > $(CHECK_DIR)/power_breakdown/$$case.tsv || exit 1; \
+	  if $(PYTHON) scripts/power_breakdown.py --instances $(CHECK_DIR)/power_breakdown/$$case.tsv \
+	    --netlist $(POWER_NETLIST) > $(CHECK_DIR)/power_breakdown/$$case.txt; then \
+	    echo "power_breakdown passed $$case"; exit 1; fi; \
+	  grep "FAIL" $(CHECK_DIR)/power_breakdown/$$case.txt; \
+	  grep "^power_breakdown: FAIL" $(CHECK_DIR)/power_breakdown/$$case.txt | grep -q -f tests/cases/$$case.expected \
+	    || { echo "power_breakdown failed on $$case for another reason"; exit 1; }; \
+	done
+
+# idle cycles of each unit and closed cycles of each clock gate in the
+# workload run, with every gate held to its windows
+GATE_NETLIST   ?= $(CHECK_NETLIST)
+GATE_WINDOWS   ?= tests/power/gate_windows.txt
+GATE_HELD_OPEN := gen_lane[1].u_lock_lane.u_clock_gate.gen_cell.u_cell
+
+gate-activity: $(GATE_NETLIST)
+	$(PYTHON) scripts/gate_activity.py --netlist $(GATE_NETLIST) --windows $(GATE_WINDOWS) \
+	  --out $(CHECK_DIR)/gate_activity
+
+# a copy of the netlist with one gate's enable tied high must fail on exactly
+# that gate's windows
+gate-activity-case: $(GATE_NETLIST)
+	@mkdir -p $(CHECK_DIR)/gate_held_open
+	@sed -f tests/cases/gate_held_open.sed $(GATE_NETLIST) > $(CHECK_DIR)/gate_held_open/netlist.v
+	@echo "gate_activity with $(GATE_HELD_OPEN) held open, which must fail:"
+	@if $(PYTHON) scripts/gate_activity.py --netlist $(CHECK_DIR)/gate_held_open/netlist.v --windows $(GATE_WINDOWS) \
+	  --out $(CHECK_DIR)/gate_held_open > $(CHECK_DIR)/gate_held_open/result.txt; then \
+	  cat $(CHECK_DIR)/gate_held_open/result.txt; echo "gate_activity passed a gate held open"; exit 1; fi
+	@grep "FAIL" $(CHECK_DIR)/gate_held_open/result.txt
+	@awk '$$1 == "$(GATE_HELD_OPEN)" { print $$1, $$2 }' $(GATE_WINDOWS) > $(CHECK_DIR)/gate_held_open/expected.txt
+	@grep "^FAIL" $(CHECK_DIR)/gate_held_open/result.txt | awk '{ print $$2, $$3 }' \
+	  | diff $(CHECK_DIR)/gate_held_open/expected.txt - \
+	  || { echo "gate_activity failed on the held gate for another reason"; exit 1; }
+
 own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check \
-  model-check-views model-check-views-case pin-order-case abstract-case
+  model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
+  tree-nets gate-activity gate-activity-case power-breakdown power-breakdown-case
 
 # every level from the sources to GDS, the sign-off command, then the own
 # checks; a failure of one check does not stop the others

@@ -179,3 +179,18 @@ model-check-views-case: $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_FLAT) $(M
 	  cat $(MODEL_CHECK_DIR)/case.log; echo "the model check passed the slow model at the fast corner"; exit 1; fi
 	@head -12 $(MODEL_CHECK_DIR)/case.log
 	@grep -E "^model_check: FAIL: [0-9]+ misses" $(MODEL_CHECK_DIR)/case.log
+
+# the top is built on 1.0's pins: the pin order equals 1.0's, and the LEF
+# differs from 1.0's only in the antenna figures of the newly routed port nets
+.PHONY: pins-check pins-check-case
+
+pins-check: $(VIEW_LEF) $(VIEW_PINS)
+	diff $(COMMITTED_DIR)/1.0/$(TOP)_pins.csv $(VIEW_PINS)
+	$(PYTHON) scripts/compare_lef.py $(COMMITTED_DIR)/1.0/$(TOP).lef $(VIEW_LEF)
+
+pins-check-case: $(VIEW_LEF)
+	@echo "compare_lef on the LEF with one pin moved, which must fail:"
+	@sed -f tests/cases/lef_pin_moved.sed $(VIEW_LEF) > $(HANDOFF_DIR)/pin_moved.lef
+	@if $(PYTHON) scripts/compare_lef.py $(COMMITTED_DIR)/1.0/$(TOP).lef $(HANDOFF_DIR)/pin_moved.lef \
+	  > $(HANDOFF_DIR)/pin_moved.log; then cat $(HANDOFF_DIR)/pin_moved.log; echo "compare_lef passed a moved pin"; exit 1; fi
+	@grep "pin cfg_addr\[0\]" $(HANDOFF_DIR)/pin_moved.log

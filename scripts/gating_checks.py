@@ -10,7 +10,7 @@ from pathlib import Path
 MODES = ["func_w", "func_n", "shift"]
 CORNERS = {"ss_100C_1v60": "slow", "ff_n40C_1v95": "fast"}
 RC_RULES = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
-GATES = ["u_gate_w", "u_gate_n"]
+LEGS = ["u_clock_mux.u_gate_w", "u_clock_mux.u_gate_n"]
 CHECKS = {"max": "setup", "min": "hold"}
 
 root = Path(__file__).resolve().parent.parent
@@ -63,14 +63,19 @@ PATH = re.compile(r"^Startpoint: (?P<start>\S+).*?^Endpoint: (?P<end>\S+)\s*\n\s
                   re.M | re.S)
 
 
+GATE_LINE = re.compile(r"^gating: gate (\S+)\.gen_cell\.u_cell$", re.M)
+
+
 def read_checks(folder):
     checks = {}
+    gates = set()
     files = sorted(path for path in folder.glob("*") if path.is_file())
     for path in files:
         text = path.read_text(errors="replace")
+        gates.update(GATE_LINE.findall(text))
         for match in PATH.finditer(text):
             end = match["end"]
-            gate = next((g for g in GATES if f"u_clock_mux.{g}." in end), None)
+            gate = next((g for g in gates if end in (f"{g}.gen_cell.u_cell", f"{g}.gen_cell.u_cell/GATE")), None)
             if gate is None:
                 continue
             if "clock gating-check" not in match["kind"]:
@@ -79,7 +84,7 @@ def read_checks(folder):
             slack = float(match["slack"])
             if key not in checks or slack < checks[key][0]:
                 checks[key] = (slack, match["start"], path.name)
-    return files, checks
+    return files, sorted(gates), checks
 
 
 parser = argparse.ArgumentParser(description="Clock-gating checks of the clock mux legs in every mode and corner.")
@@ -110,28 +115,37 @@ if args.layout_def:
 # table
 missing = []
 negative = []
-print(f"{'mode':<7} {'corner':<13} {'gate':<9} {'check':<6} {'slack (ns)':>10}  from")
+counted = 0
+gate_sets = {}
+print(f"{'mode':<7} {'corner':<13} {'gate':<32} {'check':<6} {'slack (ns)':>10}  from")
 for mode in MODES:
     for corner in CORNERS:
         folder = reports / mode / corner
         if not folder.is_dir():
             missing.append(f"{mode}/{corner} (no folder)")
             continue
-        files, checks = read_checks(folder)
+        files, gates, checks = read_checks(folder)
         if not files:
             missing.append(f"{mode}/{corner} (no report)")
             continue
-        for gate in GATES:
+        missing.extend(f"{mode}/{corner}/{leg} (not listed)" for leg in LEGS if leg not in gates)
+        gate_sets[(mode, corner)] = tuple(gates)
+        for gate in gates:
             for check in CHECKS.values():
                 if (gate, check) not in checks:
-                    print(f"{mode:<7} {corner:<13} {gate:<9} {check:<6} {'missing':>10}")
+                    print(f"{mode:<7} {corner:<13} {gate:<32} {check:<6} {'missing':>10}")
                     missing.append(f"{mode}/{corner}/{gate}/{check}")
                     continue
+                counted += 1
                 slack, start, _ = checks[(gate, check)]
-                print(f"{mode:<7} {corner:<13} {gate:<9} {check:<6} {slack:>10.3f}  {start}")
+                print(f"{mode:<7} {corner:<13} {gate:<32} {check:<6} {slack:>10.3f}  {start}")
                 if slack < 0:
                     negative.append(f"{mode}/{corner}/{gate}/{check} {slack:.3f} ns")
 
+if len(set(gate_sets.values())) > 1:
+    missing.append("the gates listed differ between modes or corners")
 if missing or negative:
     fail(", ".join([f"missing {m}" for m in missing] + [f"negative slack {n}" for n in negative]))
-print(f"gating_checks: PASS: {len(MODES) * len(CORNERS) * len(GATES) * len(CHECKS)} checks, none negative")
+legs = len(MODES) * len(CORNERS) * len(LEGS) * len(CHECKS)
+print(f"gating_checks: PASS: {counted} checks, none negative ({legs} of the mux legs,"
+      f" {counted - legs} of {len(next(iter(gate_sets.values()))) - len(LEGS)} datapath gates)")

@@ -34,12 +34,26 @@ if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
-foreach gate {u_gate_w u_gate_n} {
-  set pin [get_pins u_clock_mux.$gate.gen_cell.u_cell/GATE]
-  if {[llength $pin] != 1} {
-    puts "gating: error: no GATE pin on u_clock_mux.$gate"
+# every clock gate of the layout: the two mux legs, then the datapath gates
+set gates {}
+foreach inst [get_cells -hierarchical *] {
+  if {[regexp {__s?dlclkp_[0-9]+$} [get_property $inst ref_name]]} {
+    lappend gates [get_full_name $inst]
+  }
+}
+foreach leg {u_gate_w u_gate_n} {
+  if {[lsearch -exact $gates u_clock_mux.$leg.gen_cell.u_cell] < 0} {
+    puts "gating: error: no clock mux leg u_clock_mux.$leg"
     exit 1
   }
+}
+foreach gate [lsort $gates] {
+  set pin [get_pins $gate/GATE]
+  if {[llength $pin] != 1} {
+    puts "gating: error: no GATE pin on $gate"
+    exit 1
+  }
+  puts "gating: gate $gate"
   report_checks -to $pin -path_delay max -format full_clock_expanded -digits 3
   report_checks -to $pin -path_delay min -format full_clock_expanded -digits 3
 }

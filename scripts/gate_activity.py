@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+from power_breakdown import default_libraries, read_liberty, read_netlist, unit_of
+
+WINDOWS = ["run", "IDLE", "SPECTRUM", "PEAK", "CONFIG", "SWEEP", "LOCKED", "FAILED", "HOLD", "unknown"]
+GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+CORE_CLOCK_CELL = "u_clock_mux.u_test_nand_o.gen_cell.u_cell"
+STATE_REGISTER = "u_sequencer.state_reg"
+BENCH_SCOPE = "clinker_acq_tb.dut"
+
+
+def fail(message):
+    print(f"gate_activity: FAIL: {message}")
+    sys.exit(1)
+
+
+def reference(net):
+    if net.startswith("\\"):
+        return f"{BENCH_SCOPE}.{net} "
+    return f"{BENCH_SCOPE}.{net}"
+
+
+def concatenation(nets):
+    return "{" + ", ".join(reference(net) for net in reversed(nets)) + "}"
+
+
+def read_windows(path):
+    lines = []
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 3 or fields[1] not in WINDOWS[:-1]:
+                raise ValueError
+            minimum = float(fields[2])
+            if not 0.0 <= minimum <= 1.0:
+                raise ValueError
+        except ValueError:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        lines.append((fields[0], fields[1], minimum))
+    if not lines:
+        fail(f"{path} lists no gate")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle cycles of each unit and closed cycles of each clock gate "
+                                                 "in the workload run of a netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--windows", help="lines: gate instance, window, minimum closed fraction "
+                                           "(default tests/power/gate_windows.txt)")
+    parser.add_argument("--out", default="build/checks/gate_activity")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    args = parser.parse_args()
+
+    root = Path(__file__).resolve().parent.parent
+    args.windows = args.windows or str(root / "tests/power/gate_windows.txt")
+    expected = read_windows(args.windows)
+    simulate = os.environ.get("SIMULATE")
+    if not simulate:
+        fail("SIMULATE is not set (the simulator's compile-and-run command, from tools/tools.mk)")
+
+    # bench as the sign-off runs it, with the netlist for the RTL
+    try:
+        bench = json.loads((root / "design.json").read_text())["bench"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the bench of design.json: {error}")
+    if "+test=workload" not in bench["plusargs"]:
+        fail("design.json runs no workload test")
+    cells = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+    sources = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v",
+               *sorted((root / "tb/macro_models").glob("*.v")), Path(args.netlist).resolve(),
+               *[root / name for name in bench["files"]], root / "tests/power/activity_probe.sv"]
+    for source in sources:
+        if not source.is_file():
+            fail(f"{source} not found")
+
+    # registers by unit, gates, core clock and state from the netlist
+    library = read_liberty(default_libraries())
+    instances, _ = read_netlist(args.netlist)
+    units = {}
+    gates = {}
+    state = [None] * 4
+    core_clock = None
+    for name, (cell, pins) in instances.items():
+        if GATE_CELL.match(cell):
+            if not pins.get("GCLK"):
+                fail(f"gate {name} has no GCLK net")
+            gates[name] = pins["GCLK"][0]
+            continue
+        if name == CORE_CLOCK_CELL:
+            core_clock = pins.get("Y", [None])[0]
+        if library.get(cell, {}).get("kind") not in ("flop", "latch"):
+            continue
+        if pins.get("Q"):
+            net, inverted = pins["Q"][0], False
+        elif pins.get("Q_N"):
+            net, inverted = pins["Q_N"][0], True
+        else:
+            continue
+        units.setdefault(unit_of(name) or "unattributed", []).append(net)
+        match = re.match(re.escape(STATE_REGISTER) + r"\[(\d)\](\$|$)", name)
+        if match and int(match[1]) < 4:
+            state[int(match[1])] = ("~" if inverted else "") + reference(net)
+    if core_clock is None:
+        fail(f"{CORE_CLOCK_CELL} (the core clock's output stage) is not in the netlist")
+    if None in state:
+        fail(f"{STATE_REGISTER}[3:0] is not complete in the netlist")
+    if not gates:
+        fail("the netlist has no clock gate")
+    unit_names = sorted(units, key=lambda unit: (unit.startswith("gen_lane["), unit))
+    gate_names = sorted(gates)
+
+    # generated part of the probe
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lines = [f"localparam int UNITS = {len(unit_names)};",
+             f"localparam int GATES = {len(gate_names)};",
+             "localparam string UNIT_NAMES [UNITS] = '{" + ", ".join(f'"{u}"' for u in unit_names) + "};",
+             "localparam string GATE_NAMES [GATES] = '{" + ", ".join(f'"{g}"' for g in gate_names) + "};",
+             f"wire core_clock = {reference(core_clock)};",
+             "wire core_reset_n = clinker_acq_tb.core_rst_n;",
+             "wire [3:0] state = {" + ", ".join(state[3::-1]) + "};",
+             f"wire [GATES-1:0] gate_clock = {concatenation([gates[g] for g in gate_names])};"]
+    for index, unit in enumerate(unit_names):
+        width = len(units[unit])
+        lines.append(f"wire [{width - 1}:0] unit_{index} = {concatenation(units[unit])};")
+        lines.append(f"logic [{width - 1}:0] unit_{index}_last;")
+    lines.append("task automatic sample_units(output bit [UNITS-1:0] changed);")
+    for index in range(len(unit_names)):
+        lines.append(f"  changed[{index}] = unit_{index} !== unit_{index}_last;")
+        lines.append(f"  unit_{index}_last = unit_{index};")
+    lines.append("endtask")
+    (out / "activity_nets.svh").write_text("\n".join(lines) + "\n")
+
+    # workload run
+    log = out / "sim.log"
+    command = shlex.split(simulate) + ["--top", "clinker_acq_tb", "--top", "activity_probe",
+                                       "-DFUNCTIONAL", "-DUNIT_DELAY=", f"-I{out.resolve()}"] \
+        + [f"-I{root / path}" for path in bench.get("inc", [])] + [str(s) for s in sources] + ["+test=workload"]
+    print(f"gate_activity: {args.netlist}, {sum(len(nets) for nets in units.values())} registers in "
+          f"{len(unit_names)} units, {len(gate_names)} clock gates")
+    started = time.time()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {args.timeout} s, see {log}")
+    text = log.read_text(errors="replace")
+    if result.returncode != 0:
+        print("\n".join(text.splitlines()[-20:]))
+        fail(f"simulator exited with {result.returncode}, see {log}")
+    if not re.search(r"^BENCH PASS$", text, re.M):
+        fail(f"the workload run did not pass, see {log}")
+    if not re.search(rf"^ACTIVITY done units {len(unit_names)} gates {len(gate_names)}$", text, re.M):
+        fail(f"the probe did not report, see {log}")
+    print(f"gate_activity: workload run in {time.time() - started:.0f} s")
+
+    # fractions
+    cycles = [0] * len(WINDOWS)
+    idle = {unit: [None] * len(WINDOWS) for unit in unit_names}
+    closed = {gate: [None] * len(WINDOWS) for gate in gate_names}
+    for match in re.finditer(r"^ACTIVITY (cycles|unit|gate) (?:(\S+) )?(\d+) (\d+)$", text, re.M):
+        window, count = int(match[3]), int(match[4])
+        if match[1] == "cycles":
+            cycles[window] = count
+        elif match[1] == "unit" and match[2] in idle:
+            idle[match[2]][window] = count
+        elif match[1] == "gate" and match[2] in closed:
+            closed[match[2]][window] = count
+    for table in (idle, closed):
+        for name, counts in table.items():
+            if None in counts:
+                fail(f"the probe did not report {name}, see {log}")
+    if cycles[0] == 0:
+        fail("no core-clock cycle after reset")
+    shown = [w for w in range(len(WINDOWS)) if cycles[w] or w == 0]
+
+    def fraction(count, window):
+        return count / cycles[window] if cycles[window] else None
+
+    def row(label, counts):
+        return f"{label:<58}" + "".join(f" {fraction(counts[w], w):>8.3f}" for w in shown)
+
+    print(f"{'window':<58}" + "".join(f" {WINDOWS[w]:>8}" for w in shown))
+    print(f"{'core-clock cycles':<58}" + "".join(f" {cycles[w]:>8}" for w in shown))
+    print("idle fraction: no register of the unit changes value")
+    for unit in unit_names:
+        print(row(unit, idle[unit]))
+    print("closed fraction: the gate's output does not rise")
+    for gate in gate_names:
+        print(row(gate, closed[gate]))
+    if cycles[-1]:
+        print(f"gate_activity: {cycles[-1]} cycles with an unknown sequencer state")
+
+    # gates against their expected windows
+    failed = 0
+    listed = {gate for gate, _, _ in expected}
+    for gate, window_name, minimum in expected:
+        window = WINDOWS.index(window_name)
+        if gate not in closed:
+            print(f"FAIL {gate} {window_name} not in the netlist")
+            failed += 1
+            continue
+        measured = fraction(closed[gate][window], window)
+        if measured is None:
+            print(f"FAIL {gate} {window_name} no cycle in this window")
+            failed += 1
+        elif measured < minimum:
+            print(f"FAIL {gate} {window_name} closed {measured:.3f} below {minimum:.3f}")
+            failed += 1
+        else:
+            print(f"PASS {gate} {window_name} closed {measured:.3f} at least {minimum:.3f}")
+    for gate in gate_names:
+        if gate not in listed:
+            print(f"FAIL {gate} run not in {args.windows}")
+            failed += 1
+    if failed:
+        fail(f"{failed} of {len(expected)} gate windows")
+    print(f"gate_activity: PASS: {len(expected)} gate windows, {len(gate_names)} gates")
+
+
+if __name__ == "__main__":
+    main()

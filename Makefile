@@ -48,8 +48,9 @@ final:        $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # continuous integration: the model's self-check, sign-off of the lock,
 # design, bench, coverage and mutants, the flow through placement with its own
-# checks, equivalence of its last netlist, the early sign-off of the placed
-# block and the lane-count runs; scripts/ci.sh counts the steps
+# checks, equivalence of its last netlist, the clock gates' idle windows on
+# the placed netlist, the early sign-off of the placed block and the
+# lane-count runs; scripts/ci.sh counts the steps
 ci:
 	scripts/ci.sh
 

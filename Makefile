@@ -303,7 +303,7 @@ POWER_REPORT    ?= $(SIGNOFF_OUT)/report.json
 POWER_NETLIST   ?= $(CHECK_NETLIST)
 POWER_CASES     := power_instance_renamed power_row_cut
 
-.PHONY: power-breakdown power-breakdown-case gate-activity gate-activity-case
+.PHONY: power-breakdown power-breakdown-case gate-activity gate-activity-case gate-hold-case
 
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
@@ -349,9 +349,30 @@ gate-activity-case: $(GATE_NETLIST)
 	  | diff $(CHECK_DIR)/gate_held_open/expected.txt - \
 	  || { echo "gate_activity failed on the held gate for another reason"; exit 1; }
 
+GATE_HOLD_BROKEN := gen_lane[1].u_lock_lane.phase_increment[0]$$_DFFE_PP_
+
+# A copy of the netlist in which that register's D is the inverse of its Q
+# whenever its gate's enable is low must fail the hold rule on exactly that
+# register. D stays functional while the enable is high, so the workload
+# still passes.
+gate-hold-case: $(GATE_NETLIST)
+	@mkdir -p $(CHECK_DIR)/gate_hold_broken
+	@sed -f tests/cases/gate_hold_broken.sed $(GATE_NETLIST) > $(CHECK_DIR)/gate_hold_broken/netlist.v
+	@grep -q "hold_broken_mux" $(CHECK_DIR)/gate_hold_broken/netlist.v \
+	  || { echo 'tests/cases/gate_hold_broken.sed found no $(GATE_HOLD_BROKEN)'; exit 1; }
+	@echo 'gate_activity with $(GATE_HOLD_BROKEN) loading behind its closed gate, which must fail:'
+	@if $(PYTHON) scripts/gate_activity.py --netlist $(CHECK_DIR)/gate_hold_broken/netlist.v --windows $(GATE_WINDOWS) \
+	  --out $(CHECK_DIR)/gate_hold_broken > $(CHECK_DIR)/gate_hold_broken/result.txt; then \
+	  cat $(CHECK_DIR)/gate_hold_broken/result.txt; echo "gate_activity passed a register that loads behind a closed gate"; exit 1; fi
+	@grep "FAIL\|^hold event" $(CHECK_DIR)/gate_hold_broken/result.txt
+	@echo 'hold $(GATE_HOLD_BROKEN) $(GATE_HELD_OPEN)' > $(CHECK_DIR)/gate_hold_broken/expected.txt
+	@grep "^FAIL" $(CHECK_DIR)/gate_hold_broken/result.txt | awk '{ print $$2, $$3, $$4 }' \
+	  | diff $(CHECK_DIR)/gate_hold_broken/expected.txt - \
+	  || { echo "gate_activity failed on the broken register for another reason"; exit 1; }
+
 own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check \
   model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
-  tree-nets gate-activity gate-activity-case power-breakdown power-breakdown-case
+  tree-nets gate-activity gate-activity-case gate-hold-case power-breakdown power-breakdown-case
 
 # every level from the sources to GDS, the sign-off command, then the own
 # checks; a failure of one check does not stop the others

@@ -461,3 +461,99 @@ gate level.
      - low
      - Stated: the case is an overlap, handled as RV-1 and RV-2.
      - specification, Resets
+
+Clock gating of release 2.0
+===========================
+
+The planned clock gating of release 2.0 was reviewed from the requirements,
+the specification's sections on memories, cycle budgets, clocks and modes,
+the clock trees, resets and scan, the interface description's mailbox and
+register sections, and the planned change with its gating table (CG-1 to
+CG-7). The review recomputed the ``SPEC_DATA`` (5 cycles), ``SCORE_DATA``
+(4 cycles), retune (8 edges against 9), frame-interval and mailbox
+latencies and found them unchanged, and found each reset alone, the
+configuration link's hold on ``cfg_ready`` and a readback in flight at a
+hypothesis start sound. It did not read the RTL or the layout scripts and
+ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 28 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - CG-1
+     - The plan placed no gate in the tree. A gate that the placer puts
+       beside its unit is a sink of the regional tree, so its registers
+       arrive 0.44 ns after the 3.33 ns of the other sinks, beyond the
+       3.5 ns insertion target and the 0.6 ns skew target. A gate behind an
+       odd number of inverters samples its enable at the falling edge.
+     - high
+     - Every gate stands beside the mux on the gate trunk, a ``clkbuf_16``
+       on the mux output, and drives its own inverter tree of even depth.
+       The tree is split by gate before the regional cuts, and each gate
+       tree's first inverter is balanced like a region root.
+     - specification, Clock trees as built; tree measurement and
+       ``make gating-checks`` on the routed block
+   * - CG-2
+     - The test enable ``scan_en | test_mode`` holds every gate open in
+       capture, so a fault in an enable cone (``spec_rd_ack`` into the
+       ``u_regs`` enable stuck at 0) is not observed by scan test. The plan
+       also said that the test enable is timed from ``scan_en``.
+     - moderate
+     - Kept: the release holds every gate open in shift and in test mode,
+       so that capture clocks every register. The lost observability of the
+       enable cones is listed as a weakness. The timing statement is
+       corrected, because ``test_mode`` is a constant in every mode.
+     - specification, Clock gating; ``make scan-shift``
+   * - CG-3
+     - Nothing checks that a closed gate never holds a register that would
+       change. A pulse register outside its own enable (``avg_done``,
+       ``sweep_done``, ``env_release``) would stay high behind a closed
+       gate and repeat a search.
+     - moderate
+     - The hold check compares D and Q of every register behind a gate at
+       every edge that the gate holds back, on the netlist, and fails on
+       any difference. It found none on the workload run and on each of the
+       bench's runs.
+     - ``make gate-activity`` and ``make gate-hold-runs``, with the failing
+       case ``make gate-hold-case``
+   * - CG-4
+     - The estimate of 30.5 mW rests on a clock power per flop that leaves
+       too little for data switching. At 2 to 4 mW of data power the flop
+       saving is 7.1 to 8.1 mW and the logic power 31.8 to 32.8 mW, within
+       1.5 mW of the 33.28 mW goal.
+     - moderate
+     - The estimate is not the acceptance figure. The goal on
+       ``power_mw - macro_power_mw`` in the sign-off configuration is judged
+       on the routed block.
+     - sign-off ``goals``; specification, Power
+   * - CG-5
+     - At the reset ``DWELL`` of 256 + 32 symbols, 64 dwells take more
+       cycles than the whole run, so the plan's phase model needs the
+       workload's dwell.
+     - low
+     - The workload writes a dwell of 32 symbols with a gap of 148 cycles,
+       and the windows are now measured (``SWEEP`` 21,675 cycles).
+     - ``make gate-activity``
+   * - CG-6
+     - The quiet handshake does not wait for the FFT, the averager or a
+       readback, so a live switch can come while a gated unit is busy,
+       which the plan said could not happen.
+     - low
+     - Text corrected. A gate latch is transparent through the stopped
+       phase and passes the first pulse of the new clock as any other.
+     - ``make gate-hold-runs`` on the bench's switch runs
+   * - CG-7
+     - The resets paragraph named ``hyp_start`` as an envelope term, which
+       its table row left out, and said that the pipeline words without
+       reset hold as before, although they now stay unknown until their
+       first valid.
+     - low
+     - The table and text agree. The pipeline words are read only with
+       their valid, and the four-state check shows that no control output
+       is unknown after reset.
+     - ``make four-state``

@@ -639,6 +639,241 @@ the longest feeds at 1.46 to 1.84 mm, have the default rule, because the
 routing step's name pattern does not match them, and their worst slew is
 0.42 ns. The ring tree is left to the tree builder.
 
+Clock gating
+------------
+
+Every core unit that is idle for a large part of the workload has its
+registers behind an integrated clock gate (``acq_clock_gate`` with
+``TEST_ENABLE(1)`` and ``DRIVE(4)``, an ``sdlclkp_4``) inside the unit's
+module, named ``u_clock_gate``, or ``u_clock_gate_comb`` for the CIC's second
+group. A gate's enable is the OR of its unit's busy state and of every event
+that must reach the unit on the next edge. The gate's latch is transparent
+while the clock is low, so an enable that is high in cycle c passes the edge
+that ends cycle c. No unit waits for its clock, and no cycle count changes.
+
+A register under a gate may only hold while the gate is closed: in every
+cycle in which it would change with the gate replaced by the plain clock,
+the enable is high. Data registers that are read only with a valid flag (the
+pipeline data of the envelope, FFT, averager and peak search, and the
+sweep's symbol register) therefore load only with that flag, so that every
+register of a group changes only on a term of its gate's enable. They differ
+from a free-running register only in cycles in which no logic reads them.
+The hold check of ``scripts/gate_activity.py`` compares D and Q of every
+register behind a gate at every edge that the gate holds back, on the
+workload run of the netlist, and fails on any difference.
+
+Every enable also has the term ``~rst_n``. In silicon the asynchronous reset
+acts without a clock, but an event-driven simulation applies a reset that is
+low from time zero only at a clock edge, and the term keeps the gates open
+while the core is in reset so that gated and plain registers reach their
+reset values alike.
+
+The test enable of every gate, the lane gates included, is
+``gate_test_enable = scan_en | test_mode``, so every gate is open in shift
+and in capture. The enable cones are then not observed through the
+registers that they gate, which costs the fault coverage of those cones.
+``test_mode`` is a constant in every mode, so the test enable is not timed
+as a path.
+
+The idle fractions below are the share of the 91,227 core cycles of the
+workload run (from the release of the core reset to the end of the run) in
+which the gate passes no edge, measured on the synthesized netlist by
+``make gate-activity``. The windows are the sequencer's states. The run
+spends 65,369 cycles in ``SPECTRUM``, 252 in ``PEAK``, 56 in ``CONFIG``,
+21,675 in ``SWEEP`` (64 dwells of 32 symbols with a gap of 148 cycles) and
+2,918 in ``LOCKED``. The check holds each gate to a closed fraction 0.02
+below the measured one in every window where it is closed for 70% of the
+cycles or more (``tests/power/gate_windows.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 30 14 10 12
+
+   * - gate
+     - registers
+     - enable terms
+     - opens on
+     - idle (run)
+     - idle windows
+   * - ``u_envelope``
+     - 98, all
+     - ``smp_valid & ~smp_hold``, the input, square and envelope valids
+     - a sample
+     - 0.221
+     - ``SWEEP`` 0.74, ``LOCKED``
+   * - ``u_cic``
+     - 244: phase, stage valids, integrators
+     - ``env_valid``, step valids and outputs, ``hyp_start``
+     - an envelope value
+     - 0.221
+     - ``SWEEP`` 0.74, ``LOCKED``
+   * - ``u_cic`` (``_comb``)
+     - 466: comb delays, combs, comb valids, settle count, output
+     - the last step output, comb valids, ``cic_valid``, ``hyp_start``
+     - a decimated value
+     - 0.221
+     - ``SWEEP`` 0.74, ``LOCKED``
+   * - ``u_frame_writer``
+     - 31, all
+     - ``cic_valid``, ``hyp_start``, ``env_release``
+     - a CIC output
+     - 0.611
+     - ``SWEEP`` 0.87, ``LOCKED``
+   * - ``u_fft``
+     - 843, all
+     - ``busy``, the full flag of the next envelope bank, ``bin_valid``,
+       ``hyp_start``
+     - a full envelope bank
+     - 0.500
+     - ``PEAK``, ``CONFIG``, ``SWEEP``, ``LOCKED``
+   * - ``u_averager``
+     - 238, all
+     - ``bin_valid``, bin tags, ``write_valid``, ``frame_done``,
+       ``hyp_start``
+     - the first bin of a split pass
+     - 0.910
+     - ``SPECTRUM`` 0.87, ``SWEEP``, ``LOCKED``
+   * - ``u_peak_search``
+     - 360, all
+     - ``avg_done``, ``hyp_start``, the scan and its tags,
+       ``spec_rd_req``, the readback and its tags, ``spec_rd_ack``, the
+       threshold test, ``ps_done``
+     - an average done, a ``SPEC_DATA`` request
+     - 0.995
+     - ``SPECTRUM``, ``SWEEP``, ``LOCKED``
+   * - ``u_reconfig``
+     - 85, all
+     - state not idle, ``cfg_start``, ``carrier_abort``, ``cfg_done``
+     - a configuration start
+     - 0.999
+     - all but ``CONFIG``
+   * - ``u_cfg_link``
+     - 41: ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - ``word_valid``, ``cfg_valid``
+     - a word offered
+     - 1.000
+     - all but ``CONFIG``
+   * - ``u_sweep``
+     - 317, all but ``symbol_valid``
+     - state not idle, ``sweep_start``, ``carrier_abort``, ``nco_load``
+     - a sweep start
+     - 0.762
+     - all but ``SWEEP``
+   * - ``gen_lane[l]``
+     - 309 each
+     - ``sweep_start``, ``lane_begin``, ``lane_accept``, stage valids,
+       score load
+     - a dwell's first symbol
+     - 0.886
+     - all but ``SWEEP``; ``SWEEP`` 0.52
+   * - ``u_score_table``
+     - 90, all
+     - ``sweep_start``, ``carrier_abort``, lane 0's score valid, the
+       compare and write, ``score_rd_req``, the read and its tags,
+       ``score_rd_ack``
+     - a lane score, a ``SCORE_DATA`` request
+     - 0.996
+     - every window
+   * - ``u_sequencer``
+     - 409: hypothesis, configuration and sweep settings, results, frame
+       count
+     - the hypothesis starts, ``ps_done``, ``cfg_done``, ``sweep_done``,
+       the rise of ``CTRL.run``, ``frame_done``
+     - a start, a result, a frame
+     - 1.000
+     - every window
+   * - ``u_regs``
+     - 388: configuration registers, hypothesis table, ``rdata_reg``
+     - the mailbox access start, ``spec_rd_ack``, ``score_rd_ack``
+     - a mailbox access, a readback answer
+     - 0.996
+     - every window
+
+A window without a figure is closed for more than 97% of its cycles. The
+registers left on the plain core clock are the synchronizers and the
+mailbox state of ``u_regs`` (14 flops), the sequencer's state walk with its
+start and abort pulses and the status bits that the ring samples (21), the
+lanes' stage valids and score valid (15 each), the link's
+``carrier_quiet``, the sweep's ``symbol_valid``, and every SRAM wrapper,
+which keeps its half-cycle read timing unchanged. These registers launch the
+enables or follow their inputs on every edge, so a gate in front of them
+would never close.
+
+Every enable is launched by core registers or, for the envelope, by the
+``smp_valid`` input. The gates stand beside the mux and take their clock
+from the gate trunk, a ``clkbuf_16`` on the mux output (see Clock trees as
+built), so the enable of each gate has almost a whole cycle less the clock's
+insertion at the launching register. The clock-gating setup and hold of
+every gate's enable are checked in every mode at both corners by
+``scripts/gating_checks.py``.
+
+Latencies with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every event that starts work in a gated unit is a term of that unit's
+enable, so no gate adds a wake-up cycle:
+
+* ``SPEC_DATA``: the request in cycle c sets the peak search's pending flag
+  at the end of c, its read and tags keep the gate open, and the answer is
+  visible in c+5, which also opens the ``u_regs`` gate for ``rdata_reg``.
+* ``SCORE_DATA``: the request in cycle c is answered in c+4 as before, with
+  the score table held open by its pending flag and read tags.
+* Retune: edge 0 takes the dwell's last symbol with the sweep open, edges 1
+  to 6 are the lane pipeline, lane 0's score valid opens the score table for
+  edge 7, and edge 8 launches the next NCO word, 8 edges against the bound of
+  9.
+* Frame interval: the full flag of the next envelope bank opens the FFT on
+  the edge at which ``busy`` rises, so the frame interval stays at 8,192
+  cycles at R = 2.
+* Mailbox: its state machine and synchronizers are not gated, a write or a
+  register read happens at the edge that ends the access start's cycle, and
+  the ring-side timing and the 1,024-cycle time-out are unchanged.
+* Configuration link: ``word_valid`` opens the link in the cycle in which a
+  word may load, and ``cfg_valid`` keeps it open until ``cfg_ready`` takes
+  the word.
+
+Gates at resets, clock switches and transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gated register that has a reset has an asynchronous one, so a reset
+acts whether its gate is open or closed. Synchronous clears (``hyp_start``,
+``sweep_start``, ``carrier_abort``) are enable terms. While ``core_rst_n``
+or ``clk_rst_n`` holds the core in reset, every gate is open and every other
+load condition is at its reset value, so the registers without reset hold.
+An access in the first cycle after a reset opens its gate by its own term.
+No gated register is on ``clk_ring`` or ``clk_fec``, so ``ring_rst_n`` and
+``fec_rst_n`` alone reach no gate.
+
+At a live clock switch the core clock stays low between the last pulse of
+the old leg and the first of the new one. The gate latches are transparent
+in that phase and hold the enables of the present state, so a unit that is
+busy across the switch (an FFT pass or a readback, which the quiet
+handshake does not wait for) sees the first edge of the new clock as any
+other edge. A gate passes only whole pulses of the core clock, because its
+latch is closed while the clock is high.
+
+A register under a closed gate holds exactly what it would hold without the
+gate, so the first edge after a gate opens computes from the present values
+of every input as the plain design does. An SRAM read is followed by the
+unit's own tag through its latency, and each tag is an enable term, so the
+unit is open on the edge that takes the data. A readback in flight keeps the
+peak search or the score table open until its answer, and a word waiting on
+``cfg_ready`` keeps the link open.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+The load conditions of the data registers keep the FFT's products, the
+averager's squares and power pipeline, the peak search's compare and the
+lanes' derotation multipliers from toggling on data that no stage reads. The
+largest share is the sweep's symbol register, which followed ``sym_i`` and
+``sym_q`` on every edge, so that the lanes' 16 multipliers toggled at the
+symbol rate through the whole spectral phase. No further isolation is
+added. The envelope, CIC and frame writer keep running on samples that reach
+no frame from the end of an average to the next hypothesis start, but in the
+workload that is under 1% of the run, and stopping them would change the
+frame accounting that ``FRAME_COUNT`` shows.
+
 Hold ECO
 --------
 

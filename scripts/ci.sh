@@ -35,7 +35,7 @@ step model make model-check
 step function step_function
 step flow make ci-flow
 step equivalence make equivalence
-step gate-activity make gate-activity gate-activity-case GATE_NETLIST=build/layout/5_detail_place.v CHECK_DIR=build/ci/checks
+step gate-activity make gate-activity gate-activity-case gate-hold-case GATE_NETLIST=build/layout/5_detail_place.v CHECK_DIR=build/ci/checks
 step early signoff run signoff/clinker_acq.toml -j 8 --early build/layout/5_detail_place.def --out build/ci/signoff-early
 step lanes make lanes
 

@@ -13,6 +13,9 @@ from power_breakdown import default_libraries, read_liberty, read_netlist, unit_
 
 WINDOWS = ["run", "IDLE", "SPECTRUM", "PEAK", "CONFIG", "SWEEP", "LOCKED", "FAILED", "HOLD", "unknown"]
 GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+TREE_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv)_\d+|clkdlybuf\w*)$")
+CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$|^\d+$")
+HOLD_SHOWN = 20
 CORE_CLOCK_CELL = "u_clock_mux.u_test_nand_o.gen_cell.u_cell"
 STATE_REGISTER = "u_sequencer.state_reg"
 BENCH_SCOPE = "clinker_acq_tb.dut"
@@ -31,6 +34,61 @@ def reference(net):
 
 def concatenation(nets):
     return "{" + ", ".join(reference(net) for net in reversed(nets)) + "}"
+
+
+def gated_registers(instances, library, gates):
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        directions = library.get(cell, {}).get("pins", {})
+        for pin, nets in pins.items():
+            if directions.get(pin) == "input":
+                for net in nets:
+                    loads.setdefault(net, []).append((name, pin))
+    flops = {gate: [] for gate in gates}
+    others = {gate: {} for gate in gates}
+    for gate, clock in gates.items():
+        pending = [(clock, False)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in loads.get(net, []):
+                cell, pins = instances[name]
+                info = library.get(cell, {})
+                if TREE_CELL.match(cell):
+                    outputs = [pin for pin, direction in info["pins"].items() if direction == "output"]
+                    for output in outputs:
+                        for driven in pins.get(output, []):
+                            pending.append((driven, inverted != ("inv" in cell)))
+                elif info.get("kind") == "flop" and pin in info["clocks"]:
+                    flops[gate].append((name, inverted != pin.endswith("_N")))
+                else:
+                    others[gate][f"{cell}/{pin}"] = others[gate].get(f"{cell}/{pin}", 0) + 1
+    return flops, others
+
+
+def hold_terms(instances, name):
+    cell, pins = instances[name]
+
+    def term(net):
+        return net if CONSTANT.match(net) else reference(net)
+
+    if not pins.get("D"):
+        fail(f"gated register {name} ({cell}) has no D connection")
+    if len(pins["D"]) != 1:
+        fail(f"gated register {name} ({cell}) has D on {len(pins['D'])} nets")
+    if pins.get("Q"):
+        state = term(pins["Q"][0])
+    elif pins.get("Q_N"):
+        state = f"~{term(pins['Q_N'][0])}"
+    else:
+        fail(f"gated register {name} ({cell}) has no output connection to compare")
+    # an enable flop loads D only with DE high
+    if pins.get("DE"):
+        return f"({term(pins['DE'][0])} ? {term(pins['D'][0])} : {state})", state
+    return term(pins["D"][0]), state
 
 
 def read_windows(path):
@@ -126,6 +184,16 @@ def main():
     unit_names = sorted(units, key=lambda unit: (unit.startswith("gen_lane["), unit))
     gate_names = sorted(gates)
 
+    # registers behind each gate, through the clock tree's buffers and inverters
+    gated, other_loads = gated_registers(instances, library, gates)
+    for gate in gate_names:
+        for name, inverted in gated[gate]:
+            if inverted:
+                fail(f"{name} takes the falling edge of {gate}, which the hold check does not cover")
+    hold_flops = [(name, gate) for gate in gate_names for name, _ in gated[gate]]
+    if not hold_flops:
+        fail("no register is clocked through a clock gate")
+
     # generated part of the probe
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -145,6 +213,36 @@ def main():
     for index in range(len(unit_names)):
         lines.append(f"  changed[{index}] = unit_{index} !== unit_{index}_last;")
         lines.append(f"  unit_{index}_last = unit_{index};")
+    lines.append("endtask")
+
+    # functional D against Q of each gated register
+    lines.append(f"localparam int HOLD_FLOPS = {len(hold_flops)};")
+    first = 0
+    checked = []
+    for index, gate in enumerate(gate_names):
+        width = len(gated[gate])
+        if not width:
+            continue
+        terms = [hold_terms(instances, name) for name, _ in gated[gate]]
+        lines.append(f"wire [{width - 1}:0] hold_next_{index} = {{{', '.join(loaded for loaded, _ in reversed(terms))}}};")
+        lines.append(f"wire [{width - 1}:0] hold_state_{index} = {{{', '.join(state for _, state in reversed(terms))}}};")
+        lines.append(f"logic [{width - 1}:0] hold_next_{index}_last;")
+        lines.append(f"logic [{width - 1}:0] hold_state_{index}_last;")
+        checked.append((index, width, first))
+        first += width
+    lines.append("task automatic sample_holds();")
+    for index, _, _ in checked:
+        lines.append(f"  hold_next_{index}_last = $sampled(hold_next_{index});")
+        lines.append(f"  hold_state_{index}_last = $sampled(hold_state_{index});")
+    lines.append("endtask")
+    lines.append("task automatic check_holds(input bit [GATES-1:0] gate_closed);")
+    for index, width, offset in checked:
+        lines.append(f"  if (!gate_closed[{index}])")
+        lines.append(f"    hold_loads[{index}] += $countones(hold_next_{index}_last ^ hold_state_{index}_last);")
+        lines.append(f"  if (gate_closed[{index}] && hold_next_{index}_last !== hold_state_{index}_last)")
+        lines.append(f"    for (int i = 0; i < {width}; i++)")
+        lines.append(f"      if (hold_next_{index}_last[i] !== hold_state_{index}_last[i])")
+        lines.append(f"        note_hold({offset} + i, {index}, hold_next_{index}_last[i], hold_state_{index}_last[i]);")
     lines.append("endtask")
     (out / "activity_nets.svh").write_text("\n".join(lines) + "\n")
 
@@ -169,6 +267,8 @@ def main():
         fail(f"the workload run did not pass, see {log}")
     if not re.search(rf"^ACTIVITY done units {len(unit_names)} gates {len(gate_names)}$", text, re.M):
         fail(f"the probe did not report, see {log}")
+    if not re.search(rf"^HOLD done flops {len(hold_flops)} gates {len(gate_names)}$", text, re.M):
+        fail(f"the probe did not report the hold check, see {log}")
     print(f"gate_activity: workload run in {time.time() - started:.0f} s")
 
     # fractions
@@ -230,8 +330,63 @@ def main():
         if gate not in listed:
             print(f"FAIL {gate} run not in {args.windows}")
             failed += 1
+
+    # hold rule
+    events = {gate: None for gate in gate_names}
+    changes = {}
+    for match in re.finditer(r"^HOLD gate (\S+) (\d+) (\d+)$", text, re.M):
+        if match[1] in events:
+            events[match[1]] = int(match[2])
+            changes[match[1]] = int(match[3])
+    flop_events = {}
+    for match in re.finditer(r"^HOLD flop (\d+) (\d+) (\S+)$", text, re.M):
+        index = int(match[1])
+        if index >= len(hold_flops):
+            fail(f"the probe reported register {index} of {len(hold_flops)}, see {log}")
+        flop_events[index] = (int(match[2]), match[3])
+    for gate, count in events.items():
+        if count is None:
+            fail(f"the probe did not report the hold events of {gate}, see {log}")
+    if sum(events.values()) != sum(count for count, _ in flop_events.values()):
+        fail(f"the hold events of the gates and of the registers disagree, see {log}")
+    plain = {}
+    for unit, name in ((unit_of(name) or "unattributed", name) for name, (cell, _) in instances.items()
+                       if library.get(cell, {}).get("kind") == "flop"):
+        plain.setdefault(unit, set()).add(name)
+    under_gate = {name for name, _ in hold_flops}
+    print("hold rule: at each core-clock edge that a gate does not pass, D of every register behind it equals Q")
+    print("(flops behind the gate, flops of its unit on the plain clock, D unlike Q at passed and at held edges)")
+    print(f"{'gate':<58} {'flops':>8} {'plain':>8} {'passed':>8} {'held':>8}  other loads of the gated tree")
+    for gate in gate_names:
+        unit = unit_of(gate) or "unattributed"
+        outside = len(plain.get(unit, set()) - under_gate)
+        loads = ", ".join(f"{count} {load}" for load, count in sorted(other_loads[gate].items())) or "none"
+        print(f"{gate:<58} {len(gated[gate]):>8} {outside:>8} {changes[gate]:>8} {events[gate]:>8}  {loads}")
+    print(f"hold rule: {len(hold_flops)} registers behind {len(gate_names)} gates, "
+          f"{sum(len(names) for names in plain.values()) - len(hold_flops)} on a plain clock are not checked")
+    for match in list(re.finditer(r"^HOLD event (\S+) (\d+) (\S) (\S)$", text, re.M))[:HOLD_SHOWN]:
+        name, gate = hold_flops[int(match[2])]
+        print(f"hold event at {match[1]} ns: {name} behind {gate}, D {match[3]} Q {match[4]}")
+    report = out / "hold_events.txt"
+    with open(report, "w") as handle:
+        for index in sorted(flop_events, key=lambda index: (-flop_events[index][0], hold_flops[index])):
+            name, gate = hold_flops[index]
+            handle.write(f"{name} {gate} {flop_events[index][0]} {flop_events[index][1]}\n")
+    offenders = sorted(flop_events, key=lambda index: hold_flops[index])
+    for index in offenders[:HOLD_SHOWN]:
+        name, gate = hold_flops[index]
+        print(f"FAIL hold {name} {gate} {flop_events[index][0]} events, first at {flop_events[index][1]} ns")
+    if len(offenders) > HOLD_SHOWN:
+        print(f"FAIL hold {len(offenders) - HOLD_SHOWN} more registers in {report}")
+
+    reasons = []
     if failed:
-        fail(f"{failed} of {len(expected)} gate windows")
+        reasons.append(f"{failed} of {len(expected)} gate windows")
+    if offenders:
+        reasons.append(f"{sum(events.values())} hold-rule events on {len(offenders)} registers, see {report}")
+    if reasons:
+        fail(", ".join(reasons))
+    print(f"gate_activity: PASS: hold rule on {len(hold_flops)} registers")
     print(f"gate_activity: PASS: {len(expected)} gate windows, {len(gate_names)} gates")
 
 

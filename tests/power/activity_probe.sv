@@ -15,16 +15,45 @@ module activity_probe;
   bit sampled = 1'b0;
   int last_window = WINDOWS - 1;
 
+  // hold events by gate and by gated register
+  localparam int HOLD_SHOWN = 20;
+  longint hold_events [GATES];
+  longint hold_loads [GATES];
+  longint flop_events [HOLD_FLOPS > 0 ? HOLD_FLOPS : 1];
+  realtime flop_first [HOLD_FLOPS > 0 ? HOLD_FLOPS : 1];
+  int shown = 0;
+  bit edge_sampled = 1'b0;
+  realtime edge_time;
+
   for (genvar g = 0; g < GATES; g++) begin : gen_gate
     always @(posedge gate_clock[g])
       rises[g]++;
   end
+
+  // D and Q as they stood just before the edge, since a gate that passes the
+  // edge loads its registers in the same time step
+  always @(posedge core_clock) begin
+    sample_holds();
+    edge_sampled = 1'b1;
+    edge_time = $realtime;
+  end
+
+  task automatic note_hold(int flop, int gate, logic next, logic state);
+    hold_events[gate]++;
+    if (flop_events[flop] == 0)
+      flop_first[flop] = edge_time;
+    flop_events[flop]++;
+    if (shown < HOLD_SHOWN)
+      $display("HOLD event %.3f %0d %b %b", edge_time, flop, next, state);
+    shown++;
+  endtask
 
   // Sample in mid-cycle, so that every register and gate output has settled
   // after the rising edge. A change seen here belongs to the state that the
   // sequencer held before that edge.
   always @(negedge core_clock) begin
     bit [UNITS-1:0] changed;
+    bit [GATES-1:0] gate_closed;
     int window;
     sample_units(changed);
     if ($isunknown(state) || state > 4'd7)
@@ -44,7 +73,12 @@ module activity_probe;
           closed[g][0]++;
           closed[g][last_window]++;
         end
+      for (int g = 0; g < GATES; g++)
+        gate_closed[g] = rises[g] == 0;
+      if (edge_sampled)
+        check_holds(gate_closed);
     end
+    edge_sampled = 1'b0;
     sampled = core_reset_n === 1'b1;
     last_window = window;
     for (int g = 0; g < GATES; g++)
@@ -61,6 +95,12 @@ module activity_probe;
       for (int w = 0; w < WINDOWS; w++)
         $display("ACTIVITY gate %s %0d %0d", GATE_NAMES[g], w, closed[g][w]);
     $display("ACTIVITY done units %0d gates %0d", UNITS, GATES);
+    for (int g = 0; g < GATES; g++)
+      $display("HOLD gate %s %0d %0d", GATE_NAMES[g], hold_events[g], hold_loads[g]);
+    for (int f = 0; f < HOLD_FLOPS; f++)
+      if (flop_events[f] != 0)
+        $display("HOLD flop %0d %0d %.3f", f, flop_events[f], flop_first[f]);
+    $display("HOLD done flops %0d gates %0d", HOLD_FLOPS, GATES);
   end
 
 endmodule

@@ -303,7 +303,7 @@ POWER_REPORT    ?= $(SIGNOFF_OUT)/report.json
 POWER_NETLIST   ?= $(CHECK_NETLIST)
 POWER_CASES     := power_instance_renamed power_row_cut
 
-.PHONY: power-breakdown power-breakdown-case gate-activity gate-activity-case gate-hold-case
+.PHONY: power-breakdown power-breakdown-case gate-activity gate-activity-case gate-hold-case gate-hold-runs
 
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
@@ -370,9 +370,35 @@ gate-hold-case: $(GATE_NETLIST)
 	  | diff $(CHECK_DIR)/gate_hold_broken/expected.txt - \
 	  || { echo "gate_activity failed on the broken register for another reason"; exit 1; }
 
+# The hold rule on every run of the testbench, four simulations at a time,
+# each with the thread count that SIMULATE gives it. The gate windows hold
+# for the workload run alone.
+GATE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.split("=", 1)[-1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_RUNS_DIR := $(CHECK_DIR)/gate_hold_runs
+
+gate-hold-runs: $(GATE_NETLIST)
+	@test -n "$(GATE_RUNS)" || { echo "design.json lists no testbench run"; exit 1; }
+	@rm -rf $(GATE_RUNS_DIR)
+	@printf '%s\n' $(GATE_RUNS) | xargs -P 4 -I {} sh -c 'mkdir -p $(GATE_RUNS_DIR)/{}; \
+	  $(PYTHON) scripts/gate_activity.py --netlist $(GATE_NETLIST) --plusargs +test={} \
+	    --out $(GATE_RUNS_DIR)/{} > $(GATE_RUNS_DIR)/{}/result.txt 2>&1; \
+	  echo $$? > $(GATE_RUNS_DIR)/{}/status'
+	@status=0; \
+	for run in $(GATE_RUNS); do \
+	  result=$(GATE_RUNS_DIR)/$$run/result.txt; \
+	  counts=$$(sed -n "s/^gate_activity: run $$run, //p" $$result); \
+	  if [ "$$(cat $(GATE_RUNS_DIR)/$$run/status 2>/dev/null)" = 0 ]; then \
+	    echo "$$run: $$counts, PASS"; \
+	  else \
+	    echo "$$run: $${counts:-no hold count}, FAIL: $$(sed -n 's/^gate_activity: FAIL: //p' $$result)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check \
   model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
-  tree-nets gate-activity gate-activity-case gate-hold-case power-breakdown power-breakdown-case
+  tree-nets gate-activity gate-activity-case gate-hold-case gate-hold-runs power-breakdown power-breakdown-case
 
 # every level from the sources to GDS, the sign-off command, then the own
 # checks; a failure of one check does not stop the others

@@ -16,6 +16,8 @@ GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 TREE_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv)_\d+|clkdlybuf\w*)$")
 CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$|^\d+$")
 HOLD_SHOWN = 20
+FLOP_PINS = {"CLK", "D", "DE", "SCD", "SCE", "RESET_B", "SET_B"}
+WORKLOAD = "+test=workload"
 CORE_CLOCK_CELL = "u_clock_mux.u_test_nand_o.gen_cell.u_cell"
 STATE_REGISTER = "u_sequencer.state_reg"
 BENCH_SCOPE = "clinker_acq_tb.dut"
@@ -36,7 +38,7 @@ def concatenation(nets):
     return "{" + ", ".join(reference(net) for net in reversed(nets)) + "}"
 
 
-def gated_registers(instances, library, gates):
+def input_loads(instances, library):
     loads = {}
     for name, (cell, pins) in instances.items():
         directions = library.get(cell, {}).get("pins", {})
@@ -44,6 +46,27 @@ def gated_registers(instances, library, gates):
             if directions.get(pin) == "input":
                 for net in nets:
                     loads.setdefault(net, []).append((name, pin))
+    return loads
+
+
+def tree_nets(instances, library, loads, root):
+    inverted = {}
+    pending = [(root, False)]
+    while pending:
+        net, parity = pending.pop()
+        if net in inverted:
+            continue
+        inverted[net] = parity
+        for name, _ in loads.get(net, []):
+            cell, pins = instances[name]
+            if TREE_CELL.match(cell):
+                for output, direction in library[cell]["pins"].items():
+                    if direction == "output":
+                        pending.extend((driven, parity != ("inv" in cell)) for driven in pins.get(output, []))
+    return inverted
+
+
+def gated_registers(instances, library, loads, gates):
     flops = {gate: [] for gate in gates}
     others = {gate: {} for gate in gates}
     for gate, clock in gates.items():
@@ -69,7 +92,7 @@ def gated_registers(instances, library, gates):
     return flops, others
 
 
-def hold_terms(instances, name):
+def hold_terms(instances, library, name):
     cell, pins = instances[name]
 
     def term(net):
@@ -85,10 +108,24 @@ def hold_terms(instances, name):
         state = f"~{term(pins['Q_N'][0])}"
     else:
         fail(f"gated register {name} ({cell}) has no output connection to compare")
-    # an enable flop loads D only with DE high
+    inputs = [pin for pin, direction in library.get(cell, {}).get("pins", {}).items() if direction == "input"]
+    unknown = sorted(pin for pin in inputs if pin not in FLOP_PINS)
+    if unknown:
+        fail(f"gated register {name} ({cell}) has input {', '.join(unknown)}, which the hold check does not model")
+    open_pins = sorted(pin for pin in inputs if len(pins.get(pin, [])) != 1)
+    if open_pins:
+        fail(f"gated register {name} ({cell}) has {', '.join(open_pins)} not on exactly one net")
+    loaded = term(pins["D"][0])
+
+    # an enable flop loads D only with DE high, a scan flop SCD with SCE high
     if pins.get("DE"):
-        return f"({term(pins['DE'][0])} ? {term(pins['D'][0])} : {state})", state
-    return term(pins["D"][0]), state
+        loaded = f"({term(pins['DE'][0])} ? {loaded} : {state})"
+    if pins.get("SCE"):
+        loaded = f"({term(pins['SCE'][0])} ? {term(pins['SCD'][0])} : {loaded})"
+
+    # high while neither asynchronous pin is asserted
+    live = [term(pins[pin][0]) for pin in ("RESET_B", "SET_B") if pins.get(pin)]
+    return loaded, state, " & ".join(live) if live else "1'b1"
 
 
 def read_windows(path):
@@ -118,17 +155,22 @@ def read_windows(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle cycles of each unit and closed cycles of each clock gate "
-                                                 "in the workload run of a netlist.")
+                                                 "in a testbench run of a netlist, and the hold rule of the gates.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--windows", help="lines: gate instance, window, minimum closed fraction "
                                            "(default tests/power/gate_windows.txt)")
+    parser.add_argument("--plusargs", default=WORKLOAD,
+                        help=f"the testbench run, as listed in design.json (default {WORKLOAD}); the gate windows "
+                             "are judged on the workload run only")
     parser.add_argument("--out", default="build/checks/gate_activity")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
 
     root = Path(__file__).resolve().parent.parent
     args.windows = args.windows or str(root / "tests/power/gate_windows.txt")
-    expected = read_windows(args.windows)
+    workload = args.plusargs == WORKLOAD
+    expected = read_windows(args.windows) if workload else []
+    run = " ".join(argument.split("=", 1)[-1] for argument in shlex.split(args.plusargs)) or "default"
     simulate = os.environ.get("SIMULATE")
     if not simulate:
         fail("SIMULATE is not set (the simulator's compile-and-run command, from tools/tools.mk)")
@@ -138,8 +180,8 @@ def main():
         bench = json.loads((root / "design.json").read_text())["bench"]
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read the bench of design.json: {error}")
-    if "+test=workload" not in bench["plusargs"]:
-        fail("design.json runs no workload test")
+    if args.plusargs not in bench["plusargs"]:
+        fail(f"design.json does not list the run {args.plusargs}")
     cells = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     sources = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v",
                *sorted((root / "tb/macro_models").glob("*.v")), Path(args.netlist).resolve(),
@@ -185,7 +227,16 @@ def main():
     gate_names = sorted(gates)
 
     # registers behind each gate, through the clock tree's buffers and inverters
-    gated, other_loads = gated_registers(instances, library, gates)
+    loads = input_loads(instances, library)
+    gated, other_loads = gated_registers(instances, library, loads, gates)
+
+    # A held edge is an edge of the mux output, so every gate with registers
+    # behind it must take the core clock, uninverted, through the tree.
+    core_tree = tree_nets(instances, library, loads, core_clock)
+    for gate in gate_names:
+        clock = instances[gate][1].get("CLK", [None])[0]
+        if gated[gate] and core_tree.get(clock) is not False:
+            fail(f"{gate} has registers behind it but does not take the core clock's rising edge on CLK")
     for gate in gate_names:
         for name, inverted in gated[gate]:
             if inverted:
@@ -223,17 +274,32 @@ def main():
         width = len(gated[gate])
         if not width:
             continue
-        terms = [hold_terms(instances, name) for name, _ in gated[gate]]
-        lines.append(f"wire [{width - 1}:0] hold_next_{index} = {{{', '.join(loaded for loaded, _ in reversed(terms))}}};")
-        lines.append(f"wire [{width - 1}:0] hold_state_{index} = {{{', '.join(state for _, state in reversed(terms))}}};")
+        terms = [hold_terms(instances, library, name) for name, _ in gated[gate]]
+        for part, kind in enumerate(("next", "state", "live")):
+            joined = ", ".join(term[part] for term in reversed(terms))
+            lines.append(f"wire [{width - 1}:0] hold_{kind}_{index} = {{{joined}}};")
         lines.append(f"logic [{width - 1}:0] hold_next_{index}_last;")
         lines.append(f"logic [{width - 1}:0] hold_state_{index}_last;")
+        lines.append(f"bit [{width - 1}:0] hold_reset_{index}_last;")
+        lines.append(f"bit [{width - 1}:0] hold_live_{index}_bits;")
+
+        # A reset asserted in the edge's own time step, after the edge was
+        # sampled, also leaves the register out. Unknown counts as asserted.
+        lines.append(f"always @(hold_live_{index})")
+        lines.append("  if (edge_sampled && $realtime == edge_time) begin")
+        lines.append(f"    hold_live_{index}_bits = hold_live_{index};")
+        lines.append(f"    hold_reset_{index}_last |= ~hold_live_{index}_bits;")
+        lines.append("  end")
         checked.append((index, width, first))
         first += width
     lines.append("task automatic sample_holds();")
     for index, _, _ in checked:
         lines.append(f"  hold_next_{index}_last = $sampled(hold_next_{index});")
         lines.append(f"  hold_state_{index}_last = $sampled(hold_state_{index});")
+        lines.append(f"  hold_live_{index}_bits = $sampled(hold_live_{index});")
+        lines.append(f"  hold_reset_{index}_last = ~hold_live_{index}_bits;")
+        lines.append(f"  hold_live_{index}_bits = hold_live_{index};")
+        lines.append(f"  hold_reset_{index}_last |= ~hold_live_{index}_bits;")
     lines.append("endtask")
     lines.append("task automatic check_holds(input bit [GATES-1:0] gate_closed);")
     for index, width, offset in checked:
@@ -242,16 +308,19 @@ def main():
         lines.append(f"  if (gate_closed[{index}] && hold_next_{index}_last !== hold_state_{index}_last)")
         lines.append(f"    for (int i = 0; i < {width}; i++)")
         lines.append(f"      if (hold_next_{index}_last[i] !== hold_state_{index}_last[i])")
-        lines.append(f"        note_hold({offset} + i, {index}, hold_next_{index}_last[i], hold_state_{index}_last[i]);")
+        lines.append(f"        if (hold_reset_{index}_last[i])")
+        lines.append(f"          hold_resets[{index}]++;")
+        lines.append("        else")
+        lines.append(f"          note_hold({offset} + i, {index}, hold_next_{index}_last[i], hold_state_{index}_last[i]);")
     lines.append("endtask")
     (out / "activity_nets.svh").write_text("\n".join(lines) + "\n")
 
-    # workload run
+    # the bench's run
     log = out / "sim.log"
     command = shlex.split(simulate) + ["--top", "clinker_acq_tb", "--top", "activity_probe",
                                        "-DFUNCTIONAL", "-DUNIT_DELAY=", f"-I{out.resolve()}"] \
-        + [f"-I{root / path}" for path in bench.get("inc", [])] + [str(s) for s in sources] + ["+test=workload"]
-    print(f"gate_activity: {args.netlist}, {sum(len(nets) for nets in units.values())} registers in "
+        + [f"-I{root / path}" for path in bench.get("inc", [])] + [str(s) for s in sources] + shlex.split(args.plusargs)
+    print(f"gate_activity: {args.netlist}, run {run}, {sum(len(nets) for nets in units.values())} registers in "
           f"{len(unit_names)} units, {len(gate_names)} clock gates")
     started = time.time()
     try:
@@ -260,16 +329,32 @@ def main():
     except subprocess.TimeoutExpired:
         fail(f"simulation ran past {args.timeout} s, see {log}")
     text = log.read_text(errors="replace")
+
+    # The bench passes when its last line, ahead of the probe's report and
+    # apart from compiler warnings, is BENCH PASS, and it reported no error.
+    # A failed run still gets its hold report, which may explain the failure.
+    bench_lines = [line for line in text.split("\nACTIVITY cycles ", 1)[0].splitlines()
+                   if ": warning: " not in line]
+    reasons = []
     if result.returncode != 0:
-        print("\n".join(text.splitlines()[-20:]))
-        fail(f"simulator exited with {result.returncode}, see {log}")
-    if not re.search(r"^BENCH PASS$", text, re.M):
-        fail(f"the workload run did not pass, see {log}")
+        reasons.append(f"simulator exited with {result.returncode}, see {log}")
+    if re.search(r"^BENCH FAIL$|^ERROR\b|^\[\d+\] ERROR\b", text, re.M):
+        reasons.append(f"the {run} run reported an error, see {log}")
+    elif not bench_lines or bench_lines[-1] != "BENCH PASS":
+        reasons.append(f"the {run} run did not end in BENCH PASS, see {log}")
     if not re.search(rf"^ACTIVITY done units {len(unit_names)} gates {len(gate_names)}$", text, re.M):
-        fail(f"the probe did not report, see {log}")
+        print("\n".join(text.splitlines()[-20:]))
+        fail(", ".join(reasons + [f"the probe did not report, see {log}"]))
     if not re.search(rf"^HOLD done flops {len(hold_flops)} gates {len(gate_names)}$", text, re.M):
         fail(f"the probe did not report the hold check, see {log}")
-    print(f"gate_activity: workload run in {time.time() - started:.0f} s")
+    edges = re.search(r"^HOLD edges (\d+) glitches (\d+)$", text, re.M)
+    if not edges:
+        fail(f"the probe did not report its core-clock edges, see {log}")
+    if int(edges[2]):
+        fail(f"the core clock rose {edges[2]} times in the time step of an earlier rise, see {log}")
+    if not int(edges[1]):
+        fail(f"no core-clock edge in the {run} run")
+    print(f"gate_activity: {run} run in {time.time() - started:.0f} s, {edges[1]} core-clock edges")
 
     # fractions
     cycles = [0] * len(WINDOWS)
@@ -310,6 +395,8 @@ def main():
 
     # gates against their expected windows
     failed = 0
+    if not workload:
+        print(f"gate_activity: the gate windows are set for the workload run, so the {run} run is not judged on them")
     listed = {gate for gate, _, _ in expected}
     for gate, window_name, minimum in expected:
         window = WINDOWS.index(window_name)
@@ -327,17 +414,19 @@ def main():
         else:
             print(f"PASS {gate} {window_name} closed {measured:.3f} at least {minimum:.3f}")
     for gate in gate_names:
-        if gate not in listed:
+        if workload and gate not in listed:
             print(f"FAIL {gate} run not in {args.windows}")
             failed += 1
 
     # hold rule
     events = {gate: None for gate in gate_names}
     changes = {}
-    for match in re.finditer(r"^HOLD gate (\S+) (\d+) (\d+)$", text, re.M):
+    resets = {}
+    for match in re.finditer(r"^HOLD gate (\S+) (\d+) (\d+) (\d+)$", text, re.M):
         if match[1] in events:
             events[match[1]] = int(match[2])
             changes[match[1]] = int(match[3])
+            resets[match[1]] = int(match[4])
     flop_events = {}
     for match in re.finditer(r"^HOLD flop (\d+) (\d+) (\S+)$", text, re.M):
         index = int(match[1])
@@ -354,14 +443,18 @@ def main():
                        if library.get(cell, {}).get("kind") == "flop"):
         plain.setdefault(unit, set()).add(name)
     under_gate = {name for name, _ in hold_flops}
-    print("hold rule: at each core-clock edge that a gate does not pass, D of every register behind it equals Q")
-    print("(flops behind the gate, flops of its unit on the plain clock, D unlike Q at passed and at held edges)")
-    print(f"{'gate':<58} {'flops':>8} {'plain':>8} {'passed':>8} {'held':>8}  other loads of the gated tree")
+    print("hold rule: at each core-clock edge that a gate does not pass, D of every register behind it equals Q,")
+    print("unless the register's own asynchronous reset or set is asserted before or in that edge's time step")
+    print("(flops behind the gate, flops of its unit on the plain clock, D unlike Q at passed edges, at held edges")
+    print("in reset, and at held edges out of reset, which are the events)")
+    print(f"{'gate':<58} {'flops':>8} {'plain':>8} {'passed':>8} {'reset':>8} {'held':>8}  "
+          "other loads of the gated tree")
     for gate in gate_names:
         unit = unit_of(gate) or "unattributed"
         outside = len(plain.get(unit, set()) - under_gate)
         loads = ", ".join(f"{count} {load}" for load, count in sorted(other_loads[gate].items())) or "none"
-        print(f"{gate:<58} {len(gated[gate]):>8} {outside:>8} {changes[gate]:>8} {events[gate]:>8}  {loads}")
+        print(f"{gate:<58} {len(gated[gate]):>8} {outside:>8} {changes[gate]:>8} {resets[gate]:>8} "
+              f"{events[gate]:>8}  {loads}")
     print(f"hold rule: {len(hold_flops)} registers behind {len(gate_names)} gates, "
           f"{sum(len(names) for names in plain.values()) - len(hold_flops)} on a plain clock are not checked")
     for match in list(re.finditer(r"^HOLD event (\S+) (\d+) (\S) (\S)$", text, re.M))[:HOLD_SHOWN]:
@@ -379,7 +472,8 @@ def main():
     if len(offenders) > HOLD_SHOWN:
         print(f"FAIL hold {len(offenders) - HOLD_SHOWN} more registers in {report}")
 
-    reasons = []
+    print(f"gate_activity: run {run}, {len(gate_names)} gates, {sum(1 for gate in gate_names if gated[gate])} "
+          f"with registers, {len(hold_flops)} registers behind gates, {sum(events.values())} hold events")
     if failed:
         reasons.append(f"{failed} of {len(expected)} gate windows")
     if offenders:
@@ -387,7 +481,8 @@ def main():
     if reasons:
         fail(", ".join(reasons))
     print(f"gate_activity: PASS: hold rule on {len(hold_flops)} registers")
-    print(f"gate_activity: PASS: {len(expected)} gate windows, {len(gate_names)} gates")
+    if workload:
+        print(f"gate_activity: PASS: {len(expected)} gate windows, {len(gate_names)} gates")
 
 
 if __name__ == "__main__":

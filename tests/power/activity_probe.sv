@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 module activity_probe;
 
+  // last rising edge of the core clock, for the reset monitors below
+  bit edge_sampled = 1'b0;
+  realtime edge_time;
+
   // unit registers, gate outputs, core clock, reset and sequencer state, as
   // found in the netlist
   `include "activity_nets.svh"
@@ -19,11 +23,13 @@ module activity_probe;
   localparam int HOLD_SHOWN = 20;
   longint hold_events [GATES];
   longint hold_loads [GATES];
+  longint hold_resets [GATES];
+  longint hold_edges = 0;
+  longint glitches = 0;
+  realtime last_rise = -1.0;
   longint flop_events [HOLD_FLOPS > 0 ? HOLD_FLOPS : 1];
   realtime flop_first [HOLD_FLOPS > 0 ? HOLD_FLOPS : 1];
   int shown = 0;
-  bit edge_sampled = 1'b0;
-  realtime edge_time;
 
   for (genvar g = 0; g < GATES; g++) begin : gen_gate
     always @(posedge gate_clock[g])
@@ -31,11 +37,16 @@ module activity_probe;
   end
 
   // D and Q as they stood just before the edge, since a gate that passes the
-  // edge loads its registers in the same time step
+  // edge loads its registers in the same time step. A second rise in one time
+  // step would be judged on the same sampled values, so it is counted and
+  // fails the check instead.
   always @(posedge core_clock) begin
-    sample_holds();
+    if ($realtime == last_rise)
+      glitches++;
+    last_rise = $realtime;
     edge_sampled = 1'b1;
     edge_time = $realtime;
+    sample_holds();
   end
 
   task automatic note_hold(int flop, int gate, logic next, logic state);
@@ -53,7 +64,6 @@ module activity_probe;
   // sequencer held before that edge.
   always @(negedge core_clock) begin
     bit [UNITS-1:0] changed;
-    bit [GATES-1:0] gate_closed;
     int window;
     sample_units(changed);
     if ($isunknown(state) || state > 4'd7)
@@ -73,11 +83,14 @@ module activity_probe;
           closed[g][0]++;
           closed[g][last_window]++;
         end
-      for (int g = 0; g < GATES; g++)
-        gate_closed[g] = rises[g] == 0;
-      if (edge_sampled)
-        check_holds(gate_closed);
     end
+
+    // The hold rule is judged on every edge, in and out of reset, since a
+    // register in reset is left out by its own reset pin. The edge was
+    // sampled at the rise before this fall, however long the clock stood
+    // high or stopped.
+    if (edge_sampled)
+      judge_edge();
     edge_sampled = 1'b0;
     sampled = core_reset_n === 1'b1;
     last_window = window;
@@ -85,7 +98,18 @@ module activity_probe;
       rises[g] = 0;
   end
 
+  task automatic judge_edge();
+    bit [GATES-1:0] gate_closed;
+    for (int g = 0; g < GATES; g++)
+      gate_closed[g] = rises[g] == 0;
+    hold_edges++;
+    check_holds(gate_closed);
+  endtask
+
   final begin
+    // a clock that stopped high still owes the check of its last edge
+    if (edge_sampled)
+      judge_edge();
     for (int w = 0; w < WINDOWS; w++)
       $display("ACTIVITY cycles %0d %0d", w, cycles[w]);
     for (int u = 0; u < UNITS; u++)
@@ -96,10 +120,11 @@ module activity_probe;
         $display("ACTIVITY gate %s %0d %0d", GATE_NAMES[g], w, closed[g][w]);
     $display("ACTIVITY done units %0d gates %0d", UNITS, GATES);
     for (int g = 0; g < GATES; g++)
-      $display("HOLD gate %s %0d %0d", GATE_NAMES[g], hold_events[g], hold_loads[g]);
+      $display("HOLD gate %s %0d %0d %0d", GATE_NAMES[g], hold_events[g], hold_loads[g], hold_resets[g]);
     for (int f = 0; f < HOLD_FLOPS; f++)
       if (flop_events[f] != 0)
         $display("HOLD flop %0d %0d %.3f", f, flop_events[f], flop_first[f]);
+    $display("HOLD edges %0d glitches %0d", hold_edges, glitches);
     $display("HOLD done flops %0d gates %0d", HOLD_FLOPS, GATES);
   end
 

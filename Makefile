@@ -280,7 +280,7 @@ switch-test: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/tree_measure.py --def $(CHECK_DEF) --extract --out $(CHECK_DIR)/tree_measure
 
-# length and worst slew of every trunk and lane-feed net of the core tree
+# length and worst slew of every trunk and gate-feed net of the core tree
 tree-nets: $(LAYOUT_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$(CHECK_DEF) OUT_DIR=$(CHECK_DIR)/tree_nets THREADS=4 openroad -no_init -no_splash -exit \

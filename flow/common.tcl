@@ -78,8 +78,18 @@ proc keep_clock_trees {} {
   set mux [$block findInst u_clock_mux.u_test_nand_o.gen_cell.u_cell]
   set nets [list [[$mux findITerm Y] getNet]]
   foreach net [$block getNets] {
-    if {[regexp {^(core|lane|fec)_tree_.*_clock$} [$net getName]]} {
+    if {[regexp {^(core|gate|fec)_tree_.*_clock$} [$net getName]]} {
       lappend nets $net
+    }
+  }
+
+  # the outputs of the clock gates, which keep their RTL names
+  foreach inst [$block getInsts] {
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] != "NULL"} {
+        lappend nets [$output getNet]
+      }
     }
   }
   foreach net $nets {

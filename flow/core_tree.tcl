@@ -1,36 +1,35 @@
 # core clock tree
-# The core clock is built as an inverter tree from the mux output, with six
-# inverters on every path. Trunk inverters beside the mux feed one root in
-# each region of sinks, and each level below splits its sinks into groups of
-# near equal count with straight cuts that keep groups compact. The lane
-# clock gates hang on the mux output, ahead of every inverter, so that they
-# gate the true clock and their enables have a whole cycle. The gates stand
-# beside the mux, and each drives the four inverters of its lane's tree: the
-# first beside the gate, which drives the long wire to the second at the
-# lane's centroid.
+# The core clock leaves the mux on buffer trunks and on the clock gates,
+# which all stand beside the mux. A trunk, a clkbuf_16 that drives the long
+# feed, reaches a root in each region of ungated sinks, and two levels and
+# the leaves below it split the sinks into compact groups of near equal
+# count. A gate sees the true clock at the mux output, so its enable has a
+# whole cycle, and drives four inverters: the first beside it, which carries
+# the clock to the gate's sinks, one at each part of them, a level of nodes
+# and the leaves. Every path from the mux output has four inverters, and the
+# buffers keep the polarity.
 
-# name, box in microns, fanouts below the root, root cell, trunk
-set core_tree_regions {
-  {north_west 0 1190 1250 1e9 {1 4 2} sky130_fd_sc_hd__clkinv_16 north}
-  {north_east 1250 1190 1e9 1e9 {1 2 2} sky130_fd_sc_hd__clkinv_16 north}
-  {south_west 0 0 1500 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_west}
-  {south_middle 1500 0 2240 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_middle}
-  {south_east 2240 0 1e9 1190 {2 2 2} sky130_fd_sc_hd__clkinv_16 south_east}
-}
-set lane_tree_fanouts {1 1 4}
+# The buffer trunks load the mux output with 0.008 pF each, where inverter
+# trunks took 0.038 pF, which leaves room for the 17 gates at 0.43 ns of
+# slew. A repeater on each feed keeps its edge sharp.
+set core_trunk_cells {}
+set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 south_east 1}
 
-# The mux output drives the trunks and the four lane gates, and with five
-# clkinv_16 trunks its slew reached 0.508 ns against 0.5 ns (R21). The north
-# trunk feeds only the early north regions, so it is a clkinv_8.
-set core_trunk_cells {north sky130_fd_sc_hd__clkinv_8}
+# A gate's first inverter carries its feed to at most gate_part_nodes nodes
+# in parts, each node drives up to gate_node_fanout leaves, and a feed over
+# gate_repeat_um gets a buffer halfway. With its two part inverters at their
+# centroids the FFT's feed reached 0.469 ns, so they move a share
+# gate_part_pull of the way toward the gate.
+set gate_level_cell sky130_fd_sc_hd__clkinv_16
+set gate_part_nodes 8
+set gate_node_fanout 4
+set gate_repeat_um 1850.0
+set gate_part_pull 0.15
+
 # The soft-bus tree is built toward the decoder's 3.0 ns: its roots are
 # balanced to 2.8 ns on the trial route, with the SDC's 5% late derate. Its
 # trunks are buffers, whose balanced edges keep the duty cycle on the long
 # feeds, so each root drives its leaves directly.
-set fec_tree_regions {
-  {west 0 0 1426 1e9 {} sky130_fd_sc_hd__clkbuf_16 west sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
-  {east 1426 0 1e9 1e9 {} sky130_fd_sc_hd__clkbuf_16 east sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
-}
 set fec_tree_repeaters {west 4 east 4}
 set fec_tree_target 2.8
 set core_leaf_size 22
@@ -230,7 +229,8 @@ proc tree_grow {net loads fanouts name {anchor {}} {cell sky130_fd_sc_hd__clkinv
         if {$level == 0 && [llength $anchor] == 2} {
           lassign $anchor x y
         }
-        set child [tree_stage $cell $x $y $parent ${name}_l${level}_[llength $next]]
+        set stage_cell [expr {[llength $cell] > 1 ? [lindex $cell $level] : $cell}]
+        set child [tree_stage $stage_cell $x $y $parent ${name}_l${level}_[llength $next]]
         lappend next [list $child $part]
       }
     }
@@ -292,25 +292,16 @@ proc tree_setup {} {
   }
 }
 
-# Builds trunk inverters at a point, one for each named feed, and a region
-# tree below each root. Regions are {name x0 y0 x1 y1 fanouts root_cell
-# feed ?level_cell? ?leaf_cell?}, and every load lies in exactly one of them.
+# Builds a trunk at a point for each named feed, and a region tree below
+# each root. Regions are {name x0 y0 x1 y1 fanouts root_cell feed
+# ?level_cell? ?leaf_cell?}, and every load lies in exactly one of them. A
+# region without sinks gets no root, and a feed without regions no trunk.
 proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky130_fd_sc_hd__clkinv_16} {repeaters {}}
     {trunk_cells {}}} {
-  set trunks [dict create]
-  foreach region $regions {
-    set feed [lindex $region 7]
-    if {![dict exists $trunks $feed]} {
-      set cell [expr {[dict exists $trunk_cells $feed] ? [dict get $trunk_cells $feed] : $trunk_cell}]
-      dict set trunks $feed [tree_stage $cell $trunk_x $trunk_y $root_net ${tree}_trunk_$feed]
-    }
-  }
+  set groups {}
   set placed 0
   foreach region $regions {
-    lassign $region name x0 y0 x1 y1 fanouts cell feed level_cell leaf_cell
-    if {$level_cell eq ""} {
-      set level_cell sky130_fd_sc_hd__clkinv_16
-    }
+    lassign $region name x0 y0 x1 y1
     set group {}
     foreach load $loads {
       lassign $load iterm x y
@@ -318,10 +309,31 @@ proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky13
         lappend group $load
       }
     }
-    if {[llength $group] == 0} {
-      fail "$tree region $name has no sinks"
-    }
+    lappend groups $group
     incr placed [llength $group]
+  }
+  if {$placed != [llength $loads]} {
+    fail "$tree regions hold $placed of [llength $loads] sinks"
+  }
+
+  set trunks [dict create]
+  foreach region $regions group $groups {
+    set feed [lindex $region 7]
+    if {[llength $group] > 0 && ![dict exists $trunks $feed]} {
+      set cell [expr {[dict exists $trunk_cells $feed] ? [dict get $trunk_cells $feed] : $trunk_cell}]
+      dict set trunks $feed [tree_stage $cell $trunk_x $trunk_y $root_net ${tree}_trunk_$feed]
+    }
+  }
+
+  foreach region $regions group $groups {
+    lassign $region name x0 y0 x1 y1 fanouts cell feed level_cell leaf_cell
+    if {[llength $group] == 0} {
+      puts "layout: $tree region $name has no sinks"
+      continue
+    }
+    if {$level_cell eq ""} {
+      set level_cell sky130_fd_sc_hd__clkinv_16
+    }
     lassign [tree_centroid $group] x y
 
     # Repeaters split a long feed into equal spans, each a light load, so
@@ -338,14 +350,141 @@ proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky13
     puts [format "layout: %s %s root at %.1f %.1f over %d sinks" $tree $name $x $y [llength $group]]
     tree_grow $root $group $fanouts ${tree}_${name} {} $level_cell $leaf_cell
   }
-  if {$placed != [llength $loads]} {
-    fail "$tree regions hold $placed of [llength $loads] sinks"
-  }
   return $trunks
 }
 
+# One gate's branch: the gate beside the mux drives, for each part of its
+# sinks, an inverter beside it that carries the clock to the part, a second
+# inverter at the part's centroid, one level of nodes and the leaves. The
+# inverters alternate their rise and fall delays on the long wire, which a
+# buffer there did not: it gave 0.31 ns of duty-cycle distortion.
+proc gate_tree {inst name sinks gx gy feed_net} {
+  global tree_dbu core_leaf_size core_leaf_fanout gate_part_nodes gate_node_fanout tree_cut_window
+  $inst setLocation [expr {round($gx * $tree_dbu)}] [expr {round($gy * $tree_dbu)}]
+  tree_move_pin [$inst findITerm CLK] $feed_net
+  puts [format "layout: gate %s at %.1f %.1f over %d sinks" [$inst getName] $gx $gy [llength $sinks]]
+
+  set leaves [expr {max(1, round(double([llength $sinks]) / $core_leaf_size))}]
+  set nodes [expr {int(ceil(double($leaves) / $gate_node_fanout))}]
+  set parts [expr {int(ceil(double($nodes) / $gate_part_nodes))}]
+  set gated [[$inst findITerm GCLK] getNet]
+  set saved $core_leaf_fanout
+  set core_leaf_fanout $gate_node_fanout
+  tree_grow $gated $sinks [list 1 $parts 1] gate_tree_${name} [list $gx $gy] $::gate_level_cell
+
+  # The part inverters move a share of the way toward the gate, so that
+  # the feed, which carries two of them for the FFT, stays short enough for
+  # a 0.45 ns edge.
+  if {$parts > 1} {
+    foreach iterm [[[ord::get_db_block] findNet gate_tree_${name}_l0_0_clock] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set part_inst [$iterm getInst]
+      set box [$part_inst getBBox]
+      set px [expr {[$box xMin] / double($tree_dbu)}]
+      set py [expr {[$box yMin] / double($tree_dbu)}]
+      lassign [tree_point_clear [expr {$px + $::gate_part_pull * ($gx - $px)}] [expr {$py + $::gate_part_pull * ($gy - $py)}]] nx ny
+      $part_inst setLocation [expr {round($nx * $tree_dbu)}] [expr {round($ny * $tree_dbu)}]
+    }
+  }
+
+  # A feed longer than gate_repeat_um gets a buffer halfway, or its edge at
+  # the far end passes the 0.45 ns that the clock nets are held to.
+  set feed [[ord::get_db_block] findNet gate_tree_${name}_l0_0_clock]
+  set far 0.0
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $tree_dbu}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $tree_dbu}]
+    set far [expr {max($far, abs($px - $gx) + abs($py - $gy))}]
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+    incr count
+  }
+  if {$far > $::gate_repeat_um} {
+    lassign [tree_point_clear [expr {($gx + $sx / $count) / 2.0}] [expr {($gy + $sy / $count) / 2.0}]] rx ry
+    set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set repeated [tree_stage sky130_fd_sc_hd__clkbuf_16 $rx $ry $feed gate_tree_${name}_repeater]
+    foreach iterm $loads {
+      tree_move_pin $iterm $repeated
+    }
+    puts [format "layout: gate tree %s feed of %.0f um gets a repeater at %.1f %.1f" $name $far $rx $ry]
+  }
+  set core_leaf_fanout $saved
+}
+
+# region bounds
+# Each bound is found from the placement and printed: the row of macros
+# between the north band and the corridor, the gap at the sparse east end of
+# the north band, the FFT banks' column and the score table.
+proc core_tree_bounds {loads} {
+  global tree_dbu tree_macro_boxes
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $tree_dbu}]
+
+  # halfway up the macro row above the corridor
+  set row {}
+  foreach box $tree_macro_boxes {
+    if {[lindex $box 1] > $die_y} {
+      lappend row $box
+    }
+  }
+  if {[llength $row] == 0} {
+    fail "no macro row in the north half of the die"
+  }
+  set row_bottom [tcl::mathfunc::min {*}[lmap box $row {lindex $box 1}]]
+  set row_top [tcl::mathfunc::max {*}[lmap box $row {lindex $box 3}]]
+  set row_y [expr {($row_bottom + $row_top) / 2.0}]
+
+  # widest gap between the north sinks
+  set xs {}
+  foreach load $loads {
+    if {[lindex $load 2] >= $row_y} {
+      lappend xs [lindex $load 1]
+    }
+  }
+  set xs [lsort -real $xs]
+  if {[llength $xs] < 2} {
+    fail "[llength $xs] core sinks north of the macro row"
+  }
+  set gap -1.0
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    if {$right - $left > $gap} {
+      set gap [expr {$right - $left}]
+      set north_x [expr {($left + $right) / 2.0}]
+    }
+  }
+
+  # The corridor is cut at the east edges of the FFT banks and of the
+  # averages' east bank, beyond which the logic below the score table lies.
+  set middle_x [lindex [tree_macro_box u_fft1.u_macro] 2]
+  set east_x [lindex [tree_macro_box u_avg1.u_macro] 2]
+
+  puts [format "layout: core tree regions split at y %.1f (macro row %.1f to %.1f), north at x %.1f (gap of %.1f)" \
+    $row_y $row_bottom $row_top $north_x $gap]
+  puts [format "layout: core tree corridor split at x %.1f (FFT banks) and %.1f (averages)" $middle_x $east_x]
+  return [list $row_y $north_x $middle_x $east_x]
+}
+
+proc tree_macro_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst == "NULL"} {
+    fail "no macro $name"
+  }
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::tree_dbu)}}]
+}
+
 proc build_core_tree {} {
-  global tree_dbu tree_cells_added lane_tree_fanouts
+  global tree_dbu tree_cells_added
   set block [ord::get_db_block]
   tree_setup
   set ::tree_leaf_index 0
@@ -356,7 +495,7 @@ proc build_core_tree {} {
   }
   set root_net [[$mux findITerm Y] getNet]
 
-  # sinks of the core net and of each lane gate
+  # sinks of the core net and its gates
   set loads {}
   set gates {}
   foreach iterm [$root_net getITerms] {
@@ -378,39 +517,57 @@ proc build_core_tree {} {
     fail "core clock net has [llength $loads] sinks and [llength $gates] gates"
   }
 
-  # Trunk inverters beside the mux, one for each south region and one for
-  # the north band, so that each long feed has a driver of its own. The
-  # macro row between the north band and the corridor divides the regions,
-  # the sparse east end of the north band, among the lanes, has its own, and
-  # the corridor is cut at the score table's west edge, where the east
-  # logic below the score table begins.
   set mux_box [$mux getBBox]
   lassign [tree_point_clear [expr {[$mux_box xMin] / double($tree_dbu)}] \
     [expr {[$mux_box yMin] / double($tree_dbu) - 10.0}]] trunk_x trunk_y
-  tree_regions core_tree $root_net $loads $::core_tree_regions $trunk_x $trunk_y \
-    sky130_fd_sc_hd__clkinv_16 {} $::core_trunk_cells
 
-  # the lane gates and their own trees
-  # Each gate moves beside the mux, so that the mux output stays short, and
-  # drives its lane's tree from there.
-  set index 0
-  foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    lassign [tree_point_clear [expr {$trunk_x + 12.0 * ($index - 1.5)}] [expr {$trunk_y - 15.0}]] x y
-    $gate setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
-    incr index
-    tree_move_pin $clock_pin $root_net
-    set gated [[$gate findITerm GCLK] getNet]
+  # Trunks beside the mux, one for each south region and one for the north
+  # band, so that each long feed has a driver of its own. The corridor with
+  # the logic south of it has three regions.
+  lassign [core_tree_bounds $loads] row_y north_x middle_x east_x
+  set regions [list \
+    [list north_west 0 $row_y $north_x 1e9 {2 2} sky130_fd_sc_hd__clkinv_16 north] \
+    [list north_east $north_x $row_y 1e9 1e9 {2 2} sky130_fd_sc_hd__clkinv_16 north] \
+    [list south_west 0 0 $middle_x $row_y {2 2} sky130_fd_sc_hd__clkinv_16 south_west] \
+    [list south_middle $middle_x 0 $east_x $row_y {2 2} sky130_fd_sc_hd__clkinv_16 south_middle] \
+    [list south_east $east_x 0 1e9 $row_y {2 2} sky130_fd_sc_hd__clkinv_16 south_east]]
+
+  # the gates, named by their unit and their own suffix, as
+  # u_cic.u_clock_gate_comb gives cic_comb
+  set entries {}
+  set names {}
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
     set sinks {}
-    foreach iterm [$gated getITerms] {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
       if {![$iterm isOutputSignal]} {
         lappend sinks [tree_load $iterm]
       }
     }
-    set lane [regsub -all {[^A-Za-z0-9]+} [lindex [split [$gate getName] .] 0] _]
-    tree_grow $gated $sinks $lane_tree_fanouts lane_tree_${lane} [list $x $y]
+    if {[llength $sinks] == 0} {
+      fail "gate [$gate getName] clocks nothing"
+    }
+    set path [split [regsub {\.gen_cell\.u_cell$} [$gate getName] ""] .]
+    set name [lindex $path 0][regsub {^u_clock_gate} [lindex $path end] ""]
+    set name [regsub {^u_} [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _] ""]
+    if {$name in $names} {
+      fail "two gates give the tree name $name"
+    }
+    lappend names $name
+    lappend entries [list $gate $name $sinks]
   }
-  puts "layout: core tree $tree_cells_added inverters"
+
+  tree_regions core_tree $root_net $loads $regions $trunk_x $trunk_y sky130_fd_sc_hd__clkbuf_16 \
+    $::core_tree_repeaters $::core_trunk_cells
+
+  # the gates beside the mux, in rows of eight below the trunks
+  set index 0
+  foreach entry $entries {
+    lassign [tree_point_clear [expr {$trunk_x + 12.0 * ($index % 8 - 3.5)}] \
+      [expr {$trunk_y - 15.0 - 12.0 * ($index / 8)}]] gx gy
+    gate_tree {*}$entry $gx $gy $root_net
+    incr index
+  }
+  puts "layout: core tree $tree_cells_added cells, [llength $gates] gates on the mux output"
 }
 
 # soft-bus clock tree
@@ -429,8 +586,16 @@ proc build_fec_tree {} {
   }
   lassign [$port getFirstPinLocation] found x y
   lassign [tree_point_clear [expr {$x / double($tree_dbu)}] [expr {$y / double($tree_dbu) - 12.0}]] trunk_x trunk_y
-  tree_regions fec_tree $root_net $loads $::fec_tree_regions $trunk_x $trunk_y sky130_fd_sc_hd__clkbuf_16 \
-    $::fec_tree_repeaters
+
+  # the stages split at the die's middle
+  set die [$block getDieArea]
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $tree_dbu}]
+  puts [format "layout: soft-bus tree split at x %.1f" $middle_x]
+  set buffer sky130_fd_sc_hd__clkbuf_16
+  set regions [list \
+    [list west 0 0 $middle_x 1e9 {} $buffer west $buffer $buffer] \
+    [list east $middle_x 0 1e9 1e9 {} $buffer east $buffer $buffer]]
+  tree_regions fec_tree $root_net $loads $regions $trunk_x $trunk_y $buffer $::fec_tree_repeaters
   puts "layout: soft-bus tree $tree_cells_added inverters"
 }
 
@@ -464,12 +629,18 @@ proc place_fec_reset_sync {} {
 }
 
 # branch balance
-# Each knob, a region root or the first inverter of a lane tree, is timed on
+# Each knob, a region root or the first inverter of a gate tree, is timed on
 # a trial global route, because the long feeds detour round the macros. An
 # early knob first gets clock buffers in front of it, each of the size that
 # brings the median arrival of its sinks nearest the target, while one does,
 # and then the size among tree_knob_sizes that brings it nearest. The sizes stop at clkinv_4, because a weaker
 # edge costs the duty cycle.
+# Early knobs are brought up to this quantile of the knobs' medians, not to
+# the latest, because the trial route misjudges the long gate feeds by up to
+# 0.4 ns against extraction, and padding toward the latest one added that
+# error to the insertion.
+set tree_balance_quantile 0.75
+
 set tree_knob_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 
 set tree_pad_cell sky130_fd_sc_hd__clkbuf_2
@@ -477,7 +648,12 @@ set tree_pad_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_
   sky130_fd_sc_hd__clkbuf_2}
 
 proc tree_output {inst} {
-  return [$inst findITerm [expr {[$inst findITerm Y] != "NULL" ? "Y" : "X"}]]
+  foreach pin {Y X GCLK} {
+    if {[$inst findITerm $pin] != "NULL"} {
+      return [$inst findITerm $pin]
+    }
+  }
+  fail "[$inst getName] has no tree output"
 }
 
 proc tree_sink_pins {inst} {
@@ -487,7 +663,7 @@ proc tree_sink_pins {inst} {
       continue
     }
     set child [$iterm getInst]
-    if {[regexp {__(clk)?(inv|buf)_} [[$child getMaster] getName]]} {
+    if {[regexp {__((clk)?(inv|buf)|s?dlclkp)_} [[$child getMaster] getName]]} {
       lappend pins {*}[tree_sink_pins $child]
     } else {
       lappend pins [get_pins [$child getName]/[[$iterm getMTerm] getName]]
@@ -549,10 +725,14 @@ proc balance_branches {pattern {target ""}} {
     }
   }
   if {$target eq ""} {
-    set target -1e9
+    set medians {}
     foreach inst $knobs {
-      set target [expr {max($target, [tree_median [tree_sink_pins $inst]])}]
+      set median [tree_median [tree_sink_pins $inst]]
+      puts [format "layout: tree %s before balance, median %.3f ns" [$inst getName] $median]
+      lappend medians $median
     }
+    set medians [lsort -real $medians]
+    set target [lindex $medians [expr {int($::tree_balance_quantile * ([llength $medians] - 1))}]]
   }
   foreach inst $knobs {
     set pins [tree_sink_pins $inst]

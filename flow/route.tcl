@@ -45,13 +45,13 @@ set bus_names [lmap net $bus_nets {$net getName}]
 puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
 
 # clock trunk
-# The trunk, root and first-level nets of the core tree run up to 1.2 mm, so
-# they get twice the width and spacing on met3 and met4, for less resistance
-# and less coupling.
+# The trunk, repeater, root and first-level nets of the core tree and the
+# feeds of the gate trees run up to 2.2 mm, so they get twice the width and
+# spacing on met3 and met4, for less resistance and less coupling.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^(core|lane)_tree_.*(trunk_[a-z]+|_root|_l0_[0-9]+)_clock$} [$net getName]]} {
+  if {[regexp {^(core|gate)_tree_(.*_)?(trunk_[a-z0-9_]+|repeater(_[0-9]+)?|root|l0_[0-9]+)_clock$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }

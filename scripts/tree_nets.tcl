@@ -23,14 +23,17 @@ set spef $out/tree_nets.$corner.spef
 
 # feed nets by connectivity
 # Every net from the mux output down to a root's first level or to the
-# first node of a lane tree is a feed net. The walk passes only through the
+# first node of a gate tree is a feed net. The walk passes only through the
 # cells that the core tree script names for these places, so that any other
 # cell on a feed shows up as an error instead of a shorter list.
 proc feed_role {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {^core_tree_trunk_[a-z_]+_inv$} $name]} {
+  if {[regexp {^core_tree_trunk_[a-z0-9_]+_(inv|buf)$} $name]} {
     return trunk
+  }
+  if {[regexp {^core_tree_[a-z_]+_repeater_[0-9]+_buf$} $name]} {
+    return repeater
   }
   if {[regexp {^core_tree_[a-z_]+_root_pad[0-9]+_buf$} $name]} {
     return "root pad"
@@ -42,13 +45,22 @@ proc feed_role {inst} {
     return "first level"
   }
   if {[regexp {__sdlclkp_} $master]} {
-    return "lane gate"
+    return gate
   }
-  if {[regexp {^lane_tree_.+_l0_0_pad[0-9]+_buf$} $name]} {
-    return "lane pad"
+  if {[regexp {^gate_tree_.+_root_pad[0-9]+_buf$} $name]} {
+    return "gate root pad"
   }
-  if {[regexp {^lane_tree_.+_l0_0_inv$} $name]} {
-    return "lane feed"
+  if {[regexp {^gate_tree_.+_root_inv$} $name]} {
+    return "gate root"
+  }
+  if {[regexp {^gate_tree_.+_l0_0_pad[0-9]+_buf$} $name]} {
+    return "gate pad"
+  }
+  if {[regexp {^gate_tree_.+_repeater_buf$} $name]} {
+    return "gate repeater"
+  }
+  if {[regexp {^gate_tree_.+_l0_[0-9]+_inv$} $name]} {
+    return "gate feed"
   }
   return ""
 }
@@ -64,7 +76,7 @@ proc output_net {inst} {
 
 proc walk_feed {net role} {
   lappend ::feed_nets [list $net $role]
-  if {$role in {"first level" "lane feed"}} {
+  if {$role in {"first level" "gate repeater"}} {
     return
   }
   foreach iterm [$net getITerms] {
@@ -73,7 +85,12 @@ proc walk_feed {net role} {
     }
     set inst [$iterm getInst]
     set load_role [feed_role $inst]
-    if {$load_role eq "" || ($load_role eq "lane gate" && $role ne "mux output")} {
+
+    # a gate feed ends at its part inverters, or at a repeater halfway
+    if {$role eq "gate feed" && $load_role ne "gate repeater"} {
+      continue
+    }
+    if {$load_role eq "" || ($load_role eq "gate" && $role ne "mux output")} {
       fail "[$net getName] ($role) drives [$inst getName] ([[$inst getMaster] getName]), which is no feed cell"
     }
     walk_feed [output_net $inst] $load_role
@@ -81,7 +98,7 @@ proc walk_feed {net role} {
 }
 
 # the names that the core tree script gives to feed nets
-set feed_name_pattern {^(core_tree_(trunk_[a-z_]+|[a-z_]+_root(_pad[0-9]+)?|[a-z_]+_l0_[0-9]+)|lane_tree_.+_l0_0(_pad[0-9]+)?)_clock$}
+set feed_name_pattern {^(core_tree_(trunk_[a-z0-9_]+|[a-z_]+_repeater_[0-9]+|[a-z_]+_root(_pad[0-9]+)?|[a-z_]+_l0_[0-9]+)|gate_tree_.+_(l0_0(_pad[0-9]+)?|repeater))_clock$}
 
 proc measure_mode {mode} {
   global root layout_def threads corner spef feed_name_pattern
@@ -107,21 +124,19 @@ proc measure_mode {mode} {
     fail "no core clock mux in $layout_def"
   }
   set mux_net [output_net $mux]
+  set ::feed_nets {}
+  walk_feed $mux_net "mux output"
   set trunks 0
   set gates 0
-  foreach iterm [$mux_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      switch -- [feed_role [$iterm getInst]] {
-        trunk {incr trunks}
-        "lane gate" {incr gates}
-      }
+  foreach entry $::feed_nets {
+    switch -- [lindex $entry 1] {
+      trunk {incr trunks}
+      gate {incr gates}
     }
   }
   if {$trunks == 0 || $gates == 0} {
-    fail "the mux output [$mux_net getName] drives $trunks trunk inverters and $gates lane gates, so no core tree is built in $layout_def"
+    fail "the mux output [$mux_net getName] reaches $trunks trunk inverters and $gates gates, so no core tree is built in $layout_def"
   }
-  set ::feed_nets {}
-  walk_feed $mux_net "mux output"
 
   # Every net named as a feed must have been reached from the mux, and
   # every net reached below the mux and the gates must carry such a name.
@@ -129,7 +144,7 @@ proc measure_mode {mode} {
   foreach entry $::feed_nets {
     lassign $entry net role
     dict set reached [$net getName] $role
-    if {$role ni {"mux output" "lane gate"} && ![regexp $feed_name_pattern [$net getName]]} {
+    if {$role ni {"mux output" "gate"} && ![regexp $feed_name_pattern [$net getName]]} {
       fail "[$net getName] ($role) does not carry a feed net name"
     }
   }
@@ -199,8 +214,8 @@ proc measure_mode {mode} {
         set slew [expr {max($slew, $value)}]
       }
     }
-    if {$role eq "lane gate"} {
-      set role "lane gate output"
+    if {$role eq "gate"} {
+      set role "gate output"
     }
     set rule [expr {[$net getNonDefaultRule] ne "NULL" ? [[$net getNonDefaultRule] getName] : "default"}]
     puts [format "tree_nets: net %s %s %s %.1f %.3f %d %s" $name [string map {" " _} $role] \

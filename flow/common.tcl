@@ -60,6 +60,11 @@ source [file join [file dirname [info script]] npc_cells.tcl]
 # The clock mux and gate cells are sized in the RTL for a balanced duty
 # cycle, and the soft-bus registers belong to the decoder's timing, so no step
 # may resize, clone or swap either.
+# Hold buffers of the smallest drive reached 0.9 ns of slew at the slow
+# corner on the soft-bus inputs, where the routes into the west stage detour
+# round the fill of the block's edge.
+set weak_hold_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+
 proc set_cell_rules {} {
   set_dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__and2_0}
   set_placement_padding -masters $::npc_side_cells -left 1 -right 1

@@ -15,13 +15,16 @@
 set core_trunk_cells {}
 set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 south_east 1}
 
-# A gate's first inverter carries its feed to at most gate_part_nodes nodes
-# in parts, each node drives up to gate_node_fanout leaves, and a feed over
-# gate_repeat_um gets a buffer halfway. With its two part inverters at their
+# A gate's first inverter carries its feed to at most gate_parts part
+# inverters, each over about gate_part_nodes nodes, each node drives up to
+# gate_node_fanout leaves, and a feed over gate_repeat_um gets a buffer
+# halfway. A third part on the FFT's feed took its edge to 0.48 ns, and one
+# part for the sequencer's 409 sinks made it 0.06 ns the latest. With its two part inverters at their
 # centroids the FFT's feed reached 0.469 ns, so they move a share
 # gate_part_pull of the way toward the gate.
 set gate_level_cell sky130_fd_sc_hd__clkinv_16
-set gate_part_nodes 8
+set gate_part_nodes 4
+set gate_parts 2
 set gate_node_fanout 4
 set gate_repeat_um 1850.0
 set gate_part_pull 0.15
@@ -366,7 +369,7 @@ proc gate_tree {inst name sinks gx gy feed_net} {
 
   set leaves [expr {max(1, round(double([llength $sinks]) / $core_leaf_size))}]
   set nodes [expr {int(ceil(double($leaves) / $gate_node_fanout))}]
-  set parts [expr {int(ceil(double($nodes) / $gate_part_nodes))}]
+  set parts [expr {min($::gate_parts, int(ceil(double($nodes) / $gate_part_nodes)))}]
   set gated [[$inst findITerm GCLK] getNet]
   set saved $core_leaf_fanout
   set core_leaf_fanout $gate_node_fanout

@@ -32,6 +32,7 @@ foreach pin [get_pins -of_objects [get_cells u_core_reset_sync.stage*_reg*] -fil
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
+set_dont_use $::weak_hold_buffers
 repair_timing -hold -hold_margin 0.2
 detailed_placement
 check_placement

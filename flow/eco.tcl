@@ -110,6 +110,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+set_dont_use $::weak_hold_buffers
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_size_down
 
 # delay cells where the repair left an endpoint

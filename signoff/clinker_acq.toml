@@ -151,12 +151,13 @@ module = "acq_lock_lane"
 text = ["score <= magnitude_sum[32] ? 32'hFFFF_FFFF : magnitude_sum[31:0];"]
 reason = "each symbol adds at most 2^14 to a component, so 65,535 symbols keep both magnitudes below 2^30 and their sum below 2^32"
 
-# Logic power on the workload run, at most 80% of release 1.2's 41.603 mW
-# (power_mw 112.291 less macro_power_mw 70.689), which clock gating must reach.
+# Logic power on the workload run, at most 80% of release 1.2's 41.560 mW
+# (its release build: power_mw less macro_power_mw), which clock gating must
+# reach.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 33.28
+max = 33.24
 
 # hand-off views: the committed copies equal what make views builds
 [[rebuilt]]

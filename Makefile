@@ -264,7 +264,7 @@ SIGNOFF_OUT   ?= build/signoff/$(TOP)
 # --release for the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
 
-.PHONY: four-state scan-shift switch-test tree-measure tree-nets gating-checks soft-bus-check own-checks signoff readme-picture
+.PHONY: four-state scan-shift switch-test tree-measure tree-nets tree-nets-case gating-checks soft-bus-check own-checks signoff readme-picture
 
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
@@ -286,6 +286,15 @@ tree-nets: $(LAYOUT_DIR)/final.def
 	LAYOUT_DEF=$(CHECK_DEF) OUT_DIR=$(CHECK_DIR)/tree_nets THREADS=4 openroad -no_init -no_splash -exit \
 	  scripts/tree_nets.tcl > $(CHECK_DIR)/tree_nets.log 2>&1 || { tail -20 $(CHECK_DIR)/tree_nets.log; exit 1; }
 	@grep "^tree_nets:" $(CHECK_DIR)/tree_nets.log | tail -3
+
+# with a limit of 0.45 ns the 10% margin falls to 0.405 ns, which the
+# worst gate feed must fail
+tree-nets-case: $(LAYOUT_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	@if LAYOUT_DEF=$(CHECK_DEF) OUT_DIR=$(CHECK_DIR)/tree_nets_case THREADS=4 SLEW_LIMIT=0.45 openroad -no_init -no_splash \
+	  -exit scripts/tree_nets.tcl > $(CHECK_DIR)/tree_nets_case.log 2>&1; then \
+	  echo "tree_nets passed a clock net over the margin"; exit 1; fi
+	@grep "FAIL: clock net slew over 0.405 ns" $(CHECK_DIR)/tree_nets_case.log
 
 # The sign-off reports list only the worst paths of each group, which can
 # leave out a leg's gating check, so the timer writes every one of them here.
@@ -398,7 +407,7 @@ gate-hold-runs: $(GATE_NETLIST)
 
 own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check \
   model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
-  tree-nets gate-activity gate-activity-case gate-hold-case gate-hold-runs power-breakdown power-breakdown-case
+  tree-nets tree-nets-case gate-activity gate-activity-case gate-hold-case gate-hold-runs power-breakdown power-breakdown-case
 
 # every level from the sources to GDS, the sign-off command, then the own
 # checks; a failure of one check does not stop the others

@@ -2,7 +2,7 @@ set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set modes {func_w func_n shift}
 set corner ss_100C_1v60
-set slew_limit 0.5
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 0.5}]
 
 proc fail {message} {
   puts "tree_nets: FAIL: $message"
@@ -221,6 +221,33 @@ proc measure_mode {mode} {
     puts [format "tree_nets: net %s %s %s %.1f %.3f %d %s" $name [string map {" " _} $role] \
       [regsub {^sky130_fd_sc_hd__} $driver ""] [dict get $lengths $name] $slew $loads $rule]
   }
+
+  # every net of the scripted trees, leaves included, against the margin
+  set clock_nets 0
+  set clock_worst -1.0
+  set clock_worst_net ""
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    set gated [expr {$driver ne "NULL" && [$driver getMTerm] ne "NULL" && [[$driver getMTerm] getName] eq "GCLK"}]
+    if {![regexp {^(core|gate|fec)_tree_.*_clock$} [$net getName]] && !$gated} {
+      continue
+    }
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {![string is double -strict $value]} {
+          fail "no $property at [get_full_name $pin] ($value)"
+        }
+        if {$value > $clock_worst} {
+          set clock_worst $value
+          set clock_worst_net [$net getName]
+        }
+      }
+    }
+  }
+  puts [format "tree_nets: clock nets %d %.3f %s" $clock_nets $clock_worst $clock_worst_net]
   puts "tree_nets: done $mode [llength $::feed_nets] nets"
 }
 
@@ -239,6 +266,7 @@ file delete $spef
 puts "tree_nets: $layout_def, $corner with the max RC rules, modes $modes, $threads threads"
 set nets [dict create]
 set slews [dict create]
+set clock_worst [dict create]
 set order {}
 foreach mode $modes {
   set log $out/$mode.log
@@ -253,6 +281,10 @@ foreach mode $modes {
   if {![regexp -line {^tree_nets: done } $text]} {
     fail "$mode: $log is incomplete"
   }
+  if {![regexp -line {^tree_nets: clock nets ([0-9]+) ([0-9.]+) (\S+)$} $text -> clock_count clock_slew clock_net]} {
+    fail "$mode: $log has no line for the clock nets"
+  }
+  dict set clock_worst $mode [list $clock_count $clock_slew $clock_net]
   set count 0
   foreach line [split $text \n] {
     if {![string match "tree_nets: net *" $line]} {
@@ -302,3 +334,21 @@ foreach name $order {
 close $channel
 puts "tree_nets: [llength $order] feed nets, worst slew [format %.3f $worst_slew] ns against the $slew_limit ns limit,\
   modes within [format %.3f $mode_spread] ns of each other, table in $table"
+
+# Every net of the trees stays 10% below the limit.
+set margin_limit [expr {0.9 * $slew_limit}]
+set misses {}
+dict for {mode entry} $clock_worst {
+  lassign $entry count slew net
+  puts [format "tree_nets: %s: %d clock nets, worst slew %.3f ns on %s" $mode $count $slew $net]
+  if {$slew > $margin_limit} {
+    lappend misses "$mode $net [format %.3f $slew] ns"
+  }
+}
+if {$worst_slew > $margin_limit} {
+  lappend misses "feed net at [format %.3f $worst_slew] ns"
+}
+if {[llength $misses] > 0} {
+  fail "clock net slew over [format %.3f $margin_limit] ns: [join $misses {, }]"
+}
+puts "tree_nets: PASS, every clock net at most [format %.3f $margin_limit] ns"

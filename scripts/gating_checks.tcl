@@ -14,10 +14,6 @@ foreach lib [lsort [glob $views/*_TT_1p8V_25C.lib]] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# the derates file picks the SRAM scaling from the corner's role
-set ::env(SIGNOFF_ROLE) $::env(ROLE)
-read_sdc $::env(MODE_SDC)
-
 # The timer takes extracted parasitics only from a SPEF, so they go through one.
 if {$::env(RC_RULES) ne ""} {
   define_process_corner -ext_model_index 0 extracted
@@ -29,6 +25,19 @@ if {$::env(RC_RULES) ne ""} {
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
+}
+
+# The port budgets count from the registers' mean clock arrival only once
+# the tree is taken as built, which the envelope gate's enable from
+# smp_valid needs. The SPEF is read again after the constraints set the
+# port loads. The derates file picks the SRAM scaling from the corner's role.
+set ::env(SIGNOFF_ROLE) $::env(ROLE)
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(MODE_SDC)
+if {$::env(RC_RULES) ne "" || $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
 }
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]

@@ -7,15 +7,15 @@ Clinker-ACQ is a hard block of the demodulator top, one flat level named
 demodulator on its north edge, carries the demapper-to-decoder soft bus from
 west to east, and connects to the host's register ring on its south edge. The
 die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
-2,852.26 × 1,782.56 µm in run R23. The delivered LEF gives the outline, with
+2,852.26 × 1,782.56 µm in run R28. The delivered LEF gives the outline, with
 its origin at the south-west corner of the die.
 
-Figures marked R23 were measured on the database of that run (release 1.0)
-after its hold ECO (``10_eco.odb``) and on the hand-off views written from
-it. Releases 1.1 and 1.2 were made from that routed database (runs R24 and
-R25) and keep its pins, pin order, outline and clock trees, so the pin and
-outline figures hold for them as well. The views are rebuilt as a whole from
-whatever database ``FINAL_STAGE`` names (see Building the views).
+Release 2.0 is a new layout from the RTL, with the outline, pins and pin order
+of release 1.0. Figures marked R28 were measured on the database of its
+sign-off run after the hold ECO (``10_eco.odb``) and on the hand-off views
+written from it. Figures marked R23 are those of release 1.0 (run R23) and
+stand where 2.0 has no figure of its own. The views are rebuilt as a whole
+from whatever database ``FINAL_STAGE`` names (see Building the views).
 
 Pins and edges
 ==============
@@ -180,9 +180,10 @@ driver, to every register and SRAM clock pin of the tree, with extracted
 parasitics and no derates (``scripts/tree_measure.py`` on the views'
 parasitics). The arrival columns are the figures that the budgets count from,
 with the 5% derates: the mean over the clock's registers, and the early and
-late arrival at the reference register.
+late arrival at the reference register, as the views' timing of the flat
+block gives them.
 
-.. list-table:: Core tree, R23
+.. list-table:: Core tree, R28
    :header-rows: 1
 
    * - mode
@@ -194,69 +195,69 @@ late arrival at the reference register.
      - reference early / late (ns)
    * - ``func_w``
      - ss_100C_1v60
-     - 2.863
-     - 3.330
-     - 0.467
-     - 3.124
-     - 2.961 / 3.286
+     - 2.967
+     - 3.427
+     - 0.460
+     - 3.167
+     - 3.002 / 3.332
    * - ``func_w``
      - tt_025C_1v80
-     - 1.592
-     - 1.893
-     - 0.301
-     - 1.756
-     - 1.662 / 1.849
+     - 1.634
+     - 1.903
+     - 0.268
+     - 1.752
+     - 1.660 / 1.843
    * - ``func_w``
      - ff_n40C_1v95
-     - 1.075
-     - 1.287
-     - 0.212
-     - 1.187
-     - 1.123 / 1.252
+     - 1.087
+     - 1.278
+     - 0.191
+     - 1.173
+     - 1.111 / 1.234
    * - ``func_n``
      - ss_100C_1v60
-     - 2.870
-     - 3.337
-     - 0.467
-     - 3.131
-     - 2.968 / 3.294
+     - 2.978
+     - 3.438
+     - 0.460
+     - 3.177
+     - 3.012 / 3.343
    * - ``func_n``
      - tt_025C_1v80
-     - 1.597
-     - 1.898
-     - 0.301
-     - 1.761
-     - 1.667 / 1.854
+     - 1.642
+     - 1.911
+     - 0.268
+     - 1.760
+     - 1.667 / 1.852
    * - ``func_n``
      - ff_n40C_1v95
-     - 1.079
-     - 1.291
-     - 0.212
-     - 1.191
-     - 1.127 / 1.256
+     - 1.093
+     - 1.284
+     - 0.191
+     - 1.179
+     - 1.117 / 1.240
    * - ``shift``
      - ss_100C_1v60
-     - 2.415
-     - 2.883
-     - 0.467
-     - 2.693
-     - 2.554 / 2.832
+     - 2.534
+     - 2.994
+     - 0.460
+     - 2.741
+     - 2.600 / 2.883
    * - ``shift``
      - tt_025C_1v80
-     - 1.352
-     - 1.653
-     - 0.301
-     - 1.524
-     - 1.444 / 1.604
+     - 1.403
+     - 1.672
+     - 0.268
+     - 1.525
+     - 1.445 / 1.605
    * - ``shift``
      - ff_n40C_1v95
-     - 0.918
-     - 1.130
-     - 0.212
-     - 1.036
-     - 0.980 / 1.091
+     - 0.937
+     - 1.128
+     - 0.191
+     - 1.024
+     - 0.970 / 1.078
 
-.. list-table:: ``clk_fec`` tree and ring tree, R23, the same in every mode
+.. list-table:: ``clk_fec`` tree and ring tree, R28, the same in every mode
    :header-rows: 1
 
    * - clock
@@ -268,55 +269,56 @@ late arrival at the reference register.
      - reference early / late (ns)
    * - ``clk_fec``
      - ss_100C_1v60
-     - 2.630
-     - 2.679
-     - 0.049
-     - 2.654
-     - 2.520 / 2.785
+     - 2.611
+     - 2.683
+     - 0.072
+     - 2.647
+     - 2.514 / 2.779
    * - ``clk_fec``
      - tt_025C_1v80
-     - 1.487
-     - 1.525
-     - 0.038
-     - 1.505
-     - 1.429 / 1.579
+     - 1.473
+     - 1.522
+     - 0.049
+     - 1.498
+     - 1.423 / 1.573
    * - ``clk_fec``
      - ff_n40C_1v95
-     - 0.997
-     - 1.028
-     - 0.032
-     - 1.012
-     - 0.960 / 1.061
+     - 0.985
+     - 1.021
+     - 0.036
+     - 1.004
+     - 0.954 / 1.054
    * - ``clk_ring``
      - ss_100C_1v60
      -
      -
      -
-     - 2.707
-     - 2.568 / 2.845
+     - 2.574
+     - 2.439 / 2.706
    * - ``clk_ring``
      - tt_025C_1v80
      -
      -
      -
-     - 1.512
-     - 1.435 / 1.590
+     - 1.441
+     - 1.367 / 1.518
    * - ``clk_ring``
      - ff_n40C_1v95
      -
      -
      -
-     - 1.006
-     - 0.954 / 1.057
+     - 0.957
+     - 0.906 / 1.007
 
 The core tree meets its targets of 3.5 ns insertion and 0.6 ns skew in every
-mode at every corner, and its duty-cycle distortion from pin to sink is at
-most 0.183 ns against 0.25 ns (``func_w``, slow corner). The top balances its
+mode at every corner (at most 3.438 ns and 0.460 ns, ``func_n`` at the slow
+corner), and its duty-cycle distortion from pin to sink is at most 0.187 ns
+against 0.25 ns (``func_w``, slow corner). The top balances its
 registers on the core ports to the core arrivals above. In ``shift`` the
 ring registers also run on ``scan_clk``, and ``clk_ring`` reaches no register.
 
-The ``clk_fec`` registers sit at a mean of 2.654 ns at the slow corner
-(2.679 ns at the latest), against the decoder's 3.0 ns. At that corner the
+The ``clk_fec`` registers sit at a mean of 2.647 ns at the slow corner
+(2.683 ns at the latest), against the decoder's 3.0 ns. At that corner the
 top should bring ``clk_fec`` to the block's pin 0.35 ns later than to the
 decoder's clock root, or count those 0.35 ns as skew on the soft bus. At the
 typical and fast corners it compares the table with the decoder's own
@@ -362,18 +364,18 @@ The tolerances follow from how the two sides are made. The models come from
 the layout tool's timer and the flat block from the sign-off timer, which read
 the same register clock pin up to 0.015 ns apart at the slow corner. An input
 path carries that difference once in the reference arrival (3.273 and 3.286 ns
-at ``gen_lane[1].u_lock_lane.sine[2]`` in ``func_w``) and once in the capture
+at ``gen_lane[1].u_lock_lane.sine[2]`` in ``func_w`` in R23) and once in the capture
 clock, and the table lookups add a few picoseconds, so inputs must agree
 within 0.03 ns. An output budget ends at the reference register, and the flat
 block takes the reconvergence credit that register shares with the launching
 one. A top register shares no part of the block's tree, so the model rightly
-reads up to the early-to-late spread at the reference register (0.325 ns in
-``func_w`` at the slow corner) lower, and never more than 0.03 ns higher. The
+reads up to the early-to-late spread at the reference register (0.329 ns in
+``func_w`` at the slow corner in R28) lower, and never more than 0.03 ns higher. The
 longest tree path must lie within 0.015 ns of the measured insertion. The
 shortest may be shorter, and in ``shift`` the longest may be longer, because
 of the extra registers named above.
 
-.. list-table:: Worst port slack, flat block against model, R23 (ns)
+.. list-table:: Worst port slack, flat block against model, R28 (ns)
    :header-rows: 1
 
    * - mode
@@ -385,56 +387,55 @@ of the extra registers named above.
      - largest input difference
    * - ``func_w``
      - ss_100C_1v60
-     - 1.704 / 1.712
-     - 0.385 / 0.393
-     - 3.088 / 3.067
-     - 0.654 / 0.523
+     - 1.772 / 1.780
+     - 0.227 / 0.236
+     - 3.353 / 3.315
+     - 0.833 / 0.749
      - +0.028
    * - ``func_w``
      - ff_n40C_1v95
-     - 4.949 / 4.952
-     - 0.076 / 0.081
-     - 4.991 / 4.977
-     - 0.152 / 0.092
-     - +0.016
+     - 5.016 / 5.019
+     - 0.029 / 0.033
+     - 5.093 / 5.075
+     - 0.230 / 0.195
+     - +0.012
    * - ``func_n``
      - ss_100C_1v60
-     - 3.707 / 3.718
-     - 0.385 / 0.393
-     - 4.420 / 4.347
-     - 0.654 / 0.527
+     - 3.930 / 3.941
+     - 0.227 / 0.236
+     - 4.445 / 4.371
+     - 0.833 / 0.749
      - +0.023
    * - ``func_n``
      - ff_n40C_1v95
-     - 5.124 / 5.128
-     - 0.076 / 0.081
-     - 5.348 / 5.317
-     - 0.152 / 0.094
-     - +0.014
+     - 5.165 / 5.170
+     - 0.029 / 0.033
+     - 5.350 / 5.320
+     - 0.230 / 0.195
+     - +0.011
    * - ``shift``
      - ss_100C_1v60
-     - 3.707 / 3.718
-     - 0.319 / 0.327
-     - 4.420 / 4.347
-     - 0.642 / 0.542
+     - 3.930 / 3.941
+     - 0.227 / 0.236
+     - 4.445 / 4.371
+     - 0.833 / 0.749
      - +0.020
    * - ``shift``
      - ff_n40C_1v95
-     - 5.124 / 5.128
-     - 0.076 / 0.081
-     - 5.348 / 5.317
-     - 0.148 / 0.102
+     - 5.165 / 5.170
+     - 0.029 / 0.033
+     - 5.350 / 5.320
+     - 0.230 / 0.195
      - +0.010
 
-Every model passed. The outputs read 0.10 to 0.13 ns lower at the slow corner
-and 0.04 to 0.06 ns lower at the fast corner, as derived above, and the scan
-outputs in ``shift`` up to 0.027 ns higher at the slow corner. The models'
-longest tree paths lay within 0.013 ns of the measured insertion in the
-functional modes. Because the models read input hold up to 0.028 ns (slow) and
-0.016 ns (fast) above the flat block, the top keeps 0.03 ns of hold margin on
-its paths into the block. The check fails, as it must, when the fast corner is
-timed with the slow model (``make model-check-views-case``, input hold
--1.366 ns against 0.076 ns).
+Every model passed. The outputs read 0.09 to 0.12 ns lower at the slow corner
+and 0.04 to 0.05 ns lower at the fast corner, as derived above, and none reads
+higher. The models' longest tree paths lay within 0.011 ns of the measured
+insertion in the functional modes. Because the models read input hold up to
+0.028 ns (slow) and 0.012 ns (fast) above the flat block, the top keeps
+0.03 ns of hold margin on its paths into the block. The check fails, as it
+must, when the fast corner is timed with the slow model (``make
+model-check-views-case``, input hold -1.354 ns against 0.029 ns).
 
 Power
 =====
@@ -445,13 +446,19 @@ the west edge to the east edge, ``VGND`` and ``VPWR`` in turn (43 of each),
 and each whole strap is a supply pin. The top reaches them on met5, at the
 west and east edges or by straps of its own laid exactly over them.
 
+The block's power is measured by sign-off from the activity of the workload
+run. In R28 it is 100.75 mW, of which 30.06 mW is logic power, the rest being
+the SRAMs (112.25 mW and 41.56 mW in release 1.2). The figure is an estimate,
+because the SRAMs have typical views only and each is taken as 8 mW.
+
 The block keeps its static IR drop within 3% on each rail, counted from its
 own supply pins, with each SRAM taken as 8 mW. Its own worst drop was
 0.0565% (1.02 mV at 1.80 V, on ``VGND``) at 112.2 mW in R23, with the whole
-met5 straps held as ideal supplies. The drops of the levels add, so the top
-may use the rest of the 3% on each rail up to the block's pins, 2.94% (53 mV
-at 1.80 V), less the margin it keeps for the block's figure to move. The
-block's power is measured by sign-off from the activity of the workload run.
+met5 straps held as ideal supplies. The 2.0 layout keeps the grid of 1.0 and
+draws less power, and R23's figure stands for it until its own drop is
+measured. The drops of the levels add, so the top may use the rest of the 3%
+on each rail up to the block's pins, 2.94% (53 mV at 1.80 V), less the margin
+it keeps for the block's figure to move.
 
 Routing and keep-outs
 =====================
@@ -498,6 +505,13 @@ sign-off checks that they equal a fresh build. The other views are build
 products. The views of each release come from its own commit, as Building the
 views describes.
 
+The 2.0 LEF equals that of release 1.0 except for the antenna figures of the
+port pins, which change with the new routing of the port nets. The pin order
+file equals 1.0's. A top built on the 1.0 views therefore keeps its pins, but
+must run its antenna check again with the 2.0 LEF. ``make pins-check``
+compares the LEF and the pin order with the copies of 1.0 kept in
+``views/1.0/``.
+
 The SRAMs have a typical view only. Their arcs in the models carry the
 specification's derates (the median ratio of the kit's cells to their
 typical corner, and 10% either way), so every model figure on a path through
@@ -517,12 +531,14 @@ database or GDS changes, and never rebuild a layout stage. ``make
 views-update`` copies the LEF, the models and the pin order into ``views/``
 for a commit.
 
-``make release RELEASE=NAME`` builds a release from its own commit in
-``build/release/NAME/source`` and runs its whole sign-off, which writes its
-views into the folder given below. The views committed with a release can
-also be taken from its tag. At the tags of 1.1 and 1.2 the models lie in
-``views/1.1/`` and ``views/1.2/``, and the LEF and pin order, which equal
-those of 1.0, in ``views/``.
+``make release RELEASE=NAME`` builds an earlier release from its own commit
+in ``build/release/NAME/source`` and runs its whole sign-off, which writes its
+views into the folder given below. Releases 1.1 and 1.2 were ECOs on the
+routed database of 1.0 (runs R24 and R25) and keep its pins, outline and clock
+trees. The views committed with a release can also be taken from its tag. At
+the tags of 1.1 and 1.2 the models lie in ``views/1.1/`` and ``views/1.2/``,
+and the LEF and pin order, which equal those of 1.0, in ``views/``. Release
+2.0 is built from this checkout with ``make final`` and ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -543,5 +559,6 @@ those of 1.0, in ``views/``.
 ``make views`` also checks the abstract (``scripts/abstract_lef.py check``)
 and the pin order. ``make model-check-views`` runs the model check, with the
 tree measurement on the views' parasitics. ``make pin-order-case``,
-``make abstract-case`` and ``make model-check-views-case`` run each check on a
-bad input kept in ``tests/cases/`` and pass only when the check fails.
+``make abstract-case``, ``make pins-check-case`` (a LEF with one pin moved)
+and ``make model-check-views-case`` run each check on a bad input and pass
+only when the check fails.

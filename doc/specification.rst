@@ -501,10 +501,10 @@ Clock-tree insertion budget
 
 The core tree must have at most 0.6 ns of skew and 3.5 ns of insertion in each
 mode, from the clock port to every register and SRAM clock pin. The table
-gives the path to the latest core sink as built, measured in run R23 in mode
-``func_w`` at the slow corner, with parasitics extracted with the kit's
-maximum RC rules and without derates. Each delay includes the wire to the
-next stage.
+gives the path to the latest core sink as built, a peak-search register
+behind its clock gate, measured in run R28 in mode ``func_w`` at the slow
+corner, with parasitics extracted with the kit's maximum RC rules and without
+derates. Each delay includes the wire to the next stage.
 
 .. list-table::
    :header-rows: 1
@@ -514,35 +514,35 @@ next stage.
      - cells
      - ss delay (ns)
    * - pin and port buffer
-     - specified pin driver 0.085, ``clkbuf_16`` 0.246
-     - 0.331
+     - specified pin driver, ``clkbuf_16``
+     - 0.318
    * - mux
-     - leg ``dlclkp_2`` 0.297, ``clkinv_2`` 0.093, join ``nand2_2`` 0.108,
-       test mux ``nand2_4`` 0.129 and ``nand2_8`` 0.394 at 0.18 pF
-     - 1.021
-   * - trunk
-     - ``clkinv_16`` beside the mux, 1.46 mm of wire to the root
-     - 0.496
-   * - root
-     - ``clkinv_8``
-     - 0.392
-   * - three levels
-     - ``clkinv_16`` 0.232, 0.296 and 0.325
-     - 0.853
-   * - leaf
-     - ``clkinv_8``
-     - 0.237
+     - leg ``dlclkp_2``, ``clkinv_2``, join ``nand2_2``, test mux
+       ``nand2_4`` and ``nand2_8``
+     - 0.979
+   * - clock gate
+     - ``sdlclkp_4`` beside the mux
+     - 0.564
+   * - feed
+     - ``clkinv_16`` beside the gate, 1.9 mm of wire with a ``clkbuf_16``
+       halfway
+     - 0.791
+   * - part, node and leaf
+     - ``clkinv_16`` 0.325, ``clkinv_16`` 0.259, ``clkinv_8`` 0.189
+     - 0.773
    * - insertion
      -
-     - 3.330
+     - 3.427
    * - left to the target
      -
-     - 0.170
+     - 0.073
 
-A lane sink is reached from the mux output through its lane gate
-(``sdlclkp_4``, 0.44 ns), a balance buffer and four inverters, and arrives
-at 3.01 to 3.23 ns. The insertion is 3.337 ns in ``func_n`` and 2.883 ns in
-``shift``, and the skew is 0.467 ns in every mode.
+The insertion is 3.438 ns in ``func_n`` and 2.994 ns in ``shift``, the
+earliest sink arrives at 2.967 ns, and the skew is 0.460 ns in every mode.
+Release 1.2 had no gate on these paths and reached 3.330 ns with six
+inverters below the mux. A gate costs its own 0.56 ns and a feed driven from
+the mux area, against which the buffer trunks, two levels fewer and lighter
+region trees save the rest.
 
 Before the tree was built, a budget from the kit's Liberty came to 3.2 ns
 with 1.5 mm of trunk, which leaves 0.3 ns for one further level or detours.
@@ -563,7 +563,7 @@ through the mux to each sink at 0.6 ns/mm, in buffer stages of 300 µm, with
 clock gate and leaf buffer or 0.5 ns for a leaf buffer alone. It models the
 planned tree, with buffers along the wire and the gates at the lowest level,
 so its figures are estimates of the placement only. On the placement of R23
-it gives:
+(release 1.0, whose placement 2.0 repeats closely) it gives:
 
 .. list-table::
    :header-rows: 1
@@ -584,60 +584,61 @@ it gives:
      -
      - 0.5
 
-The built core tree comes to 3.330 ns, 0.29 ns above the estimate, mostly
-because the mux takes 1.021 ns where the estimate allows 0.8 ns. From the mux
-output, the latest sink takes 1.978 ns in the built tree and 1.94 ns in the
-estimate. Balancing brought the spread of 1.26 ns down to a skew of
-0.467 ns. About 30% of the core sinks (1,641 of 5,489) lie more than 1.5 mm
-of wire from the clock pins.
+The core tree of 1.0 came to 3.330 ns, 0.29 ns above the estimate, mostly
+because the mux takes 1.021 ns where the estimate allows 0.8 ns. In 2.0 the
+latest sink takes 2.130 ns from the mux output against the estimate's
+1.94 ns, the difference being the gate's own delay. About 30% of the core
+sinks (1,641 of 5,489) lie more than 1.5 mm of wire from the clock pins.
 
 Clock trees as built
 --------------------
 
-The core tree is built by ``flow/core_tree.tcl`` as an inverter tree, since
-a clkinv_16 has about half the intrinsic delay of a clkbuf_16 at the slow
-corner. Every path from the mux output to a sink has six inverters. Four
-trunk inverters beside the mux feed the roots of five regions. The north
-band, split at x = 1,250 µm, has one trunk (a clkinv_8) for both of its
-roots. The corridor with the logic south of it is cut at x = 1,500 µm and at
-the score table's west edge, and each of its three regions has a clkinv_16
-trunk of its own. Each root drives levels whose groups are split by straight
-cuts of near equal count that keep them compact, so that no node reaches
-across a macro row, and a last-level node drives at most five leaf
-inverters. A leaf serves about 22 sinks and is a clkinv_16 where its
-estimated load is over 65 fF.
+The core tree is built by ``flow/core_tree.tcl``. The clock leaves the mux
+output on four buffer trunks and on the 17 clock gates, which all stand
+beside the mux. Every path from the mux output to a sink has four
+inverters, and the buffers between them keep the clock's polarity.
 
-The lane clock gates stand beside the mux on its output and gate the true
-clock. In R23 (``func_w``, slow corner, no derates) a gate's clock arrives at
-1.359 ns, and its enable is launched by core registers whose clock arrives up
-to 3.330 ns, 1.971 ns later. The enable therefore has 12.698 − 1.971 − 0.381
-= 10.346 ns less the clock-to-Q of the launching register and the gate's
-setup. From the kit's Liberty at the slow corner, the launching ``sdfrtp``
-registers take up to 0.868 ns (``sdfrtp_2`` at 20 fF), and the enable setup
-of ``sdlclkp_4`` at the mux output's 0.45 ns slew is 0.25 ns for a rising and
-0.37 ns for a falling enable. That leaves 9.10 ns for the enable logic and
-its wire. The worst enable path (lane 3, from ``u_sweep.nco_load``) uses
-5.30 ns of it, and its clock-gating setup slack is 3.93 ns, or 3.52 ns with
-the 5% derates.
+A trunk is a ``clkbuf_16`` that drives the long feed toward one region of the
+ungated sinks, with a ``clkbuf_16`` repeater halfway. A buffer loads the mux
+output with 0.008 pF where an inverter trunk took 0.038 pF, which leaves room
+for the gates' clock pins at about 0.42 ns of slew on the mux output. The
+region root, two levels and the leaves split the region's sinks by straight
+cuts of near equal count that keep groups compact, and a last-level node
+drives at most five leaf inverters. A leaf serves about 22 sinks and is a
+``clkinv_16`` where its estimated load is over 65 fF. The regions are found
+from the placement. The north band and the corridor are split halfway up
+the macro row above the die's middle, the north band at the widest gap
+between its sinks, and the corridor at the east edges of the FFT banks
+(``u_fft1``) and of the averages' east bank (``u_avg1``). The soft-bus tree
+is split at the die's middle. The script prints each bound as it finds it.
 
-Below each gate, the lane's tree has four inverters, the first beside the
-gate driving the wire to the lane. The mux's last NAND is a nand2_8, its legs
-dlclkp_2 and the NAND ahead of the output a nand2_4, which keeps the
-duty-cycle distortion of mux and tree to 0.183 ns in R23 (see Duty cycle).
+A clock gate sees the true clock at the mux output, so its enable has
+almost a whole cycle. It drives an inverter beside it, which carries the
+clock over the feed to the gate's sinks, one inverter at each of at most two
+parts of them, a level of nodes that each drive up to four leaves, and the
+leaves. The FFT's two part inverters stand 15% of the way toward the gate,
+and a feed longer than 1.85 mm (the peak search and the reconfiguration
+unit) gets a ``clkbuf_16`` halfway, so that every feed edge stays under
+0.45 ns. An inverter, and not a buffer, drives each long feed, because the
+rise and fall delays of a buffer under a long wire add up along the path
+where those of inverters alternate. With buffers there the duty-cycle
+distortion reached 0.31 ns. The gate outputs keep their RTL net names and
+are kept from repair with the tree's own nets.
 
 On a trial global route of the placed tree, each region root and the first
-inverter of each lane tree are balanced: an early branch gets clock buffers
+inverter of each gate tree are balanced: an early branch gets clock buffers
 in front of its root, each of the size that brings the median arrival of its
-sinks nearest the latest branch's median, and then the root size that brings
-it nearest. The soft-bus tree has a buffer trunk at the pin for each stage,
-with four repeaters on the 1.4 mm feed, and is balanced to 2.8 ns with the
-5% derate. Its reset synchronizer is placed beside the stage 1 registers.
-The tree nets and the mux output are kept from every later repair. The
-north trunk, the root and first-level nets and the lane feeds are routed with
-twice the width and spacing on met3 and met4. In R23 the three south trunks,
-the longest feeds at 1.46 to 1.84 mm, have the default rule, because the
-routing step's name pattern does not match them, and their worst slew is
-0.42 ns. The ring tree is left to the tree builder.
+sinks nearest the target, and then the root size that brings it nearest.
+The target is the 75th percentile of the branches' medians, not the latest
+one, because the trial route misjudges the long gate feeds by up to 0.4 ns
+against extraction, and padding every branch up to the latest added that
+error to the insertion. The soft-bus tree has a buffer trunk at the pin for
+each stage, with four repeaters on the 1.4 mm feed, and is balanced to
+2.8 ns with the 5% derate. Its reset synchronizer is placed beside the
+stage 1 registers. The tree nets, the gate outputs and the mux output are
+kept from every later repair. Every trunk, repeater, root, first-level and
+gate feed net is routed with twice the width and spacing on met3 and met4.
+The ring tree is left to the tree builder.
 
 Clock gating
 ------------
@@ -800,11 +801,10 @@ enables or follow their inputs on every edge, so a gate in front of them
 would never close.
 
 Every enable is launched by core registers or, for the envelope, by the
-``smp_valid`` input. The gates stand beside the mux and take their clock
-from the gate trunk, a ``clkbuf_16`` on the mux output (see Clock trees as
-built), so the enable of each gate has almost a whole cycle less the clock's
-insertion at the launching register. The clock-gating setup and hold of
-every gate's enable are checked in every mode at both corners by
+``smp_valid`` input. The gates stand beside the mux on its output (see Clock
+trees as built), so the enable of each gate has a whole cycle less the
+clock's insertion at the launching register. The clock-gating setup and hold
+of every gate's enable are checked in every mode at both corners by
 ``scripts/gating_checks.py``.
 
 Latencies with the gates
@@ -896,16 +896,18 @@ An OR join and a mux cell fall slower than they rise at the slow corner
 takes about 0.46 ns from the low phase and leaves 5.9 ns. The mux is built
 from inverting stages instead. Each stage turns a rising edge into a falling
 one, so the rise-fall difference of one stage is largely cancelled by the
-next. As built, a core path has the port buffer, a ``dlclkp_2`` leg, a
-``clkinv_2``, three NAND2 and six inverters, and a lane path has the lane's
-``sdlclkp_4``, a balance buffer and four inverters after the mux. R23
-measured at most 0.183 ns of duty-cycle distortion from pin to sink
-(``func_w``, slow corner, extracted, no derates), 0.182 ns in ``func_n`` and
-0.167 ns in ``shift``. The worst sinks are the registers of the north-east
-region, where the 6.349 ns high phase of ``clk_w`` comes to 6.277 ns at the
-mux output and 6.166 ns at the sink. Of the 0.111 ns lost below the mux,
-0.081 ns is lost in the north trunk, a clkinv_8 with 1.42 mm of wire and
-0.5 ns edges, and in the root that it drives.
+next. As built in 2.0, a core path has the port buffer, a ``dlclkp_2`` leg, a
+``clkinv_2`` and three NAND2, and then either a buffer trunk, a repeater and
+four inverters or a clock gate and four inverters. The long feeds below the
+gates are driven by inverters for that reason, since the rise and fall
+delays of a buffer under a long wire add up along the path (0.31 ns of
+distortion in a trial with buffers there). R28 measured at most 0.187 ns of
+duty-cycle distortion from pin to sink (``func_w``, slow corner, extracted,
+no derates), 0.186 ns in ``func_n`` and 0.178 ns in ``shift``. A gate's
+own rise-fall difference of up to 0.11 ns at the mux output's 0.43 ns edge
+is partly cancelled by the four inverters below it. In the 200-switch test
+the shortest phase was 6.298 ns at the mux output and 6.180 ns at a sink (R28,
+slow corner).
 
 The budget from pin to sink is 0.25 ns of duty-cycle distortion. Every mode's
 constraints set a 6.0 ns minimum pulse width on the core clock pins, so that
@@ -1622,6 +1624,186 @@ Lock outputs
 ``lock_rate``, ``lock_locked`` and ``lock_failed`` follow ``STATUS`` bits 8 to
 10. Each bit is synchronized to the ring clock and registered.
 
+Power
+=====
+
+Logic power is the sign-off power of the testbench's workload run less the
+power of the SRAM macros (``power_mw - macro_power_mw``), at the typical
+corner over the whole run of 1.159 ms. The workload run powers up, averages
+eight frames of one hypothesis at R = 2, searches the peak, reconfigures the
+demodulator and sweeps 256 carrier steps with four lanes. The macros count
+their typical Liberty power and 8 mW each, so every figure here that includes
+them is an estimate. Release 2.0 must bring the logic power to at most 80% of
+release 1.2's, which is 41.560 mW in R26 (the 1.2 release build), so the
+sign-off goal is 33.24 mW.
+
+.. list-table:: Power by class on the workload run (mW)
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (R26)
+     - 2.0 (R28)
+   * - ``power_mw``
+     - 112.248
+     - 100.751
+   * - ``macro_power_mw``
+     - 70.688
+     - 70.691
+   * - logic power
+     - 41.560
+     - 30.061
+   * - ``clock_power_mw``
+     - 10.222
+     - 6.497
+   * - ``sequential_power_mw``
+     - 17.792
+     - 9.326
+   * - ``combinational_power_mw``
+     - 13.546
+     - 14.238
+   * - ``leakage_power_mw``
+     - 0.117
+     - 0.117
+
+The power of each unit comes from the sign-off's per-instance report by
+``scripts/power_breakdown.py``. A register counts to its unit, a logic cell
+to the units whose registers its output reaches (split equally), and a
+clock-tree cell to the units of the sinks below it. The idle fraction is the
+share of the run's 91,227 core cycles in which no register of the unit
+changes (``make gate-activity`` on the 1.2 netlist). The windows in which a
+unit does no work follow from it: the FFT, averager and peak search rest
+through the sweep and between frames, the sweep, lanes and score table
+through the spectral phase, the reconfiguration unit and the link outside
+the configuration, and the sequencer and core registers between events.
+
+.. list-table:: Logic power by unit on the workload run (mW)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - idle, 1.2
+     - 1.2 (R26)
+     - 2.0 (R28)
+   * - soft bus
+     - 258
+     - 0.000
+     - 9.895
+     - 10.024
+   * - FFT
+     - 843
+     - 0.500
+     - 6.482
+     - 4.905
+   * - CIC
+     - 709
+     - 0.221
+     - 6.381
+     - 5.615
+   * - SRAM wrappers (seven)
+     - 538
+     - 0.27 to 1.00
+     - 3.708
+     - 4.534
+   * - sequencer
+     - 430
+     - 1.000
+     - 2.491
+     - 0.180
+   * - core registers
+     - 402
+     - 0.980
+     - 2.251
+     - 0.118
+   * - peak search
+     - 360
+     - 0.995
+     - 1.901
+     - 0.016
+   * - lanes (four)
+     - 1,296
+     - 0.864
+     - 1.886
+     - 1.789
+   * - sweep
+     - 318
+     - 0.748
+     - 1.776
+     - 0.466
+   * - averager
+     - 238
+     - 0.910
+     - 1.230
+     - 0.185
+   * - envelope
+     - 98
+     - 0.221
+     - 0.937
+     - 0.927
+   * - score table
+     - 90
+     - 0.996
+     - 0.573
+     - 0.006
+   * - ring interface
+     - 246
+     - 0.935
+     - 0.542
+     - 0.524
+   * - reconfiguration
+     - 85
+     - 0.999
+     - 0.499
+     - 0.003
+   * - configuration link
+     - 42
+     - 1.000
+     - 0.249
+     - 0.009
+   * - frame writer
+     - 31
+     - 0.611
+     - 0.230
+     - 0.204
+   * - clock mux and reset synchronizers
+     - 16
+     -
+     - 0.173
+     - 0.237
+   * - ports and cells without a register
+     -
+     -
+     - 0.357
+     - 0.320
+   * - total
+     - 6,000
+     -
+     - 41.560
+     - 30.061
+
+Clock gating pays where a unit holds many registers and rests for much of
+the run, because a register's clock pin and its share of the tree take power
+on every edge whether its data change or not. In 1.2 the sequential and clock
+classes were 28.0 mW, and the sequencer, core registers, peak search,
+averager, score table, reconfiguration unit and link, idle for 91 to 100% of
+the run, held 1,647 registers. The FFT and the sweep rest for half and three
+quarters of the run, and the CIC and the envelope, busy on every sample of
+the spectral phase, for a fifth. Each of these units gets a gate (see Clock
+gating). The soft bus runs on ``clk_fec`` on every cycle and belongs to the
+decoder, the ring interface is on ``clk_ring``, and the SRAM wrappers keep
+their half-cycle read timing, so none of them is gated. Their 14.1 mW in
+1.2, of which 7.6 mW is the logic that the soft bus's random words toggle,
+bound what gating can reach.
+
+Operand isolation pays where a datapath toggles on inputs that no stage
+reads. The data registers behind a gate that load only with their valid
+isolate the FFT's products, the averager's squares and the peak search's
+compare. The lanes' 16 derotation multipliers followed the sweep's symbol
+register, which took every symbol at the port during the spectral phase, and
+the register now takes a symbol only while the sweep runs. The load
+conditions cost logic of their own, so the combinational class rises by
+0.7 mW while the clock and sequential classes fall by 12.2 mW. In R28 the
+logic power is 30.061 mW, 72.3% of release 1.2's.
+
 Verification
 ============
 
@@ -1769,10 +1951,45 @@ written are listed as such, and their targets are unchecked until they are.
        pin, with extracted parasitics
      - ``scripts/tree_measure.py`` (``make tree-measure``)
      - ``make signoff``
-   * - clock-gating setup and hold of both mux legs in every mode at the slow
-       and fast corners
+   * - clock-gating setup and hold of the enable of every clock gate, the
+       two mux legs included, in every mode at the slow and fast corners
+       (228 checks)
      - ``scripts/gating_checks.py`` (``make gating-checks``)
      - ``make signoff``
+   * - idle windows of each clock gate in the workload run: the fraction of
+       cycles in which the gate is closed, in each sequencer state, at least
+       that of ``tests/power/gate_windows.txt``
+     - ``scripts/gate_activity.py`` (``make gate-activity``, ``make
+       gate-activity-case``)
+     - CI, on the placed netlist, and ``make signoff``. It must also fail, on
+       exactly that gate's windows, on a copy with one gate's enable tied
+       high.
+   * - the gating hold rule on every run of the testbench: no register
+       behind a closed gate would change at an edge that the gate holds
+       back, apart from edges at which its own reset is asserted
+     - ``scripts/gate_activity.py`` (``make gate-hold-runs``, ``make
+       gate-hold-case``)
+     - ``make signoff``, the twelve runs four at a time. The failing case
+       runs in CI and must fail on exactly one register, whose D differs
+       from its Q while its gate is closed.
+   * - power of each unit from the sign-off power report, with every
+       instance in one row and the rows adding up to the report
+     - ``scripts/power_breakdown.py`` (``make power-breakdown``, ``make
+       power-breakdown-case``)
+     - ``make signoff``. It must also fail on a report with one row renamed
+       to an instance that the netlist lacks and on one with its last row
+       cut, each for that reason.
+   * - pin order equal to that of release 1.0, and the LEF equal to 1.0's
+       outside the antenna figures
+     - ``scripts/compare_lef.py`` and a diff of the pin order (``make
+       pins-check``, ``make pins-check-case``)
+     - ``make signoff``. It must also fail on a LEF with one pin moved.
+   * - slew of every net of the scripted clock trees, trunks, gate feeds
+       and leaves, at most 0.45 ns at the slow corner
+     - ``scripts/tree_nets.tcl`` (``make tree-nets``, ``make
+       tree-nets-case``)
+     - ``make signoff``. It must also fail when the limit is set to
+       0.45 ns, which brings the margin to 0.405 ns.
    * - 200 live switches in each direction on the routed netlist with
        slow-corner and fast-corner delays, with select writes during a
        switch, no core clock phase under 6 ns at the mux output and at
@@ -1800,15 +2017,15 @@ written are listed as such, and their targets are unchecked until they are.
 Mutants that no test sees
 -------------------------
 
-Four of the thirty mutants drawn in the sign-off of run R25 (release 1.2)
-survive every run of the testbench. Three change nothing at the ports for
-any input, and the fourth is seen only by a four-state simulator. The table
-gives the reason for each and the sign-off runs in which it survived (R23
-for release 1.0, R24 for release 1.1). Of the twenty mutants in control logic
-drawn in R25, one is equivalent (the sweep's dwell increment loaded one edge
-late, which no retune reads before the load) and one changes bit 16 of
-``FRAME_COUNT``, which moves only after 65,536 frames, about 6.8 s of
-simulated time and several hours of the testbench.
+Three of the thirty mutants drawn in the sign-off of run R28 (release 2.0)
+survive every run of the testbench (27 caught, 90%), and three of the twenty
+drawn in control logic (17 caught, 85%). None lies in the enable logic of a
+clock gate, where an enable stuck at 1 and a ``~rst_n`` term stuck at 0 were
+proved equivalent. Five of the six change nothing at the ports for any input.
+The sixth moves the CIC output one cycle earlier with unchanged contents, so
+it is a weakness of the testbench. The table gives the reason for each and the
+sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25 for
+1.2).
 
 .. list-table::
    :header-rows: 1
@@ -1817,41 +2034,43 @@ simulated time and several hours of the testbench.
    * - mutant
      - survived in
      - why no port shows it
-   * - ``u_score_table.read_pending`` never reset
-     - R23, R24, R25
-     - The flag still clears on the first core edge of a core reset, because
-       its request inputs are held at 0 in reset. The reset synchronizer
-       keeps the core in reset for two core edges after its release, so
-       the flag is 0 before any request. At power-up it is unknown until
-       that edge, which only a four-state simulation shows (the first
-       ``SCORE_DATA`` read then times out there). The sign-off testbench
-       runs two-state, so this is a weakness of that run.
-   * - ``fw_env_en[1]`` stuck at 1 in the envelope buffer's enable
-     - R23
-     - The stuck enable adds reads of ``u_env1`` at the FFT's read address
-       when neither the frame writer nor the FFT uses it. A read leaves the
-       memory unchanged, and the FFT takes ``env1_rdata`` only two cycles
-       after its own read, when the wrapper holds the word of that read in
-       both designs.
-   * - the CIC clamp case for log2 R = 2 stuck at 0
-     - R23, R24, R25
+   * - the CIC overflow case for log2 R = 2 stuck at 0 (``ratio_select``
+       3'd1 in the logic of ``u_cic.overflow``)
+     - R23, R24, R25, R28
      - With cleared state the CIC is a 13-tap filter of non-negative
        weights summing to R^4 = 2^8, and every envelope value is at most
        2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
-       0, both clamp flags are 0 and ``cic_data`` is unchanged.
-   * - the averager's ``tag_last`` bit 2 set at a hypothesis start
-     - R25
-     - ``tag_last`` is read only through ``write_last``, the AND of
-       ``tag_valid[3]`` and ``tag_last[3]``. The set bit reaches bit 3 one
-       edge after the hypothesis start, when ``tag_valid[3]`` holds the
-       cleared ``tag_valid[2]``, and it is shifted out on the next edge.
-   * - lane 3's ``phase_increment`` reloaded on every enabled edge
-     - R23, R24, R25
-     - The reload value depends only on the sequencer's lane step register,
+       0, the overflow flag is 0 and ``cic_data`` is unchanged.
+   * - the clock of ``u_cic.u_clock_gate`` inverted at its ``CLK`` pin
+     - R28
+     - The CIC integrator group then loads on the falling edge, with the
+       same values, and the CIC output leaves one cycle earlier with
+       unchanged contents. No check of the testbench measures the absolute
+       timing of the CIC output, so the mutant passes every run. Static
+       timing flags it, because the group's paths become half-cycle paths.
+   * - lane 3's ``phase_increment`` loaded on every enabled edge
+       (``sweep_start_reg`` stuck at 1 as its load condition)
+     - R23, R24, R25, R28
+     - The load value depends only on the sequencer's lane step register,
        which loads on the edge that starts a sweep or clears in a core reset,
        after which no dwell begins before the next sweep start. Every extra
-       reload writes the value already held, and the increment is read only
+       load writes the value already held, and the increment is read only
        after a sweep start.
+   * - bit 1 of the value after ``avg_done`` inverted in the ``hyp_start``
+       branch of the peak search's ``scan_index`` (control)
+     - R28
+     - The index is loaded again before it is read, so the wrong value is
+       never used.
+   * - ``sweep_start`` inverted as the load condition of the sweep's
+       ``dwell_increment`` (control)
+     - R28
+     - ``dwell_increment`` is read only after its load, and the value it
+       loads is the one a sweep start gives it.
+   * - ``carrier_abort_reg`` stuck at 0 as the condition of ``state <= IDLE``
+       in the logic of ``rolloff_index`` (control)
+     - R28
+     - An abort and a configuration start are never high in the same cycle,
+       so the dropped term never decides the next state.
 
 Sign-off names
 --------------
@@ -1888,7 +2107,9 @@ Releases
 
 Release 1.0 is the block of run R23. Releases 1.1 and 1.2 were functional
 ECOs on the routed block, 1.1 on that of 1.0 (run R24) and 1.2 on that of 1.1
-(run R25). This specification describes the function of 1.2.
+(run R25). Release 2.0 (run R28) is a new layout from the RTL with the
+function of 1.2 and the clock gating of this specification, and is built
+from the checkout itself.
 ``make release RELEASE=NAME`` unpacks the commit of a release into
 ``build/release/NAME/source`` and runs that release's whole sign-off there
 under the release bars, with its own configuration and checks.
@@ -1912,3 +2133,7 @@ under the release bars, with its own configuration and checks.
      - ``v1.2``
      - 9b5272e
      - ``signoff/clinker_acq_eco2.toml``
+   * - 2.0
+     - ``v2.0``
+     - the commit of run R28
+     - ``signoff/clinker_acq.toml``

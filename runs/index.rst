@@ -4,11 +4,10 @@ Runs
 Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
-Its rows named ``clinker_acq`` were written on the layout of R23, and those
-named ``clinker_acq_eco1`` on the 1.1 ECO of R24 and those named
-``clinker_acq_eco2`` on the 1.2 ECO of R25, each by a run of the size, bench,
-placement, routing, power, slack, SDC, exception and goal checks of its
-configuration (with the constraint check for the two ECOs). Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
+Its rows were written on the layout of release 2.0, which R28 rebuilt
+unchanged, by a run of the size, bench, placement, routing, parasitics,
+power, slack, clock, SDC, constraint, exception and goal checks. The rows of
+the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
 SRAM views are estimates.
@@ -156,3 +155,33 @@ SRAM views are estimates.
      - 0
      - 501,471
      - ``r25_release_1_2.rst``
+   * - R26
+     - 9b5272e (``make release RELEASE=1.2`` on 4067f58)
+     - release 1.2 rebuilt from its commit, whole sign-off of its own configuration with the release bars, own checks
+     - +0.433 (func_w, ss)
+     - 0
+     - +0.051 (ff)
+     - 0 (detailed route)
+     - 0
+     - 501,471
+     - ``r26_r28_release_2_0.rst``
+   * - R27
+     - de4d06e
+     - release 2.0, first whole sign-off of the working build
+     - +0.898 (func_w, ss)
+     - 0
+     - +0.018 (ff)
+     - 0 (detailed route)
+     - 0
+     - 517,505
+     - ``r26_r28_release_2_0.rst``
+   * - R28
+     - 6f78a28
+     - release 2.0 from a fresh clone, whole sign-off with the release bars, own checks
+     - +0.764 (func_w, ss)
+     - 0
+     - +0.026 (ff)
+     - 0 (detailed route)
+     - 0
+     - 516,963
+     - ``r26_r28_release_2_0.rst``

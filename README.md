@@ -15,140 +15,137 @@ sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 
 ![routed block](doc/images/routed.png)
 
-The routed block of run R23 (release 1.0; release 1.1 adds one gate to it
-and release 1.2 twelve cells): two SRAM rows facing the corridor, the
-soft-bus band on met3 through the middle of the corridor, the clock pins at
-the middle of the north edge.
+The routed block of release 2.0 (run R28): two SRAM rows facing the
+corridor, the soft-bus band on met3 through the middle of the corridor, the
+clock pins and the clock gates at the middle of the north edge.
 
 ## Status
 
-Release 1.2 is **signed off**. It is a second functional ECO, on the routed
-1.1 block, after which every port behaves as specified at each reset alone:
-the clock-select reset `clk_rst_n` no longer changes the clock select or the
-ring traffic and holds the ports quiet until the host acknowledges, a ring
-reset no longer disturbs a mailbox access in the core, and a core reset
-clears only the strobes of the output words. One whole run of the sign-off
-command with the release bars on its own configuration
-(`make eco2-signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
-56e504a with an empty build folder, run R25) ended in
+Release 2.0 is **signed off**. It is a new layout from the RTL that
+holds the function of release 1.2 and brings the workload's logic power
+from 41.560 mW to 30.061 mW (72.3%) by clock gating: thirteen units or
+register groups get an integrated clock gate behind the existing wrapper,
+beside the four lane gates of 1.2, each opening on its unit's busy state and
+on every event that must reach the unit on the next edge, so no cycle count
+changes. The ports, pins, pin order, outline, modes and host registers are
+those of 1.2. One whole run of the sign-off command with the release bars
+(`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
+6f78a28 with an empty build folder, run R28) ended in
 
-    SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults
 
-and every own check passed on the ECO database. Releases 1.1 and 1.0 stay
-buildable and signed off (see Releases).
+Every own check passed on the same build: the four-state check, scan shift
+through 8 chains, the 200-switch test, the tree measurement and the slew of
+every clock-tree net, 228 gating checks, the soft-bus registers, the model
+check of the views, the pin order and LEF against 1.0, the gates' idle
+windows and the hold rule on all 12 bench runs, and the power breakdown,
+each with its failing case. The clean build's layout equals that of the
+working build. The build of release 1.2 from its own commit
+(`make release RELEASE=1.2`, run R26) gave
+`SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels,
+faults`, with every own check passing; its lock check is not applicable
+because no lock lies beside the build folder, and its sources are those of
+its commit.
 
-The sources in `rtl/` now hold the 1.2 function itself, and `tb/` is the 1.2
-testbench. Release 2.0, a new layout from these sources with clock gating
-for workload power, is in progress and not signed off. `make signoff` builds
-and judges that layout; the figures below are those of the released blocks.
+The table gives each figure of 2.0 with the run it comes from, and the 1.2
+figure where it changed. R26 is the 1.2 release build, R28 the 2.0 release
+run.
 
-The table gives each figure with the run it comes from. R23 is the 1.0 block
-(the flow of commit d4e263b), R24 the 1.1 ECO on it (the scripts of commit
-6fc43e5) and R25 the 1.2 ECO on that (the scripts of commit 56e504a). A
-figure that several releases share names their runs.
+| target | specification | measured (2.0) | release 1.2 | run |
+|---|---|---|---|---|
+| logic power | at most 80% of 1.2's on the workload (33.24 mW) | 30.061 mW (72.3%), `power_mw` 100.751 mW (estimate) | 41.560 mW, 112.248 mW | R28, R26 |
+| clock | 78.75 MHz at ss in every mode | setup slack +0.764 ns (func_w, ss), every mode and corner met | +0.433 ns | R28, R26 |
+| hold | met in all modes at both corners | +0.026 ns (ff), every mode met | +0.051 ns | R28, R26 |
+| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 | 8,192 | bench `test=workload`, R28 |
+| retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload`, R28 |
+| size | about 38,000 instances | 38,771 synthesized cells at 4 lanes | 37,457 | R28 |
+| outline | 1.6:1, long side west-east, 46% starting utilization | die 2,852.26 x 1,782.56 um (1.60009:1), 46.05%, as 1.0 | unchanged | R28 |
+| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R28 `pins-check` |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.427 / 3.438 / 2.994 ns (func_w / func_n / shift), skew 0.460 ns at ss | 3.332 / 3.339 / 2.884 ns, 0.469 ns | R28 tree script |
+| duty-cycle distortion | at most 0.25 ns pin to sink | 0.187 ns at ss | 0.183 ns | R28 tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.683 ns, skew 0.072 ns | 2.679 ns, 0.049 ns | R28 tree script |
+| clock nets | every transition at ss 10% below the 0.5 ns limit | worst 0.440 ns (the core registers' gate feed), 503 nets | 0.496 ns (north trunk) | R28 `tree-nets` |
+| clock gates | every gate's enable timed in every mode at both corners, each gate closed in its idle windows | 228 gating checks met (24 on the mux legs, worst hold 0.203 ns); 104 idle windows met; no register changes behind a closed gate in any of the 12 bench runs | 24 checks | R28 gating script, `gate-activity`, `gate-hold-runs` |
+| IR drop | 3% per rail, each SRAM at 8 mW | 0.0565% (1.02 mV) at 100.75 mW (estimate) | 0.0565% | R28 |
+| live switches | 200 each way, no core-clock phase under 6 ns | shortest phase 6.180 ns at a sink, 6.298 ns at the mux | 6.174 ns | R28 switch script |
+| scan | eight chains, shift through every chain | 8 chains, 5,733 flops shift clean | 5,732 | R28 scan script |
+| reset state | no control output unknown after reset | none unknown | none | R28 four-state script |
+| resets alone in mid-traffic | no port accepts a transfer while the logic behind it is in reset | every check of the bench passes | passes | R28, bench `test=resets`, `resets_n`, `mailbox`, `backpressure` |
+| soft-bus registers | placed and timed, not changed | 258 registers at the names and cells of synthesis | 258 | R28 soft-bus check |
+| layers | signals on met1 to met4, power on met4 and met5 | as specified, 0 router and antenna violations | as specified | R28 |
+| DRC, LVS | clean | DRC 0 violations (whole deck), LVS clean | clean | R28 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | 99.3%, 99.4% | R28 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 85% (17 of 20) | 87%, 90% | R28 |
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 78.75 MHz at ss in every mode | setup slack +0.433 ns (func_w, ss), every mode and corner met | R23, R24, R25 |
-| hold | met in all modes at both corners | +0.051 ns (ff), every mode met | R23, R24, R25 |
-| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192; transform and average 5,709 cycles | bench `test=workload`, R23, R24, R25 |
-| retune latency | at most 9 cycles | `retune_cycles` 8 | bench `test=workload`, R23, R24, R25 |
-| size | about 38,000 instances | 37,457 synthesized cells at 4 lanes (36,994 logic cells after the layout); 1.1 adds one cell and 1.2 twelve | R23; R24; R25 |
-| outline | 1.6:1, long side west-east, 46% starting utilization | die 2,852.26 x 1,782.56 um (1.60009:1), 46.05% | R23 (unchanged in R24, R25) |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.332 / 3.339 / 2.884 ns (func_w / func_n / shift), skew 0.469 ns at ss; 1.0 and 1.1: 3.330 / 3.337 / 2.883 ns, 0.467 ns | R25; R23, R24 tree script |
-| duty-cycle distortion | at most 0.25 ns pin to sink | 0.183 ns at ss | R23, R24, R25 tree script |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.679 ns, skew 0.049 ns | R23, R24, R25 tree script |
-| IR drop | 3% per rail, each SRAM at 8 mW | 0.0565% (1.02 mV) at 112.25 mW (estimate) | R23, R24, R25 |
-| mux select paths | clock-gating setup and hold in every mode at both corners | all 24 checks met, worst hold 0.197 ns (ff) | R23, R24, R25 gating script |
-| scan | eight chains, shift through every chain | 8 chains, 5,732 flops shift clean | R23, R24, R25 scan script |
-| reset state | no control output unknown after reset | none unknown | R23, R24, R25 four-state script |
-| resets alone in mid-traffic | no port accepts a transfer while the logic behind it is in reset | each reset alone at several phases, with ring traffic through `clk_rst_n`, both modes, `clk_w` running and stopped, and an access at the first point allowed after the release: every check passes; 9 checks fail on 1.1 | R25, bench `test=resets`, `resets_n`, `mailbox`, `backpressure` |
-| live switches | 200 each way, no core-clock phase under 6 ns | 200 each way at ss and ff, shortest phase 6.174 ns at a sink, 6.277 ns at the mux | R23, R24, R25 switch script |
-| soft-bus registers | placed and timed, not changed | 258 registers at the names and cells of synthesis | R23, R24, R25 soft-bus check |
-| layers | signals on met1 to met4, power on met4 and met5 | as specified, 0 router and antenna violations | R23, R24, R25 |
-| DRC, LVS | clean | DRC 0 violations (whole deck), LVS clean | R23, R24, R25 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | R23, R24, R25 |
-| mutants | 85% of 30, 70% of 20 in control | 1.2: 87% (26 of 30), control 90% (18 of 20); 1.1: 90% (27 of 30), control 80% (16 of 20); 1.0: 87% (26 of 30), control 75% | R25; R24; R23 |
-| ECO extent | 1.2: the cells and nets the change needs, no 1.1 cell moved or removed, clock trees and soft bus kept | 12 cells added, 0 moved, 0 removed, 0 resized, 39 nets rerouted, every other net's wiring unchanged; 1.1: 1 cell, 4 nets | R25, R24, sign-off `frozen` |
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates: every timing path through an SRAM, the power and the IR drop.
-The runs and their records are in [runs/index.rst](runs/index.rst); the
-closure of the clock trees is in
-[runs/r08_r19_tree_closure.rst](runs/r08_r19_tree_closure.rst), the 1.0 runs
-in [runs/r20_r23_signoff.rst](runs/r20_r23_signoff.rst), the 1.1 ECO in
-[runs/r24_release_1_1.rst](runs/r24_release_1_1.rst) and the 1.2 ECO in
-[runs/r25_release_1_2.rst](runs/r25_release_1_2.rst).
+The runs and their records are in [runs/index.rst](runs/index.rst), and the
+release record of 2.0 in
+[runs/r26_r28_release_2_0.rst](runs/r26_r28_release_2_0.rst).
 
-### Fixed in 1.2
+### Changed in 2.0
 
-A review of the port behaviour at resets in 1.1 found four faults (RR-1 to
-RR-4 in [doc/design_review.rst](doc/design_review.rst)), and 1.2 fixes each:
-
-- `clk_rst_n` alone held the ring node's word position, so the node changed
-  other nodes' packets, and 1.1 could only forbid ring traffic around the
-  reset. The position and the clock select now leave that reset, so ring
-  traffic goes on through it and the rule is withdrawn.
-- `clk_rst_n` alone in mode N returned the block to W, so its ports reopened
-  on `clk_w` while the neighbours stayed on `clk_n`, and with `clk_w` stopped
-  it could not come back. The block now restarts on the clock that
-  `CLK_SEL` names, whether the other clock runs or not, and the reset sets
-  `PORT_HOLD`, so the ports stay quiet until the host clears it after the
-  recovery sequence of the interface description.
-- `ring_rst_n` alone during a mailbox access cleared the command that the
-  core could still be sampling. The command registers have no reset now, so
-  an access is performed as issued or not at all.
-- A core reset cleared `cfg_addr`, `cfg_data` and `nco_word` with their
-  strobes, so a receiver could take a partly cleared word. Only the strobes
-  are reset now.
-
-The 1.1 weakness that the new bench checks asserted `clk_rst_n` at one phase
-is fixed too: those checks sweep three phases and the new ones four or more.
-The planned change was reviewed before its RTL patch, and the seven further
-findings (RV-1 to RV-7) are settled in the same table, by rules and wording
-in the specification and interface description. The change is twelve cells
-on the routed 1.1 database, made by `flow/eco2.tcl` of commit 9b5272e from
-the RTL patch in its `eco/` folder, with every other wire of 1.1 kept
-exactly. That patch and the 1.1 patch are now part of `rtl/`.
-
-In release 1.1, `clk_rst_n` alone had stopped the core clock with the core
-out of reset, so a word on offer or an `nco_load` pulse was taken again on
-every demodulator edge (CR-1); 1.1 holds the core in that reset with one
-gate on the 1.0 database.
+- The sources hold the 1.2 function itself, which 1.1 and 1.2 had as ECO
+  patches on the routed 1.0 block, and the locked testbench is the 1.2
+  bench.
+- Thirteen clock gates cut the clock to the envelope, the CIC (two groups),
+  the frame writer, FFT, averager, peak search, reconfiguration unit,
+  configuration link, sweep, score table, sequencer and core registers while
+  they rest. Data registers that are read only with a valid flag load only
+  with it, which also stops the lanes' multipliers toggling outside the
+  sweep. Every gate is open in scan shift and in test mode. The gating table
+  and the planned change's review (CG-1 to CG-7) are in the specification
+  and in [doc/design_review.rst](doc/design_review.rst).
+- The core tree is new. Buffer trunks feed the regions of ungated sinks,
+  every gate stands on the mux output and drives four inverters to its
+  sinks, and every path has four inverters. The regions are found from the
+  macros and sinks, every feed net takes the wide rule, and every clock net
+  stays at least 10% below its slew limit. The north trunk of 1.2 at
+  0.496 ns and the south trunks without the wide rule are gone.
+- Hold repair no longer uses the weakest buffers, whose outputs reached
+  0.9 ns of slew on the soft-bus inputs after routing in a first 2.0 run
+  (R27).
 
 ### Open
 
 Nothing is open in [signoff/pending](signoff/pending). These weaknesses are
 listed:
 
-- The core tree's insertion is 3.33 ns against the 3.3 ns aimed at, within
-  the 3.5 ns target. The north trunk's slew is 0.496 ns against the 0.5 ns
-  limit, and the three south trunks are routed without the wide rule that the
-  routing step meant for every trunk (its name pattern misses them). The
-  ECOs keep the trees of 1.0.
-- An overlap of `ring_rst_n` and `clk_rst_n` is a power-up reset: it returns
-  the select to W and restarts the word position, which finds the packet
-  framing only at an idle ring cycle (RV-1, RV-2). The host uses it only at
-  power-up, whose sequence now ends with an idle cycle and a `PORT_HOLD`
-  write (RV-3).
-- A `PORT_HOLD` write of 0 during `clk_rst_n` is answered without an error
-  and then overridden by the reset (RV-4). The recovery sequence clears the
-  hold only after the clock-select logic has left reset.
-- The failing cases of RR-3 and RR-4 need skew on a reset tree, which the
-  zero-delay bench cannot show; on 1.1 the bench sees them only through the
-  guarantees that 1.2 adds. The runt clock pulse that `clk_rst_n` can cut
-  (RV-6) was not simulated at gate level.
-- Four of the 30 mutants of 1.2 survive every test, and the specification
-  gives the reason for each; one (the score table's read flag left without
-  reset) is seen only by a four-state simulator. Of the control mutants,
-  bit 16 of `FRAME_COUNT` is beyond the bench's time, and the held-bank
-  mutant is caught by one read that happens to meet it.
+- Every gate is open in capture, so the enable logic is not observed by scan
+  test through the registers it gates (CG-2).
+- The hold check compares D and Q in four states, so an unknown D against an
+  unknown Q counts as equal; a register without reset is checked only once
+  it has loaded.
+- The worst hold slack is 0.026 ns at the fast corner in every mode
+  (1.2: 0.051 ns), from the soft-bus input `soft_in_data[81]` into its
+  stage-1 register. The hold repair stops at its 0.03 ns margin in the
+  flow's own timing, which reads these paths about 0.004 ns more
+  optimistically than sign-off.
+- The insertion of the core tree leaves 0.073 ns to the 3.5 ns target, and
+  the core registers' gate feed is at 0.440 ns against the 0.45 ns margin.
+- Of the 30 mutants of 2.0, three survive every test, and three of the 20
+  control mutants; the specification gives the reason for each. One is new:
+  the clock of the CIC's integrator gate inverted, which moves the CIC's
+  output one cycle earlier with the same values and which no bench check
+  measures.
+- The overlap of `ring_rst_n` and `clk_rst_n` is a power-up reset (RV-1,
+  RV-2), a `PORT_HOLD` write of 0 during `clk_rst_n` is answered and then
+  overridden (RV-4), and the failing cases of RR-3 and RR-4 need reset-tree
+  skew that the zero-delay bench cannot show, as in 1.2.
 - The model check of the views holds input and output slacks to 0.03 ns of
   the flat block, because the layout timer that writes the models and the
   sign-off timer read the same clock pins up to 0.015 ns apart.
 
 ## Releases
 
-Each release is built from its own commit by
+Release 2.0 is the commit tagged `v2.0`. Its sign-off verdict, from
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
+6f78a28 (run R28), is `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults`. Its deliverables are the GDS,
+netlists, SPEF and per-mode SDC that `make views` writes into
+`build/layout/handoff`, and the LEF, Liberty models and pin order committed
+in [views/](views).
+
+Each earlier release is built from its own commit by
 
     make release RELEASE=1.2
 
@@ -160,24 +157,11 @@ verdict and the status of the release's own checks in
 configuration are those of its commit. No lock lies beside that folder, so
 the sign-off command reports its lock check as not applicable there.
 
-Release 1.2 is the commit tagged `v1.2` (9b5272e). Its sign-off verdict, from
-`signoff run signoff/clinker_acq_eco2.toml --release` on the ECO database
-of run R25, is `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults`. Its deliverables are the GDS, netlists and
-SPEF that its `make eco2-views` writes, the Liberty models committed in
-[views/1.2/](views/1.2), and the LEF and pin order of 1.0 in [views/](views),
-which the 1.2 views equal.
-
-Release 1.1 is the commit tagged `v1.1` (ecf5068). Its sign-off verdict, from
-`signoff run signoff/clinker_acq_eco1.toml --release` on the ECO database
-of run R24, is `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable:
-levels, faults`. Its Liberty models are in `views/1.1/` at its commit.
-
-Release 1.0 is the commit tagged `v1.0` (53e5e3c). Its sign-off verdict, from
-`signoff run signoff/clinker_acq.toml --release` on the build of run R23, is
-`SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels,
-faults`. Its release record is
-[runs/r20_r23_signoff.rst](runs/r20_r23_signoff.rst), and its committed LEF,
-Liberty models and pin order are in [views/](views).
+| release | tag | commit | sign-off verdict |
+|---|---|---|---|
+| 1.2 | `v1.2` | 9b5272e | `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults` (R25); `SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults` from `make release RELEASE=1.2` (R26) |
+| 1.1 | `v1.1` | ecf5068 | `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable: levels, faults` (R24) |
+| 1.0 | `v1.0` | 53e5e3c | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R23) |
 
 ## Building and testing
 
@@ -188,17 +172,21 @@ The test command, which `.ci/run` calls, is
 It runs the reference model's self-check, `signoff run` on the lock, design,
 bench, coverage and mutant checks, synthesis and the layout through detailed
 placement with the floorplan, soft-bus and npc checks and the tree estimate,
-an equivalence proof of the placed netlist against the RTL,
-`signoff run --early` on the placed block, and the bench at three and five
-lanes (`scripts/run_lanes.sh`). It closes with a line `N passed, M failed`.
+an equivalence proof of the placed netlist against the RTL, the clock gates'
+idle windows and hold rule on the workload run of the placed netlist with
+their failing cases, `signoff run --early` on the placed block, and the
+bench at three and five lanes (`scripts/run_lanes.sh`). It closes with a
+line `N passed, M failed`.
 
 `make signoff` builds the block from the sources to GDS, through the hold
 ECO stage, writes the hand-off views, runs the whole sign-off and then the
 project's own checks (`four-state`, `scan-shift`, `switch-test`,
-`tree-measure`, `gating-checks`, `soft-bus-check` and the model check of the
-views with its failing cases). `SIGNOFF_FLAGS=--release` applies the release
-bars. Stage targets: `synth`, `place`, `cts`, `route`, `final` (with the
-hold ECO stage), `final-timing`, `views`, `layout-picture`.
+`tree-measure`, `tree-nets`, `gating-checks`, `soft-bus-check`,
+`gate-activity`, `gate-hold-runs`, `power-breakdown`, `pins-check`, the
+model check of the views, and the failing case of each).
+`SIGNOFF_FLAGS=--release` applies the release bars. Stage targets: `synth`,
+`place`, `cts`, `route`, `final` (with the hold ECO stage), `final-timing`,
+`views`, `layout-picture`.
 
 ## Hand-off views
 
@@ -206,10 +194,11 @@ hold ECO stage), `final-timing`, `views`, `layout-picture`.
 at the slow, typical and fast corners, the netlists with and without supply
 pins, SPEF at each corner, per-mode SDC for the top and the pin order into
 `build/layout/handoff`. The LEF, the Liberty models and the pin order are
-committed in [views/](views), with the 1.2 models in
-[views/1.2/](views/1.2), and sign-off checks that they equal a fresh build.
-A release built by `make release` writes its views under its own folder.
-Their use is described in the integration notes.
+committed in [views/](views), and sign-off checks that they equal a fresh
+build. The LEF and pin order of release 1.0, which the top is built on, are
+kept in [views/1.0/](views/1.0) for `pins-check`. A release built by
+`make release` writes its views under its own folder. Their use is
+described in the integration notes.
 
 ## Tools
 

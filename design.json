@@ -35,7 +35,7 @@
     {
       "port": "clk_w",
       "period_ns": 12.698,
-      "target_ns": 12.698
+      "target_ns": 10.582
     },
     {
       "port": "clk_n",

@@ -12,8 +12,10 @@ set_clock_groups -physically_exclusive -group clk_ring -group scan_clk
 
 source [file join $constraints_dir clinker_acq_derates.tcl]
 
-# The clock mux must not narrow a phase of the core clock below 6 ns at any sink
-set_min_pulse_width 6.0 [get_clocks {clk_w clk_n scan_clk}]
+# The clock mux must not narrow a phase of the core clock below 6 ns at any
+# sink, and of clk_w at the 94.5 MHz grade below 5.0 ns.
+set_min_pulse_width 5.0 [get_clocks clk_w]
+set_min_pulse_width 6.0 [get_clocks {clk_n scan_clk}]
 
 set core_clocks {clk_w clk_n scan_clk}
 set ring_clocks {clk_ring scan_clk}
@@ -29,16 +31,16 @@ set_false_path -from [get_ports test_mode]
 
 # Resets are asserted asynchronously and released through synchronizers on
 # their own clocks. The raw edge is bounded to the fastest clock it reaches.
-set_max_delay 12.698 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10.582 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 40.000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports fec_rst_n]
-set_max_delay 12.698 -ignore_clock_latency -from [get_ports clk_rst_n]
+set_max_delay 10.582 -ignore_clock_latency -from [get_ports clk_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n fec_rst_n clk_rst_n}]
 
 # Ring and core, and ring and each leg, meet only through synchronizers and
 # held words. Each direction is bounded to the faster period.
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_w]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_ring]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_w]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_w]
 set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_ring]
 set_max_delay 25.000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_n]

@@ -20,7 +20,7 @@ source [file join $constraints_dir clinker_acq_ports.tcl]
 set_max_delay 25.000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 40.000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports fec_rst_n]
-set_max_delay 12.698 -ignore_clock_latency -from [get_ports clk_rst_n]
+set_max_delay 10.582 -ignore_clock_latency -from [get_ports clk_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n fec_rst_n clk_rst_n}]
 
 # Ring and core meet only through two-flop synchronizers and words held stable
@@ -33,7 +33,7 @@ set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_ring]
 
 # The idle W leg still takes its request from the ring domain and returns its
 # enable through a synchronizer, bounded to the clk_w period.
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_w]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_ring]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_w]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_w]
 set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_ring]

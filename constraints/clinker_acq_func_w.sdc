@@ -8,8 +8,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins u_clock_mux.u_join_inv_n.gen_cell.u_cell/A]
 
-# The clock mux must not narrow a phase of the core clock below 6 ns at any sink
-set_min_pulse_width 6.0 [get_clocks clk_w]
+# The clock mux must not narrow a phase of clk_w below 5.0 ns at any sink. This
+# is the 94.5 MHz grade's figure, the 6 ns of 78.75 MHz scaled by the period.
+set_min_pulse_width 5.0 [get_clocks clk_w]
 
 set core_clocks clk_w
 set ring_clocks clk_ring
@@ -17,17 +18,17 @@ source [file join $constraints_dir clinker_acq_ports.tcl]
 
 # Resets are asserted asynchronously and released through synchronizers on
 # their own clocks. The raw edge is bounded to the fastest clock it reaches.
-set_max_delay 12.698 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10.582 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 40.000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports fec_rst_n]
-set_max_delay 12.698 -ignore_clock_latency -from [get_ports clk_rst_n]
+set_max_delay 10.582 -ignore_clock_latency -from [get_ports clk_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n fec_rst_n clk_rst_n}]
 
 # Ring and core meet only through two-flop synchronizers and words held stable
 # under a synchronized handshake. Both directions are bounded to the core
 # period so that a held word settles before its qualifier is sampled.
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_w]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_ring]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_w]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_w]
 set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_ring]
 

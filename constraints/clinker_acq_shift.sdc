@@ -23,14 +23,14 @@ port_budget input 0.40 scan_clk [get_ports {scan_en core_rst_n ring_rst_n}]
 # The soft-bus reset and the clock mux reset still reach registers on clocks
 # that scan does not drive. Both are bounded to the fastest such clock.
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports fec_rst_n]
-set_max_delay 12.698 -ignore_clock_latency -from [get_ports clk_rst_n]
+set_max_delay 10.582 -ignore_clock_latency -from [get_ports clk_rst_n]
 set_false_path -hold -from [get_ports {fec_rst_n clk_rst_n}]
 
 # In test mode the ring domain runs on scan_clk and still exchanges requests
 # and enables with the legs through synchronizers. Each direction is bounded
 # to the leg's period.
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_w]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks scan_clk]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_w]
+set_max_delay 10.582 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_w]
 set_false_path -hold -from [get_clocks clk_w] -to [get_clocks scan_clk]
 set_max_delay 25.000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_n]

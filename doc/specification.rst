@@ -383,8 +383,8 @@ dwell timing use enables.
      - period (ns)
      - drives
    * - ``clk_w``
-     - 78.75 MHz
-     - 12.698
+     - 94.5 MHz (78.75 MHz grade: 12.698 ns)
+     - 10.582
      - core tree in mode W, W leg of the clock mux
    * - ``clk_n``
      - 40 MHz
@@ -889,7 +889,7 @@ the GDS and the hand-off views are made.
 Duty cycle
 ----------
 
-The low phase of ``clk_w`` is 6.349 ns, and the requirements allow no core
+At 78.75 MHz the low phase of ``clk_w`` is 6.349 ns, and the requirements allow no core
 clock phase under 6 ns, including the 200 live switches of the netlist test.
 An OR join and a mux cell fall slower than they rise at the slow corner
 (``or2_4`` 0.33 ns rise and 0.59 ns fall, ``mux2_4`` 0.42 and 0.62 ns), which
@@ -909,10 +909,19 @@ is partly cancelled by the four inverters below it. In the 200-switch test
 the shortest phase was 6.298 ns at the mux output and 6.180 ns at a sink (R28,
 slow corner).
 
-The budget from pin to sink is 0.25 ns of duty-cycle distortion. Every mode's
-constraints set a 6.0 ns minimum pulse width on the core clock pins, so that
-sign-off checks the high and the low phase at every sink and corner. The
-block needs each phase of ``clk_w`` at its pin to be at least 6.25 ns.
+The budget from pin to sink is 0.25 ns of duty-cycle distortion at
+78.75 MHz. The block needs each phase of ``clk_w`` at its pin to be at least
+6.25 ns there.
+
+The 94.5 MHz grade (``clk_w`` at 10.582 ns) takes the same fractions of the
+half period. No core-clock phase may be shorter than 5.0 ns (6 ns × 10.582 /
+12.698 = 5.000 ns), each phase at the pin must be at least 5.208 ns, and the
+budget from pin to sink is 0.208 ns, which 2.0 met with 0.187 ns. These are
+the grade's figures, derived here, not the customer's. The constraints set a
+5.0 ns minimum pulse width on ``clk_w`` and 6.0 ns on ``clk_n`` and
+``scan_clk``, so that sign-off checks the high and the low phase at every
+sink and corner. No check becomes harder at 78.75 MHz, since every bound of
+the constraints is set by the shorter period.
 
 A live switch produces no short phase. A gate opens and closes only while its
 clock is low, so the last pulse of the old leg and the first of the new one
@@ -935,7 +944,7 @@ counted again.
      - setup (ns)
      - hold (ns)
    * - ``clk_w``
-     - 0.381
+     - 0.318
      - 0.050
    * - ``clk_n``
      - 0.750
@@ -1067,7 +1076,7 @@ inputs at 40% of ``scan_clk``.
 Paths between the ring domain and the core clocks, and between the ring
 domain and each mux leg, end in two-flop synchronizers or carry words held
 stable under a synchronized handshake. Each direction is bounded by a maximum
-delay of the faster period of the pair (12.698 ns to and from ``clk_w``,
+delay of the faster period of the pair (10.582 ns to and from ``clk_w``,
 25 ns to and from ``clk_n``), with no hold check, so that a held word settles
 before its qualifier is sampled.
 
@@ -1105,7 +1114,7 @@ The derates apply to the macros' cell delays, and the late factor also to
 their timing checks. The layout flow times the slow corner alone and so
 takes the slow row.
 
-The worst read is in mode W at the slow corner. It is an estimate, because it
+The worst read is in mode W at the slow corner and the 94.5 MHz grade. It is an estimate, because it
 rests on the typical-only model:
 
 .. list-table::
@@ -1115,11 +1124,11 @@ rests on the typical-only model:
    * - item
      - ns
    * - half period of ``clk_w``
-     - 6.349
+     - 5.291
    * - setup uncertainty
-     - -0.381
+     - -0.318
    * - duty-cycle distortion
-     - -0.250
+     - -0.208
    * - skew between macro and register clock pins, at most
      - -0.600
    * - macro falling edge to ``dout0`` (0.529 typical at the table's largest
@@ -1130,7 +1139,7 @@ rests on the typical-only model:
    * - register setup at ss
      - -0.300
    * - slack (estimate)
-     - 3.726
+     - 2.773
 
 The address and mask pins carry a 0.04 ns transition limit that no kit cell
 meets, and their delay tables end at that slew, so delays beyond it are

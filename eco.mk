@@ -2,8 +2,9 @@
 # The margin is in ns at the fast corner with the kit's minimum RC rules. On
 # the same layout the stage's timer read hold up to 0.025 ns more optimistic
 # than the sign-off timer, on the input paths whose budgets follow the mean
-# clock arrival, so 0.03 ns covers that.
-ECO_HOLD_MARGIN ?= 0.03
+# clock arrival. The block must keep 0.05 ns of hold at sign-off, so the
+# margin is 0.05 ns plus that 0.025 ns, rounded up.
+ECO_HOLD_MARGIN ?= 0.08
 ECO_MODES       := func_w func_n shift
 ECO_RC_RULES    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_CORNER_fast := SLOW_LIB=$(FAST_LIB) SIGNOFF_ROLE=fast RC_RULES=$(ECO_RC_RULES).min.calibre

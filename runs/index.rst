@@ -185,3 +185,33 @@ SRAM views are estimates.
      - 0
      - 516,963
      - ``r26_r28_release_2_0.rst``
+   * - R29
+     - 27df46d (``make release RELEASE=2.0``)
+     - release 2.0 rebuilt from its commit, whole sign-off of its own configuration with the release bars, own checks
+     - +0.764 (func_w, ss)
+     - 0
+     - +0.026 (ff)
+     - 0 (detailed route)
+     - 0
+     - 516,963
+     - ``r29_r31_grade_3_0.rst``
+   * - R30
+     - working tree after 27df46d, 3.0 constraints
+     - synthesis at 10.582 ns, flow to GDS with the ECO stage, flow timer only
+     - +0.431 (func_w, ss, flow)
+     - 0
+     - +0.083 (ff, flow)
+     - not read
+     - not run
+     - not read
+     - ``r29_r31_grade_3_0.rst``
+   * - R31
+     - R28 layout, 3.0 constraints
+     - power of the 2.0 database on the workload at 94.5 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r29_r31_grade_3_0.rst``

@@ -21,7 +21,21 @@ clock pins and the clock gates at the middle of the north edge.
 
 ## Status
 
-Release 2.0 is **signed off**. It is a new layout from the RTL that
+Release 3.0, the 94.5 MHz grade (``clk_w`` at 10.582 ns in every mode), is
+**open and not signed off**. The constraints, the locked limits, the power
+workload at 94.5 MHz and the logic-power goal (34.95 mW, 105% of the 2.0
+database at 94.5 MHz, run R31) are in place. The 2.0 database timed at
+10.582 ns fails 732 endpoints in ``func_w`` (worst -1.289 ns), all
+arithmetic mapped for the old period. A first layout synthesized against the
+new period (R30) meets setup and hold in the flow's own timer, but no
+sign-off run, no views and no own check have been made on it yet, and the
+grade bench and the grade's figures in the specification are still to come
+(runs/r29_r31_grade_3_0.rst). Release 2.0 built again from its own commit
+(`make release RELEASE=2.0`, run R29) gave `SIGNOFF PASS clinker_acq: 30
+passed; not applicable: lock, frozen, levels, faults`.
+
+The rest of this section and the table describe release 2.0, which is
+**signed off** at 78.75 MHz. It is a new layout from the RTL that
 holds the function of release 1.2 and brings the workload's logic power
 from 41.560 mW to 30.061 mW (72.3%) by clock gating: thirteen units or
 register groups get an integrated clock gate behind the existing wrapper,
@@ -150,8 +164,8 @@ Each earlier release is built from its own commit by
     make release RELEASE=1.2
 
 which unpacks the commit into `build/release/1.2/source`, runs that
-release's own make target there (`eco2-signoff` for 1.2, `eco1-signoff` for
-1.1, `signoff` for 1.0) with `SIGNOFF_FLAGS=--release`, and ends with the
+release's own make target there (`signoff` for 2.0, `eco2-signoff` for 1.2,
+`eco1-signoff` for 1.1, `signoff` for 1.0) with `SIGNOFF_FLAGS=--release`, and ends with the
 verdict and the status of the release's own checks in
 `build/release/1.2/result.txt`. The release's sources, flow and sign-off
 configuration are those of its commit. No lock lies beside that folder, so
@@ -159,6 +173,7 @@ the sign-off command reports its lock check as not applicable there.
 
 | release | tag | commit | sign-off verdict |
 |---|---|---|---|
+| 2.0 | `v2.0` | 27df46d | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R28); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=2.0` (R29) |
 | 1.2 | `v1.2` | 9b5272e | `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults` (R25); `SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults` from `make release RELEASE=1.2` (R26) |
 | 1.1 | `v1.1` | ecf5068 | `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable: levels, faults` (R24) |
 | 1.0 | `v1.0` | 53e5e3c | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R23) |

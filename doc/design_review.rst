@@ -557,3 +557,100 @@ ran nothing.
        their valid, and the four-state check shows that no control output
        is unknown after reset.
      - ``make four-state``
+
+94.5 MHz grade
+==============
+
+The planned change for release 3.0 (``clk_w`` at 10.582 ns, no RTL change,
+synthesis against the new period, the ECO stage's hold margin at 0.08 ns,
+the grade's duty-cycle figures) was reviewed from the requirements, the
+planned change and the specification's sections on clocks and modes, the
+clock mux, the insertion budget, clock gating, duty cycle, uncertainty,
+port budgets, the SRAM read budget, resets, scan and cycle budgets (3R-1 to
+3R-9). The review recomputed the period, the uncertainty, the grade's
+figures, the port budgets, the reset and crossing bounds and the cycle
+budgets and found them consistent, and found no check that becomes harder
+at 78.75 MHz. It did not read the RTL or the layout and ran nothing. The
+fixes below are not yet made; each finding stays open until its test or run
+is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - 3R-1
+     - Every phase of ``clk_w`` at 94.5 MHz is 5.291 ns, so the required
+       6 ns phase check of the 200-switch test cannot hold at that grade,
+       and the 5.0 ns minimum pulse width on ``clk_w`` replaces the 6.0 ns
+       check in every mode.
+     - high
+     - The 6 ns figure is the requirements' for 78.75 MHz, and the 5.0 ns
+       figure is the grade's own, derived by the period. Open: keep a
+       78.75 MHz check with 6.0 ns in sign-off or in an own check, and run
+       the 200-switch test at 6.0 ns on the 3.0 netlist.
+     - 200-switch test at both grades; pulse-width report at 78.75 MHz
+   * - 3R-2
+     - A 5.0 ns limit against the ideal 5.291 ns half period passes up to
+       0.291 ns of distortion, not the 0.208 ns budget, and the 0.187 ns
+       quoted is a 2.0 figure.
+     - medium
+     - Open: add the pin tolerance to the pulse-width limit or measure the
+       distortion on the 3.0 database against 0.208 ns.
+     - tree measurement on the 3.0 database
+   * - 3R-3
+     - The +0.431 ns of R30 is the flow's figure; sign-off's derates and
+       clock paths may take the twiddle path and its neighbours negative.
+     - medium
+     - Open: time the R30 database with the sign-off command before the
+       RTL decision is final, and have the fallback reviewed beforehand.
+     - sign-off slack on the 3.0 database
+   * - 3R-4
+     - In the fallback the sign control of the twiddle must be delayed with
+       the registered ROM output, or a lookup crossing a quadrant takes the
+       new sign with the old magnitude.
+     - medium
+     - The fallback keeps ``real_negate`` written one edge earlier and read
+       on the edge where the registered magnitude is used, with lookups at
+       most every other cycle. To be shown by simulation if the fallback
+       is taken.
+     - locked bench; FFT against the reference model
+   * - 3R-5
+     - A ROM output register that loads on every edge breaks the gating
+       hold rule when the FFT gate passes a lone edge.
+     - low
+     - The fallback loads it only with its lookup flags, which the busy
+       term covers.
+     - ``make gate-activity`` on the fallback netlist
+   * - 3R-6
+     - The port budgets shrink with the period (``nco_word`` outside delay
+       from 6.349 to 5.291 ns), and the top has no new figures.
+     - medium
+     - Open: give both grades' absolute outside delays per port in the
+       integration notes.
+     - integration notes against the constraint files
+   * - 3R-7
+     - The SRAM read budget starts from the ideal half period. From the
+       grade's 5.0 ns minimum phase it is 2.690 ns (2.0: 3.627 ns).
+     - low
+     - Open: start the table from the minimum phase. Slack stays positive
+       (estimate).
+     - sign-off read paths at ss
+   * - 3R-8
+     - The 0.05 ns hold uncertainty is already in every constraint file,
+       so the 0.08 ns repair margin adds hold cells that cost setup.
+     - low
+     - Kept: the 3.0 target is 0.05 ns of hold slack at ff beyond the
+       uncertainty. The gap between the flow's timer and sign-off is to be
+       measured by path class on the 3.0 database.
+     - sign-off hold at ff in every mode
+   * - 3R-9
+     - The plan names 13 gates, but the lanes add four more (17 at
+       ``LANES`` = 4), and the lanes are the largest failing class.
+     - low
+     - Open: name all 17 gates with their positions and report the lane
+       gates' enable slack.
+     - gating checks in every mode at both corners

@@ -116,6 +116,101 @@ ring reset clears ``PORT_HOLD`` but not the quiet request of a switch in
 progress, so after a ring reset during a switch the host sets ``PORT_HOLD``
 again before it goes on.
 
+Host windows at 94.5 MHz
+========================
+
+In the 94.5 MHz grade ``clk_w`` runs at 94.5 MHz, so every bin of mode W lies
+1.2 times higher in rate than at 78.75 MHz. The reset windows then cover mode W
+from 2.13 MBd only, and a 2 MBd line falls at bin 173 of ``HYP2``, below its
+``bin_lo`` of 185. After each power-up or core reset, and before ``CTRL.run``
+is set, the host writes ``HYP2`` with ``bin_lo`` 154 (0x01A409A3). Mode W then
+covers 1.78 to 19.38 MBd, the same margins around 2 and 18 MBd as the reset
+windows leave around 2 and 15 MBd at 78.75 MHz, and neighbouring hypotheses
+overlap by 13.5%. ``HYP_RANGE`` and the other hypothesis registers keep their
+reset values. Mode N runs on ``clk_n`` at 40 MHz in both grades and is
+unchanged.
+
+.. list-table:: Hypothesis windows of the 94.5 MHz grade
+   :header-rows: 1
+
+   * - hypothesis
+     - mode
+     - R
+     - bin spacing (kHz)
+     - window (bins)
+     - register value
+     - rates covered (MBd)
+   * - ``HYP0``
+     - W
+     - 2
+     - 46.143
+     - 185 to 420
+     - 0x01A40B91 (reset)
+     - 8.536 to 19.380
+   * - ``HYP1``
+     - W
+     - 4
+     - 23.071
+     - 185 to 420
+     - 0x01A40B92 (reset)
+     - 4.268 to 9.690
+   * - ``HYP2``
+     - W
+     - 8
+     - 11.536
+     - 154 to 420
+     - 0x01A409A3 (host)
+     - 1.776 to 4.845
+   * - ``HYP3``
+     - N
+     - 8
+     - 4.883
+     - 185 to 420
+     - 0x01A40B93 (reset)
+     - 0.903 to 2.051
+   * - ``HYP4``
+     - N
+     - 16
+     - 2.441
+     - 185 to 420
+     - 0x01A40B94 (reset)
+     - 0.452 to 1.025
+   * - ``HYP5``
+     - N
+     - 32
+     - 1.221
+     - 185 to 420
+     - 0x01A40B95 (reset)
+     - 0.226 to 0.513
+   * - ``HYP6``
+     - N
+     - 64
+     - 0.610
+     - 185 to 420
+     - 0x01A40B96 (reset)
+     - 0.113 to 0.256
+   * - ``HYP7``
+     - N
+     - 128
+     - 0.305
+     - 185 to 420
+     - 0x01A40B97 (reset)
+     - 0.056 to 0.128
+
+With these windows the grade testbench (``tests/grade/clinker_acq_grade_tb.sv``,
+run by ``scripts/run_grade.sh`` with ``clk_w`` at 10.582 ns) finds 18 MBd in
+``HYP0`` at bin 390 with the reset windows (``test=top_rate``), and 2 MBd in
+``HYP2`` at bin 173 and 1.776 MBd at bin 154 after the walk through ``HYP0`` and
+``HYP1`` (``test=low_rates``). The same run finds 4.5 MBd in both ``HYP1`` and
+``HYP2`` and 9 MBd in both ``HYP0`` and ``HYP1``.
+
+The window must be written. The peak-to-mean test has no guard at the window
+edges, so a line a little below ``bin_lo`` can pass on the skirt of its own
+spectrum at a bin near ``bin_lo``. With ``HYP2`` left at its reset value the
+grade testbench finds 2 MBd at bin 186 (2.146 MBd) in place of a failed
+hypothesis, and a line at bin 148 of the grade's ``HYP2`` (1.707 MBd) passes
+at a bin between 154 and 173 (``test=below_bottom``, a listed miss).
+
 Limits of the block
 ===================
 

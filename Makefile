@@ -264,7 +264,7 @@ SIGNOFF_OUT   ?= build/signoff/$(TOP)
 # --release for the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
 
-.PHONY: four-state scan-shift switch-test tree-measure tree-nets tree-nets-case gating-checks soft-bus-check own-checks signoff readme-picture
+.PHONY: four-state scan-shift switch-test switch-test-grade tree-measure tree-nets tree-nets-case gating-checks soft-bus-check own-checks signoff readme-picture
 
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
@@ -276,6 +276,11 @@ scan-shift: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 switch-test: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/switch_test.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --extract \
 	  --out $(CHECK_DIR)/switch_test
+
+# the same at the 94.5 MHz grade: clk_w at 10.582 ns, no phase under 5.0 ns
+switch-test-grade: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
+	$(PYTHON) scripts/switch_test.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --extract \
+	  --period-w 10.582 --min-phase 5.0 --out $(CHECK_DIR)/switch_test_grade
 
 tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/tree_measure.py --def $(CHECK_DEF) --extract --out $(CHECK_DIR)/tree_measure
@@ -405,7 +410,7 @@ gate-hold-runs: $(GATE_NETLIST)
 	done; \
 	exit $$status
 
-own-checks: four-state scan-shift switch-test tree-measure gating-checks soft-bus-check \
+own-checks: four-state scan-shift switch-test switch-test-grade tree-measure gating-checks soft-bus-check \
   model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
   tree-nets tree-nets-case gate-activity gate-activity-case gate-hold-case gate-hold-runs power-breakdown power-breakdown-case
 

@@ -38,6 +38,8 @@ step equivalence make equivalence
 step gate-activity make gate-activity gate-activity-case gate-hold-case GATE_NETLIST=build/layout/5_detail_place.v CHECK_DIR=build/ci/checks
 step early signoff run signoff/clinker_acq.toml -j 8 --early build/layout/5_detail_place.def --out build/ci/signoff-early
 step lanes make lanes
+step grade scripts/run_grade.sh
+step grade-case bash -c 'scripts/run_grade.sh --case; [ $? -eq 1 ]'
 
 echo "ci: $(( $(date +%s) - start )) s in all"
 [ -z "$failures" ] || echo "ci: failed:$failures"

@@ -11,6 +11,9 @@ from pathlib import Path
 CORNERS = {"ss_100C_1v60": "slow", "ff_n40C_1v95": "fast"}
 RC_RULES = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
 DIRECTIONS = ["w_to_n", "n_to_w", "steady"]
+# the grade of the requirements: clk_w at 78.75 MHz, no core clock phase under
+# 6.0 ns; the 94.5 MHz grade runs with --period-w 10.582 --min-phase 5.0
+PERIOD_W = 12.698
 MIN_PHASE = 6.0
 MUX_OUTPUT = ("core clock at the mux", "u_clock_mux.u_test_nand_o.gen_cell.u_cell", "Y")
 SRAM_SINKS = ["u_env0.u_macro", "u_avg1.u_macro", "u_score.u_macro"]
@@ -82,10 +85,14 @@ parser.add_argument("--extract", action="store_true", help="extract parasitics f
 parser.add_argument("--spef", help="parasitics with CORNER in the name; placement estimates without it")
 parser.add_argument("--sdf", help="existing SDF files with CORNER in the name, instead of --def")
 parser.add_argument("--sink", action="append", default=[], help="further clock pin to watch, INSTANCE/PIN")
+parser.add_argument("--period-w", type=float, default=PERIOD_W, help="clk_w period in ns")
+parser.add_argument("--min-phase", type=float, default=MIN_PHASE, help="shortest core clock phase allowed, ns")
 parser.add_argument("--switches", type=int, default=200, help="in each direction")
 parser.add_argument("--out", default="build/checks/switch_test")
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
 args = parser.parse_args()
+if not 0.0 < args.min_phase < args.period_w / 2:
+    fail(f"minimum phase {args.min_phase} ns is not inside half of the clk_w period {args.period_w} ns")
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -148,8 +155,10 @@ for source in sources:
     if not source.is_file():
         fail(f"{source} not found")
 command = shlex.split(simulate_timed) + ["--top", "switch_tb", f"-I{out.resolve()}"] + [str(s) for s in sources] \
-    + [f"+switches={args.switches}", f"+min_phase={MIN_PHASE}"]
-print(f"switch_test: {args.switches} switches each way on {args.netlist}, {len(probes)} probes")
+    + [f"+switches={args.switches}", f"+min_phase={args.min_phase}",
+                                                f"+period_w={args.period_w}"]
+print(f"switch_test: {args.switches} switches each way on {args.netlist}, {len(probes)} probes, "
+      f"clk_w {args.period_w} ns, minimum phase {args.min_phase} ns")
 with ThreadPoolExecutor(max_workers=2) as pool:
     runs = [pool.submit(simulate, command, corner, sdfs[corner], out / corner, args.timeout) for corner in CORNERS]
 errors = [run.result() for run in runs if run.result()]
@@ -188,7 +197,7 @@ for corner in CORNERS:
         shortest = min(mux[0], mux[1], sink_high, sink_low)
         if max(mux[0], mux[1], sink_high, sink_low) > 1e8:
             problems.append(f"{corner} {direction}: a probe saw no whole phase")
-        if shortest < MIN_PHASE:
+        if shortest < args.min_phase:
             problems.append(f"{corner} {direction}: phase of {shortest:.3f} ns")
         if counts[direction] is not None and counts[direction] < args.switches:
             problems.append(f"{corner} {direction}: {counts[direction]} of {args.switches} switches completed")
@@ -200,4 +209,4 @@ for corner in CORNERS:
 
 if problems:
     fail(", ".join(problems))
-print(f"switch_test: PASS: no core clock phase under {MIN_PHASE} ns at {len(CORNERS)} corners")
+print(f"switch_test: PASS: clk_w {args.period_w} ns, no core clock phase under {args.min_phase} ns at {len(CORNERS)} corners")

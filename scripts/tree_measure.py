@@ -11,9 +11,11 @@ MODES = {"func_w": "clk_w", "func_n": "clk_n", "shift": "scan_clk"}
 CORNERS = {"ss_100C_1v60": "slow", "tt_025C_1v80": "typical", "ff_n40C_1v95": "fast"}
 RC_RULES = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
 
-# skew and insertion limits in ns, and the duty-cycle distortion from pin to sink
+# skew and insertion limits in ns, and the duty-cycle distortion from pin to
+# sink: 0.208 ns on the core tree is the 94.5 MHz grade's budget (5.208 ns pin
+# phase to 5.0 ns sink phase), below the 0.25 ns of 78.75 MHz
 LIMITS = {"core": (0.6, 3.5), "fec": (0.5, 3.0)}
-DISTORTION = 0.25
+DISTORTION = {"core": 0.208, "fec": 0.25}
 
 root = Path(__file__).resolve().parent.parent
 
@@ -127,9 +129,9 @@ for mode in MODES:
                 misses.append(f"{mode}/{corner}/{tree} skew {skew:.3f} ns over {skew_limit}")
             if high[0] > insertion_limit:
                 misses.append(f"{mode}/{corner}/{tree} insertion {high[0]:.3f} ns over {insertion_limit} at {high[2]}")
-            if worst_distortion[1] > DISTORTION:
+            if worst_distortion[1] > DISTORTION[tree]:
                 misses.append(f"{mode}/{corner}/{tree} duty-cycle distortion {worst_distortion[1]:.3f} ns"
-                              f" over {DISTORTION} at {worst_distortion[2]}")
+                              f" over {DISTORTION[tree]} at {worst_distortion[2]}")
 
 if misses:
     for miss in misses[:40]:

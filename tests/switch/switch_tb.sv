@@ -100,6 +100,7 @@ module switch_tb;
 
   // phases of every probe, by the direction of the switch in progress
   real min_phase = 6.0;
+  real period_w = 12.698;
   bit armed = 0;
   int direction = STEADY;
   real shortest_high [PROBES][3];
@@ -190,7 +191,8 @@ module switch_tb;
     void'($value$plusargs("min_phase=%f", min_phase));
     void'($value$plusargs("limit_ns=%d", limit_ns));
     void'($value$plusargs("seed=%h", lfsr));
-    u_clk_w.period = 12.698;
+    void'($value$plusargs("period_w=%f", period_w));
+    u_clk_w.period = period_w;
     u_clk_n.period = 25.0;
     u_clk_fec.period = 11.111;
     u_clk_ring.period = 40.0;

@@ -130,6 +130,14 @@ overlap by 13.5%. ``HYP_RANGE`` and the other hypothesis registers keep their
 reset values. Mode N runs on ``clk_n`` at 40 MHz in both grades and is
 unchanged.
 
+The clock of the grade is ``clk_w`` at 94.5 MHz (10.582 ns). Each phase of
+``clk_w`` at the pin must be at least 5.208 ns, and the block keeps every
+core-clock phase at its sinks at 5.0 ns or more with a duty-cycle budget of
+0.208 ns from pin to sink. These are the grade's figures, derived in the
+specification (Clocks and modes, Duty cycle) by the same fractions of the half period
+as the requirements' 6.25 ns pin phase and 6 ns minimum phase at 78.75 MHz,
+which still hold at 78.75 MHz.
+
 .. list-table:: Hypothesis windows of the 94.5 MHz grade
    :header-rows: 1
 
@@ -257,6 +265,55 @@ output's required time ends there. Every input is driven by
 ``sky130_fd_sc_hd__buf_2`` and every output loaded with 10 fF. The top meets
 the rest of each period outside the block, from registers whose clock it
 balances to the arrivals in the table below.
+
+The shares stay the same in both grades, so the outside delays of the ports
+timed on ``clk_w`` shrink with its period. The constraints time ``clk_w`` at
+10.582 ns; at 78.75 MHz the same block meets the longer budgets of the
+12.698 ns column, since every outside delay is the share of the longer period.
+``clk_n`` (25.0 ns), ``clk_fec`` (11.111 ns) and ``clk_ring`` (40.0 ns) are
+the same in both grades.
+
+.. list-table:: Largest outside delay of each port group on ``clk_w``, from the share and the period
+   :header-rows: 1
+
+   * - ports
+     - share
+     - 78.75 MHz (12.698 ns)
+     - 94.5 MHz (10.582 ns)
+     - on ``clk_n`` (25.0 ns)
+   * - ``smp_*`` (in)
+     - 40%
+     - 5.079 ns
+     - 4.233 ns
+     - 10.000 ns
+   * - ``sym_*`` (in)
+     - 45%
+     - 5.714 ns
+     - 4.762 ns
+     - 11.250 ns
+   * - ``nco_word``, ``nco_load`` (out)
+     - 50%
+     - 6.349 ns
+     - 5.291 ns
+     - 12.500 ns
+   * - ``cfg_ready`` (in)
+     - 45%
+     - 5.714 ns
+     - 4.762 ns
+     - 11.250 ns
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data`` (out)
+     - 45%
+     - 5.714 ns
+     - 4.762 ns
+     - 11.250 ns
+   * - ``scan_in[6:0]`` (in), ``scan_out[6:0]`` (out)
+     - 40%
+     - 5.079 ns
+     - 4.233 ns
+     - 10.000 ns
+
+The minimum outside delay is 0 ns for every port. The scan ports are also
+timed on ``scan_clk`` (50.0 ns, 20.0 ns outside) in mode ``shift``.
 
 The per-mode SDC files of the views state this for the block seen from its
 pins. They hold the clocks with their uncertainty, the case analysis on

@@ -790,6 +790,18 @@ cycles or more (``tests/power/gate_windows.txt``).
      - 0.996
      - every window
 
+At ``LANES`` = 4 the block has 17 gates, the 13 of the units in the table
+(``u_envelope``, ``u_cic`` with ``u_clock_gate`` and ``u_clock_gate_comb``,
+``u_frame_writer``, ``u_fft``, ``u_averager``, ``u_peak_search``,
+``u_reconfig``, ``u_cfg_link``, ``u_sweep``, ``u_score_table``,
+``u_sequencer`` and ``u_regs``) and one in each lane
+(``gen_lane[0]`` to ``gen_lane[3]``, ``u_lock_lane.u_clock_gate``). Each is an
+``sdlclkp_4`` whose instance ends in ``gen_cell.u_cell``. All 17 stand in one
+cluster beside the clock mux output, within about 90 µm by 40 µm, so that
+every enable is timed against the clock at the mux, and each drives its own
+feed to its unit. Their places in the 3.0 layout and the enable slack of
+each gate are in the run record of the release.
+
 A window without a figure is closed for more than 97% of its cycles. The
 registers left on the plain core clock are the synchronizers and the
 mailbox state of ``u_regs`` (14 flops), the sequencer's state walk with its
@@ -1123,12 +1135,11 @@ rests on the typical-only model:
 
    * - item
      - ns
-   * - half period of ``clk_w``
-     - 5.291
+   * - shortest phase of ``clk_w`` at a sink (5.208 ns pin phase less the
+       0.208 ns duty-cycle budget; the ideal half period is 5.291)
+     - 5.000
    * - setup uncertainty
      - -0.318
-   * - duty-cycle distortion
-     - -0.208
    * - skew between macro and register clock pins, at most
      - -0.600
    * - macro falling edge to ``dout0`` (0.529 typical at the table's largest
@@ -1139,7 +1150,7 @@ rests on the typical-only model:
    * - register setup at ss
      - -0.300
    * - slack (estimate)
-     - 2.773
+     - 2.690
 
 The address and mask pins carry a 0.04 ns transition limit that no kit cell
 meets, and their delay tables end at that slew, so delays beyond it are

@@ -5,8 +5,8 @@
 # the leaves below it split the sinks into compact groups of near equal
 # count. A gate sees the true clock at the mux output, so its enable has a
 # whole cycle, and drives four inverters: the first beside it, which carries
-# the clock to the gate's sinks, one at each part of them, a level of nodes
-# and the leaves. Every path from the mux output has four inverters, and the
+# the clock to the gate's sinks (the FFT's gate has one for each part), one
+# at each part of them, a level of nodes and the leaves. Every path from the mux output has four inverters, and the
 # buffers keep the polarity.
 
 # The buffer trunks load the mux output with 0.008 pF each, where inverter
@@ -22,12 +22,41 @@ set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 s
 # part for the sequencer's 409 sinks made it 0.06 ns the latest. With its two part inverters at their
 # centroids the FFT's feed reached 0.469 ns, so they move a share
 # gate_part_pull of the way toward the gate.
+#
+# The gates of gate_split_feeds have a first inverter for each part. The
+# FFT's one feed detoured round the FFT banks to 1,749 um of wire for a
+# 1,396 um bounding box and gave its two part inverters 0.60 ns edges at ss
+# in the 3.0 layout (R32), where single-load feeds of that length stay near
+# 0.41 ns. A repeater on every feed whose branches add up to over
+# gate_repeat_um (R33) also repeated the registers' and the sequencer's feeds
+# and took the insertion to 3.79 ns, and a first inverter for each part of
+# every two-part gate (R34) doubled the load on the gates' outputs, whose
+# 0.40 ns edges took the duty-cycle distortion to 0.30 ns, so only the FFT
+# splits, and its first inverters are at most clkinv_8, which together load
+# the gate as one clkinv_16.
+set gate_split_feeds {fft}
+set gate_split_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+# With a clkinv_8 each, the FFT's feeds of 1,420 and 1,409 um reached 0.41
+# and 0.47 ns (R35), so their part inverters move further toward the gate.
+set gate_split_pull 0.25
 set gate_level_cell sky130_fd_sc_hd__clkinv_16
 set gate_part_nodes 4
 set gate_parts 2
 set gate_node_fanout 4
 set gate_repeat_um 1850.0
 set gate_part_pull 0.15
+
+# A last-level node may take one leaf over its fanout once wide clusters are
+# halved. In a gate tree such a node gets siblings instead when the star wire
+# from it to its leaves passes gate_node_wire_um: the score table's node with
+# five leaves over 1,793 um of star wire (0.5 mm by 0.6 mm) gave them 0.58 ns
+# edges at ss in the 3.0 layout (R32). Splitting every node over four leaves
+# (R34) also split the sweep's, whose part inverter then drove five nodes at
+# 0.50 ns; every other five-leaf node of R32 stays under 1,100 um. The nodes
+# of such a split are named _far_, and the layout routes the net that feeds
+# them with the wide rule of the feeds.
+set tree_fanout_slack 1
+set gate_node_wire_um 0.0
 
 # The soft-bus tree is built toward the decoder's 3.0 ns: its roots are
 # balanced to 2.8 ns on the trial route, with the SDC's 5% late derate. Its
@@ -249,7 +278,18 @@ proc tree_grow {net loads fanouts name {anchor {}} {cell sky130_fd_sc_hd__clkinv
     set count [expr {max(1, round(double([llength $group]) / $core_leaf_size))}]
     set clusters [tree_split_wide [tree_partition $group $count $tree_cut_window]]
     set nodes [list $parent]
-    if {[llength $fanouts] > 0 && [llength $clusters] > $core_leaf_fanout + 1} {
+    set star 0.0
+    if {$::gate_node_wire_um > 0.0 && [llength $clusters] > $core_leaf_fanout} {
+      set box [[[$parent getFirstOutput] getInst] getBBox]
+      set nx [expr {([$box xMin] + [$box xMax]) / 2.0 / $::tree_dbu}]
+      set ny [expr {([$box yMin] + [$box yMax]) / 2.0 / $::tree_dbu}]
+      foreach cluster $clusters {
+        lassign [tree_centroid $cluster] cx cy
+        set star [expr {$star + abs($cx - $nx) + abs($cy - $ny)}]
+      }
+    }
+    set limit [expr {$core_leaf_fanout + ($star > $::gate_node_wire_um && $::gate_node_wire_um > 0.0 ? 0 : $::tree_fanout_slack)}]
+    if {[llength $fanouts] > 0 && [llength $clusters] > $limit} {
       set node [[$parent getFirstOutput] getInst]
       set input [[$node findITerm A] getNet]
       set entries [lmap cluster $clusters {list $cluster {*}[tree_centroid $cluster]}]
@@ -258,7 +298,8 @@ proc tree_grow {net loads fanouts name {anchor {}} {cell sky130_fd_sc_hd__clkinv
       foreach part $parts {
         set members [concat {*}[lmap entry $part {lindex $entry 0}]]
         lassign [tree_centroid $members] x y
-        lappend nodes [tree_stage sky130_fd_sc_hd__clkinv_16 $x $y $input ${name}_l${last}_extra_[incr extra]]
+        set kind [expr {[llength $clusters] > $core_leaf_fanout + $::tree_fanout_slack ? "extra" : "far"}]
+        lappend nodes [tree_stage sky130_fd_sc_hd__clkinv_16 $x $y $input ${name}_l${last}_${kind}_[incr extra]]
       }
       set clusters [lmap part $parts {lmap entry $part {lindex $entry 0}}]
       tree_remove_stage $node
@@ -357,8 +398,9 @@ proc tree_regions {tree root_net loads regions trunk_x trunk_y {trunk_cell sky13
 }
 
 # One gate's branch: the gate beside the mux drives, for each part of its
-# sinks, an inverter beside it that carries the clock to the part, a second
-# inverter at the part's centroid, one level of nodes and the leaves. The
+# sinks, an inverter beside it that carries the clock to the part (l0_N), a
+# second inverter at the part's centroid (l1_N), one level of nodes and the
+# leaves. The
 # inverters alternate their rise and fall delays on the long wire, which a
 # buffer there did not: it gave 0.31 ns of duty-cycle distortion.
 proc gate_tree {inst name sinks gx gy feed_net} {
@@ -373,52 +415,69 @@ proc gate_tree {inst name sinks gx gy feed_net} {
   set gated [[$inst findITerm GCLK] getNet]
   set saved $core_leaf_fanout
   set core_leaf_fanout $gate_node_fanout
-  tree_grow $gated $sinks [list 1 $parts 1] gate_tree_${name} [list $gx $gy] $::gate_level_cell
+  set ::gate_node_wire_um 1500.0
+  if {[lsearch -exact $::gate_split_feeds $name] >= 0} {
+    tree_grow $gated $sinks [list $parts 1 1] gate_tree_${name} [list $gx $gy] \
+      [list [lindex $::gate_split_sizes end] $::gate_level_cell $::gate_level_cell]
+  } else {
+    tree_grow $gated $sinks [list 1 $parts 1] gate_tree_${name} [list $gx $gy] $::gate_level_cell
+  }
+  set ::gate_node_wire_um 0.0
 
   # The part inverters move a share of the way toward the gate, so that
-  # the feed, which carries two of them for the FFT, stays short enough for
-  # a 0.45 ns edge.
-  if {$parts > 1} {
-    foreach iterm [[[ord::get_db_block] findNet gate_tree_${name}_l0_0_clock] getITerms] {
+  # the feeds of the FFT's two parts stay short enough for a 0.45 ns edge.
+  set feeds [expr {[lsearch -exact $::gate_split_feeds $name] >= 0 ? $parts : 1}]
+  for {set part 0} {$part < $feeds} {incr part} {
+    set feed [[ord::get_db_block] findNet gate_tree_${name}_l0_${part}_clock]
+    if {$feed eq "NULL"} {
+      fail "gate tree $name has no feed for part $part"
+    }
+    if {$parts > 1} {
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set part_inst [$iterm getInst]
+        set box [$part_inst getBBox]
+        set px [expr {[$box xMin] / double($tree_dbu)}]
+        set py [expr {[$box yMin] / double($tree_dbu)}]
+        set pull [expr {$feeds > 1 ? $::gate_split_pull : $::gate_part_pull}]
+        lassign [tree_point_clear [expr {$px + $pull * ($gx - $px)}] [expr {$py + $pull * ($gy - $py)}]] nx ny
+        $part_inst setLocation [expr {round($nx * $tree_dbu)}] [expr {round($ny * $tree_dbu)}]
+      }
+    }
+
+    # A feed longer than gate_repeat_um gets a buffer halfway, or its edge at
+    # the far end passes the 0.45 ns that the clock nets are held to.
+    set far 0.0
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      set part_inst [$iterm getInst]
-      set box [$part_inst getBBox]
-      set px [expr {[$box xMin] / double($tree_dbu)}]
-      set py [expr {[$box yMin] / double($tree_dbu)}]
-      lassign [tree_point_clear [expr {$px + $::gate_part_pull * ($gx - $px)}] [expr {$py + $::gate_part_pull * ($gy - $py)}]] nx ny
-      $part_inst setLocation [expr {round($nx * $tree_dbu)}] [expr {round($ny * $tree_dbu)}]
+      set box [[$iterm getInst] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $tree_dbu}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $tree_dbu}]
+      set far [expr {max($far, abs($px - $gx) + abs($py - $gy))}]
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+      incr count
     }
-  }
-
-  # A feed longer than gate_repeat_um gets a buffer halfway, or its edge at
-  # the far end passes the 0.45 ns that the clock nets are held to.
-  set feed [[ord::get_db_block] findNet gate_tree_${name}_l0_0_clock]
-  set far 0.0
-  set sx 0.0
-  set sy 0.0
-  set count 0
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
+    if {$far > $::gate_repeat_um} {
+      lassign [tree_point_clear [expr {($gx + $sx / $count) / 2.0}] [expr {($gy + $sy / $count) / 2.0}]] rx ry
+      set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      set repeater gate_tree_${name}_repeater
+      if {$part > 0} {
+        set repeater gate_tree_${name}_p${part}_repeater
+      }
+      set repeated [tree_stage sky130_fd_sc_hd__clkbuf_16 $rx $ry $feed $repeater]
+      foreach iterm $loads {
+        tree_move_pin $iterm $repeated
+      }
+      puts [format "layout: gate tree %s feed %d of %.0f um gets a repeater at %.1f %.1f" $name $part $far $rx $ry]
     }
-    set box [[$iterm getInst] getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $tree_dbu}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $tree_dbu}]
-    set far [expr {max($far, abs($px - $gx) + abs($py - $gy))}]
-    set sx [expr {$sx + $px}]
-    set sy [expr {$sy + $py}]
-    incr count
-  }
-  if {$far > $::gate_repeat_um} {
-    lassign [tree_point_clear [expr {($gx + $sx / $count) / 2.0}] [expr {($gy + $sy / $count) / 2.0}]] rx ry
-    set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    set repeated [tree_stage sky130_fd_sc_hd__clkbuf_16 $rx $ry $feed gate_tree_${name}_repeater]
-    foreach iterm $loads {
-      tree_move_pin $iterm $repeated
-    }
-    puts [format "layout: gate tree %s feed of %.0f um gets a repeater at %.1f %.1f" $name $far $rx $ry]
   }
   set core_leaf_fanout $saved
 }
@@ -641,7 +700,10 @@ proc place_fec_reset_sync {} {
 # Early knobs are brought up to this quantile of the knobs' medians, not to
 # the latest, because the trial route misjudges the long gate feeds by up to
 # 0.4 ns against extraction, and padding toward the latest one added that
-# error to the insertion.
+# error to the insertion. A gate with a first inverter for each part counts
+# once, with its latest one: counted twice, the FFT's second feed moved the
+# quantile into the late branches and the target from 3.36 to 3.49 ns, which
+# took the insertion to 3.518 ns (R35).
 set tree_balance_quantile 0.75
 
 set tree_knob_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
@@ -728,13 +790,16 @@ proc balance_branches {pattern {target ""}} {
     }
   }
   if {$target eq ""} {
-    set medians {}
+    set branches {}
     foreach inst $knobs {
       set median [tree_median [tree_sink_pins $inst]]
       puts [format "layout: tree %s before balance, median %.3f ns" [$inst getName] $median]
-      lappend medians $median
+      set branch [regsub {_l0_[0-9]+_inv$} [$inst getName] ""]
+      if {![dict exists $branches $branch] || [dict get $branches $branch] < $median} {
+        dict set branches $branch $median
+      }
     }
-    set medians [lsort -real $medians]
+    set medians [lsort -real [dict values $branches]]
     set target [lindex $medians [expr {int($::tree_balance_quantile * ([llength $medians] - 1))}]]
   }
   foreach inst $knobs {
@@ -762,6 +827,10 @@ proc balance_branches {pattern {target ""}} {
     set best [[$inst getMaster] getName]
     set best_error 1e9
     set sizes $tree_knob_sizes
+    if {[regexp {^gate_tree_(.+)_l0_[0-9]+_inv$} [$inst getName] -> gate_name]
+        && [lsearch -exact $::gate_split_feeds $gate_name] >= 0} {
+      set sizes $::gate_split_sizes
+    }
     if {[string match *clkbuf* $best]} {
       set sizes [string map {clkinv clkbuf} $tree_knob_sizes]
     }

@@ -212,7 +212,7 @@ detailed_placement
 set_route_adjustments
 global_route
 estimate_parasitics -global_routing
-balance_branches {^(core_tree_.*_root|gate_tree_.*_l0_0)_inv$}
+balance_branches {^(core_tree_.*_root|gate_tree_.*_l0_[0-9]+)_inv$}
 balance_branches {^fec_tree_.*_root_buf$} $fec_tree_target
 detailed_placement
 check_placement

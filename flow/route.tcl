@@ -47,11 +47,24 @@ puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
 # clock trunk
 # The trunk, repeater, root and first-level nets of the core tree and the
 # feeds of the gate trees run up to 2.2 mm, so they get twice the width and
-# spacing on met3 and met4, for less resistance and less coupling.
+# spacing on met3 and met4, for less resistance and less coupling. So does a
+# gate tree's net that feeds nodes split for their spread (_far_): the score
+# table's detoured round the macro row to 1,861 um of default-width wire and
+# gave a node a 0.54 ns edge at ss (R36). The wide rule on every part net of
+# the gate trees (R37) crowded the gap in the macro row and pushed the
+# registers' and the sequencer's feeds to 0.56 ns.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^(core|gate)_tree_(.*_)?(trunk_[a-z0-9_]+|repeater(_[0-9]+)?|root|l0_[0-9]+)_clock$} [$net getName]]} {
+  set wide [regexp {^(core|gate)_tree_(.*_)?(trunk_[a-z0-9_]+|repeater(_[0-9]+)?|root|l0_[0-9]+)_clock$} [$net getName]]
+  if {!$wide && [regexp {^gate_tree_.+_clock$} [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[regexp {^gate_tree_.+_l[0-9]+_far_[0-9]+_inv$} [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set wide 1
+      }
+    }
+  }
+  if {$wide} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }

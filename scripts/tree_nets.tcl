@@ -53,7 +53,7 @@ proc feed_role {inst} {
   if {[regexp {^gate_tree_.+_root_inv$} $name]} {
     return "gate root"
   }
-  if {[regexp {^gate_tree_.+_l0_0_pad[0-9]+_buf$} $name]} {
+  if {[regexp {^gate_tree_.+_l0_[0-9]+_pad[0-9]+_buf$} $name]} {
     return "gate pad"
   }
   if {[regexp {^gate_tree_.+_repeater_buf$} $name]} {
@@ -98,7 +98,7 @@ proc walk_feed {net role} {
 }
 
 # the names that the core tree script gives to feed nets
-set feed_name_pattern {^(core_tree_(trunk_[a-z0-9_]+|[a-z_]+_repeater_[0-9]+|[a-z_]+_root(_pad[0-9]+)?|[a-z_]+_l0_[0-9]+)|gate_tree_.+_(l0_0(_pad[0-9]+)?|repeater))_clock$}
+set feed_name_pattern {^(core_tree_(trunk_[a-z0-9_]+|[a-z_]+_repeater_[0-9]+|[a-z_]+_root(_pad[0-9]+)?|[a-z_]+_l0_[0-9]+)|gate_tree_.+_(l0_[0-9]+(_pad[0-9]+)?|repeater))_clock$}
 
 proc measure_mode {mode} {
   global root layout_def threads corner spef feed_name_pattern

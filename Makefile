@@ -264,7 +264,7 @@ SIGNOFF_OUT   ?= build/signoff/$(TOP)
 # --release for the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
 
-.PHONY: four-state scan-shift switch-test switch-test-grade tree-measure tree-nets tree-nets-case gating-checks soft-bus-check own-checks signoff readme-picture
+.PHONY: four-state scan-shift switch-test switch-test-grade switch-test-grade-case tree-measure tree-nets tree-nets-case gating-checks soft-bus-check own-checks signoff readme-picture
 
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
@@ -281,6 +281,15 @@ switch-test: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 switch-test-grade: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/switch_test.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --extract \
 	  --period-w 10.582 --min-phase 5.0 --out $(CHECK_DIR)/switch_test_grade
+
+# the grade's run on its own delays with a minimum phase that no sink reaches
+switch-test-grade-case: switch-test-grade
+	@echo "switch_test at 10.582 ns with a 5.25 ns minimum phase, which must fail:"
+	@if $(PYTHON) scripts/switch_test.py --netlist $(CHECK_NETLIST) --sdf $(CHECK_DIR)/switch_test_grade/CORNER.sdf \
+	  --period-w 10.582 --min-phase 5.25 --switches 20 --out $(CHECK_DIR)/switch_test_grade_case \
+	  > $(CHECK_DIR)/switch_test_grade_case.log 2>&1; then \
+	  echo "switch_test passed a 5.25 ns minimum phase"; exit 1; fi
+	@grep "FAIL" $(CHECK_DIR)/switch_test_grade_case.log
 
 tree-measure: $(LAYOUT_DIR)/final.def | $(MACRO_LEFS) $(MACRO_LIBS)
 	$(PYTHON) scripts/tree_measure.py --def $(CHECK_DEF) --extract --out $(CHECK_DIR)/tree_measure
@@ -410,7 +419,7 @@ gate-hold-runs: $(GATE_NETLIST)
 	done; \
 	exit $$status
 
-own-checks: four-state scan-shift switch-test switch-test-grade tree-measure gating-checks soft-bus-check \
+own-checks: four-state scan-shift switch-test switch-test-grade switch-test-grade-case tree-measure gating-checks soft-bus-check \
   model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
   tree-nets tree-nets-case gate-activity gate-activity-case gate-hold-case gate-hold-runs power-breakdown power-breakdown-case
 

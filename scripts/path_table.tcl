@@ -1,7 +1,8 @@
 # Lists every failing setup endpoint of one mode at one corner, with the
 # path's depth and its cell and wire delay, for scripts/path_classes.py.
 # Environment: PATH_DB (odb), PATH_SPEF, PATH_SDC, PATH_LIBS (list), PATH_OUT,
-# and SIGNOFF_ROLE for the SRAM derates.
+# and SIGNOFF_ROLE for the SRAM derates; PATH_SLACK_MAX (ns, default 0) lists
+# every endpoint up to that slack instead, for a layout that meets timing.
 foreach lib $::env(PATH_LIBS) {
   read_liberty $lib
 }
@@ -14,7 +15,11 @@ set limit 100000
 if {[info exists ::env(PATH_LIMIT)]} {
   set limit $::env(PATH_LIMIT)
 }
-set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set slack_max 0.0
+if {[info exists ::env(PATH_SLACK_MAX)]} {
+  set slack_max $::env(PATH_SLACK_MAX)
+}
+set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
 
 set channel [open $::env(PATH_OUT) w]
 puts $channel [join {slack startpoint endpoint launch capture depth cell_ns wire_ns kind} \t]

@@ -616,10 +616,19 @@ A clock gate sees the true clock at the mux output, so its enable has
 almost a whole cycle. It drives an inverter beside it, which carries the
 clock over the feed to the gate's sinks, one inverter at each of at most two
 parts of them, a level of nodes that each drive up to four leaves, and the
-leaves. The FFT's two part inverters stand 15% of the way toward the gate,
-and a feed longer than 1.85 mm (the peak search and the reconfiguration
-unit) gets a ``clkbuf_16`` halfway, so that every feed edge stays under
-0.45 ns. An inverter, and not a buffer, drives each long feed, because the
+leaves. The FFT's gate has a first inverter, at most a ``clkinv_8``, for each
+of its two parts instead: its one feed detoured round the FFT banks through
+the gap in the macro row to 1,749 µm of wire and gave its part inverters
+0.60 ns edges at ss in the first 3.0 layout (R32). A first inverter for each
+part of every two-part gate doubled the load on those gates' outputs and took
+the duty-cycle distortion to 0.30 ns (R34), so only the FFT splits, and its
+two ``clkinv_8`` load the gate as one ``clkinv_16``. A last-level node with
+five leaves gets a sibling when the star wire to its leaves passes 1.5 mm
+(the score table's node had 1.79 mm and 0.58 ns edges in R32). The part
+inverters stand 15% of the way toward the gate (25% for the FFT's split
+feeds), and a feed longer than 1.85 mm (the peak search and the
+reconfiguration unit) gets a ``clkbuf_16`` halfway, so that the feed edges
+stay near or under 0.45 ns. An inverter, and not a buffer, drives each long feed, because the
 rise and fall delays of a buffer under a long wire add up along the path
 where those of inverters alternate. With buffers there the duty-cycle
 distortion reached 0.31 ns. The gate outputs keep their RTL net names and
@@ -629,7 +638,8 @@ On a trial global route of the placed tree, each region root and the first
 inverter of each gate tree are balanced: an early branch gets clock buffers
 in front of its root, each of the size that brings the median arrival of its
 sinks nearest the target, and then the root size that brings it nearest.
-The target is the 75th percentile of the branches' medians, not the latest
+The target is the 75th percentile of the branches' medians (the FFT's two
+feeds count once, with the later), not the latest
 one, because the trial route misjudges the long gate feeds by up to 0.4 ns
 against extraction, and padding every branch up to the latest added that
 error to the insertion. The soft-bus tree has a buffer trunk at the pin for

@@ -1,17 +1,17 @@
 name,figure,value
 clinker_acq,bench_frame_cycles,8192
 clinker_acq,bench_retune_cycles,8
-clinker_acq,cell_area_um2,516963
+clinker_acq,cell_area_um2,530341
 clinker_acq,core_area_um2,4.97088e+06
 clinker_acq,die_area_um2,5.08432e+06
 clinker_acq,excepted_endpoints,1922
 clinker_acq,exceptions,47
-clinker_acq,hold_slack_ns,0.025645
-clinker_acq,logic_power_mw,30.0609
-clinker_acq,max_delays_ns,88.809
-clinker_acq,period_ns,12.698
-clinker_acq,power_mw,100.751
-clinker_acq,setup_slack_ns,0.763665
-clinker_acq,synth_cells,38771
+clinker_acq,hold_slack_ns,0.076713
+clinker_acq,logic_power_mw,34.4436
+clinker_acq,max_delays_ns,86.693
+clinker_acq,period_ns,10.582
+clinker_acq,power_mw,108.049
+clinker_acq,setup_slack_ns,0.946539
+clinker_acq,synth_cells,41618
 clinker_acq,timed_endpoints,48927
-clinker_acq,wire_length_um,2.74316e+06
+clinker_acq,wire_length_um,2.82052e+06

@@ -571,8 +571,8 @@ port budgets, the SRAM read budget, resets, scan and cycle budgets (3R-1 to
 figures, the port budgets, the reset and crossing bounds and the cycle
 budgets and found them consistent, and found no check that becomes harder
 at 78.75 MHz. It did not read the RTL or the layout and ran nothing. The
-fixes below are not yet made; each finding stays open until its test or run
-is done.
+fix or reason of each finding, and the test or run that shows it, are given
+below with the runs of the 3.0 record (runs/r32_r39_release_3_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -589,25 +589,33 @@ is done.
        check in every mode.
      - high
      - The 6 ns figure is the requirements' for 78.75 MHz, and the 5.0 ns
-       figure is the grade's own, derived by the period. Open: keep a
-       78.75 MHz check with 6.0 ns in sign-off or in an own check, and run
-       the 200-switch test at 6.0 ns on the 3.0 netlist.
-     - 200-switch test at both grades; pulse-width report at 78.75 MHz
+       figure is the grade's own, derived by the period. Fixed: the
+       200-switch test runs at both grades as own checks, ``switch-test``
+       at 12.698 ns with 6.0 ns and ``switch-test-grade`` at 10.582 ns with
+       5.0 ns, with a failing case at 5.25 ns. No pulse-width report at
+       78.75 MHz was run: the constraints time 10.582 ns only, and the
+       sign-off command's pulse-width items read the cells' own minimum
+       widths.
+     - 200-switch test at both grades (R38: 6.160 ns and 5.102 ns at a
+       sink, slow corner)
    * - 3R-2
      - A 5.0 ns limit against the ideal 5.291 ns half period passes up to
        0.291 ns of distortion, not the 0.208 ns budget, and the 0.187 ns
        quoted is a 2.0 figure.
      - medium
-     - Open: add the pin tolerance to the pulse-width limit or measure the
-       distortion on the 3.0 database against 0.208 ns.
-     - tree measurement on the 3.0 database
+     - Fixed by measurement: the tree check holds the core tree's
+       distortion to the grade's 0.208 ns in every mode at every corner
+       (2.0 held 0.25 ns). The first 3.0 layout failed it (0.237 ns, R32),
+       the layout as built passes.
+     - ``make tree-measure`` (R38: 0.200 ns at ss)
    * - 3R-3
      - The +0.431 ns of R30 is the flow's figure; sign-off's derates and
        clock paths may take the twiddle path and its neighbours negative.
      - medium
-     - Open: time the R30 database with the sign-off command before the
-       RTL decision is final, and have the fallback reviewed beforehand.
-     - sign-off slack on the 3.0 database
+     - Done: the sign-off command timed the first 3.0 layout (R32) with
+       setup met in every mode at both corners (+0.632 ns in ``func_w`` at
+       ss), so the RTL keeps 2.0's and the fallback was not taken.
+     - sign-off slack on R32 and R38
    * - 3R-4
      - In the fallback the sign control of the twiddle must be delayed with
        the registered ROM output, or a lookup crossing a quadrant takes the
@@ -615,42 +623,43 @@ is done.
      - medium
      - The fallback keeps ``real_negate`` written one edge earlier and read
        on the edge where the registered magnitude is used, with lookups at
-       most every other cycle. To be shown by simulation if the fallback
-       is taken.
+       most every other cycle. Not taken (3R-3), so not simulated.
      - locked bench; FFT against the reference model
    * - 3R-5
      - A ROM output register that loads on every edge breaks the gating
        hold rule when the FFT gate passes a lone edge.
      - low
      - The fallback loads it only with its lookup flags, which the busy
-       term covers.
+       term covers. Not taken (3R-3).
      - ``make gate-activity`` on the fallback netlist
    * - 3R-6
      - The port budgets shrink with the period (``nco_word`` outside delay
        from 6.349 to 5.291 ns), and the top has no new figures.
      - medium
-     - Open: give both grades' absolute outside delays per port in the
-       integration notes.
+     - Fixed: the integration notes give each port group's largest outside
+       delay at 12.698 ns and 10.582 ns and on ``clk_n``, from the shares
+       of ``constraints/clinker_acq_ports.tcl``.
      - integration notes against the constraint files
    * - 3R-7
      - The SRAM read budget starts from the ideal half period. From the
        grade's 5.0 ns minimum phase it is 2.690 ns (2.0: 3.627 ns).
      - low
-     - Open: start the table from the minimum phase. Slack stays positive
-       (estimate).
+     - Fixed: the specification's table starts from the 5.0 ns minimum
+       phase, slack 2.690 ns (estimate); sign-off's read paths pass.
      - sign-off read paths at ss
    * - 3R-8
      - The 0.05 ns hold uncertainty is already in every constraint file,
        so the 0.08 ns repair margin adds hold cells that cost setup.
      - low
      - Kept: the 3.0 target is 0.05 ns of hold slack at ff beyond the
-       uncertainty. The gap between the flow's timer and sign-off is to be
-       measured by path class on the 3.0 database.
-     - sign-off hold at ff in every mode
+       uncertainty. The flow's timer read +0.077 ns after the ECO stage in
+       R38 and sign-off +0.077 ns; the gap by path class was not measured.
+     - sign-off hold at ff in every mode (R38: +0.077 ns)
    * - 3R-9
      - The plan names 13 gates, but the lanes add four more (17 at
        ``LANES`` = 4), and the lanes are the largest failing class.
      - low
-     - Open: name all 17 gates with their positions and report the lane
-       gates' enable slack.
+     - Fixed: the specification names all 17 gates and where they stand;
+       the record gives their places and the gating checks of all 17 in
+       every mode at both corners.
      - gating checks in every mode at both corners

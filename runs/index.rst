@@ -215,3 +215,83 @@ SRAM views are estimates.
      - n/a
      - n/a
      - ``r29_r31_grade_3_0.rst``
+   * - R32
+     - d6e18cc (clone, R30 flow)
+     - first whole sign-off of a 3.0 layout with the release bars, own checks
+     - +0.632 (func_w, ss)
+     - 0
+     - +0.085 (ff)
+     - 0 (detailed route)
+     - 0
+     - 519,327
+     - ``r32_r39_release_3_0.rst``
+   * - R33
+     - working tree, tree script
+     - a repeater on every gate feed whose branches add up to over 1.85 mm; flow only
+     - -0.788 (func_w, ss, flow)
+     - 20
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``r32_r39_release_3_0.rst``
+   * - R34
+     - working tree, tree script
+     - a first inverter for each part of every two-part gate; flow, tree checks
+     - +0.665 (func_w, ss, flow)
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``r32_r39_release_3_0.rst``
+   * - R35
+     - working tree, tree script
+     - only the FFT gate splits; flow, tree checks
+     - +0.757 (func_w, ss, flow)
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``r32_r39_release_3_0.rst``
+   * - R36
+     - working tree, tree script
+     - a gate counts once in the balance target; flow, tree checks, sign-off electrical, clocks and slack
+     - +0.626 (func_w, ss)
+     - 0
+     - +0.087 (ff)
+     - not read
+     - not run
+     - not read
+     - ``r32_r39_release_3_0.rst``
+   * - R37
+     - working tree, route script
+     - the wide rule on every gate part net; flow, tree checks
+     - +0.569 (func_w, ss, flow)
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``r32_r39_release_3_0.rst``
+   * - R38
+     - 2855404 (working clone)
+     - the wide rule on the net of a far-spread node split; flow, views, tree checks, sign-off electrical, clocks and slack, partial sign-off with ``--record``
+     - +0.947 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - not run
+     - 530,341
+     - ``r32_r39_release_3_0.rst``
+   * - R39
+     - fb6275d (fresh clone, ``make signoff SIGNOFF_FLAGS=--release``)
+     - release run of 3.0: the block from the RTL, views, whole sign-off, own checks
+     - +0.947 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - 0
+     - 530,341
+     - ``r32_r39_release_3_0.rst``

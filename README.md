@@ -15,87 +15,108 @@ sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 
 ![routed block](doc/images/routed.png)
 
-The routed block of release 2.0 (run R28): two SRAM rows facing the
-corridor, the soft-bus band on met3 through the middle of the corridor, the
-clock pins and the clock gates at the middle of the north edge.
+The routed block of release 3.0 (run R38, the layout of the release run
+R39): two SRAM rows facing the corridor, the soft-bus band on met3 through
+the middle of the corridor, the clock pins and the clock gates at the middle
+of the north edge, and the gate feeds to the south half in the gaps of the
+north macro row.
 
 ## Status
 
-Release 3.0, the 94.5 MHz grade (``clk_w`` at 10.582 ns in every mode), is
-**open and not signed off**. The constraints, the locked limits, the power
-workload at 94.5 MHz and the logic-power goal (34.95 mW, 105% of the 2.0
-database at 94.5 MHz, run R31) are in place. The 2.0 database timed at
-10.582 ns fails 732 endpoints in ``func_w`` (worst -1.289 ns), all
-arithmetic mapped for the old period. A first layout synthesized against the
-new period (R30) meets setup and hold in the flow's own timer, but no
-sign-off run, no views and no own check have been made on it yet, and the
-grade bench and the grade's figures in the specification are still to come
-(runs/r29_r31_grade_3_0.rst). Release 2.0 built again from its own commit
-(`make release RELEASE=2.0`, run R29) gave `SIGNOFF PASS clinker_acq: 30
-passed; not applicable: lock, frozen, levels, faults`.
+Release 3.0 is the block for the demodulator's 94.5 MHz grade: `clk_w` at
+10.582 ns in every mode and at both corners, mode W up to 18 MBd, with the
+function, ports, pins, pin order, outline, memories, `LANES` 4, host
+registers, cycle counts and clock gating of 2.0. It still serves the
+78.75 MHz grade. The RTL is 2.0's: synthesis against the shorter period
+closed every path that failed when the 2.0 database was timed at 10.582 ns
+(732 endpoints, worst -1.289 ns, all arithmetic; run R29 to R31). The clock
+gate trees were rebuilt (six attempts, R33 to R38): the FFT gate has a feed
+for each of its two parts, a gate counts once in the balance target, and a
+gate node whose leaves lie far apart gets a sibling on a wide net.
 
-The rest of this section and the table describe release 2.0, which is
-**signed off** at 78.75 MHz. It is a new layout from the RTL that
-holds the function of release 1.2 and brings the workload's logic power
-from 41.560 mW to 30.061 mW (72.3%) by clock gating: thirteen units or
-register groups get an integrated clock gate behind the existing wrapper,
-beside the four lane gates of 1.2, each opening on its unit's busy state and
-on every event that must reach the unit on the next edge, so no cycle count
-changes. The ports, pins, pin order, outline, modes and host registers are
-those of 1.2. One whole run of the sign-off command with the release bars
-(`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
-6f78a28 with an empty build folder, run R28) ended in
+**3.0 is not signed off.** One pin stays over the design's 0.5 ns
+transition at ss, 0.507 ns at the FFT gate tree's second part inverter,
+whose feed runs through the crowded gap in the north macro row; it is the
+one row of [signoff/pending](signoff/pending), and the same net is 0.491 ns
+against the 0.45 ns (10% below the limit) of the own clock-net check. The
+release run from a fresh clone of commit fb6275d
+(`make signoff SIGNOFF_FLAGS=--release`, run R39) ended in
 
-    SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
 
-Every own check passed on the same build: the four-state check, scan shift
-through 8 chains, the 200-switch test, the tree measurement and the slew of
-every clock-tree net, 228 gating checks, the soft-bus registers, the model
-check of the views, the pin order and LEF against 1.0, the gates' idle
-windows and the hold rule on all 12 bench runs, and the power breakdown,
-each with its failing case. The clean build's layout equals that of the
-working build. The build of release 1.2 from its own commit
-(`make release RELEASE=1.2`, run R26) gave
-`SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels,
-faults`, with every own check passing; its lock check is not applicable
-because no lock lies beside the build folder, and its sources are those of
-its commit.
+with every other check passing: slack in every mode and corner, clocks,
+crossings, the power goal, DRC, LVS, coverage, mutants, the views against a
+fresh build ([[rebuilt]]) and the record. Its electrical item fails on the
+pending row alone. The project's own checks were run on the R38 layout, which
+the release run rebuilt unchanged: the four-state check, scan shift through
+8 chains, the 200-switch test at both grades, the tree measurement, 228
+gating checks, the soft-bus registers, the model check of the views, the pin
+order and LEF against 1.0, the gates' idle windows and hold rule, each with
+its failing case, passed; the clock-net check failed (0.491 ns against
+0.45 ns). The power breakdown by unit needs the whole run's power report and
+runs in the release run's own checks.
 
-The table gives each figure of 2.0 with the run it comes from, and the 1.2
-figure where it changed. R26 is the 1.2 release build, R28 the 2.0 release
-run.
+The grade's figures are the project's own, derived in the specification
+(Clocks and modes, Duty cycle) by the same fractions of the half period as
+the requirements' figures at 78.75 MHz: no core-clock phase under 5.0 ns in
+the 200-switch test, a pin phase of at least 5.208 ns, and 0.208 ns of
+duty-cycle distortion from pin to sink. The requirements' 6 ns minimum phase
+and 6.25 ns pin phase still hold at 78.75 MHz, where the 200-switch test
+also runs. The host writes `HYP2` with `bin_lo` 154 at 94.5 MHz (integration
+notes, Host windows at 94.5 MHz).
 
-| target | specification | measured (2.0) | release 1.2 | run |
-|---|---|---|---|---|
-| logic power | at most 80% of 1.2's on the workload (33.24 mW) | 30.061 mW (72.3%), `power_mw` 100.751 mW (estimate) | 41.560 mW, 112.248 mW | R28, R26 |
-| clock | 78.75 MHz at ss in every mode | setup slack +0.764 ns (func_w, ss), every mode and corner met | +0.433 ns | R28, R26 |
-| hold | met in all modes at both corners | +0.026 ns (ff), every mode met | +0.051 ns | R28, R26 |
-| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 | 8,192 | bench `test=workload`, R28 |
-| retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload`, R28 |
-| size | about 38,000 instances | 38,771 synthesized cells at 4 lanes | 37,457 | R28 |
-| outline | 1.6:1, long side west-east, 46% starting utilization | die 2,852.26 x 1,782.56 um (1.60009:1), 46.05%, as 1.0 | unchanged | R28 |
-| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R28 `pins-check` |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.427 / 3.438 / 2.994 ns (func_w / func_n / shift), skew 0.460 ns at ss | 3.332 / 3.339 / 2.884 ns, 0.469 ns | R28 tree script |
-| duty-cycle distortion | at most 0.25 ns pin to sink | 0.187 ns at ss | 0.183 ns | R28 tree script |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.683 ns, skew 0.072 ns | 2.679 ns, 0.049 ns | R28 tree script |
-| clock nets | every transition at ss 10% below the 0.5 ns limit | worst 0.440 ns (the core registers' gate feed), 503 nets | 0.496 ns (north trunk) | R28 `tree-nets` |
-| clock gates | every gate's enable timed in every mode at both corners, each gate closed in its idle windows | 228 gating checks met (24 on the mux legs, worst hold 0.203 ns); 104 idle windows met; no register changes behind a closed gate in any of the 12 bench runs | 24 checks | R28 gating script, `gate-activity`, `gate-hold-runs` |
-| IR drop | 3% per rail, each SRAM at 8 mW | 0.0565% (1.02 mV) at 100.75 mW (estimate) | 0.0565% | R28 |
-| live switches | 200 each way, no core-clock phase under 6 ns | shortest phase 6.180 ns at a sink, 6.298 ns at the mux | 6.174 ns | R28 switch script |
-| scan | eight chains, shift through every chain | 8 chains, 5,733 flops shift clean | 5,732 | R28 scan script |
-| reset state | no control output unknown after reset | none unknown | none | R28 four-state script |
-| resets alone in mid-traffic | no port accepts a transfer while the logic behind it is in reset | every check of the bench passes | passes | R28, bench `test=resets`, `resets_n`, `mailbox`, `backpressure` |
-| soft-bus registers | placed and timed, not changed | 258 registers at the names and cells of synthesis | 258 | R28 soft-bus check |
-| layers | signals on met1 to met4, power on met4 and met5 | as specified, 0 router and antenna violations | as specified | R28 |
-| DRC, LVS | clean | DRC 0 violations (whole deck), LVS clean | clean | R28 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | 99.3%, 99.4% | R28 |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 85% (17 of 20) | 87%, 90% | R28 |
-
+The table gives each figure of 3.0 with the run it comes from, and the 2.0
+figure. R28 is the 2.0 release run (at 12.698 ns), R31 the 2.0 database on
+the 94.5 MHz workload, R38 the 3.0 layout as built and R39 its release run.
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates: every timing path through an SRAM, the power and the IR drop.
-The runs and their records are in [runs/index.rst](runs/index.rst), and the
-release record of 2.0 in
-[runs/r26_r28_release_2_0.rst](runs/r26_r28_release_2_0.rst).
+
+| target | specification | measured (3.0) | release 2.0 | run |
+|---|---|---|---|---|
+| clock | `clk_w` 10.582 ns at ss in every mode | setup +0.947 ns (func_w, ss), +4.039 / +4.007 ns (func_n / shift), every mode and corner met | +0.764 ns at 12.698 ns | R38, R28 |
+| hold | at least 0.05 ns at ff in every mode | +0.081 / +0.081 / +0.077 ns (func_w / func_n / shift, ff) | +0.026 ns | R38, R28 |
+| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.444 mW, `power_mw` 108.049 mW (estimate) | 33.294 mW at 94.5 MHz, 30.061 mW at 78.75 MHz | R38, R31, R28 |
+| frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 (bench at 12.698 ns; grade bench at 10.582 ns) | 8,192 | bench `test=workload`, `scripts/run_grade.sh` |
+| retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload` |
+| size | about 38,000 instances | 41,618 synthesized cells at 4 lanes (the synthesized netlist of R38 and R39) | 38,771 | R38, R28 |
+| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um, as 1.0 | unchanged | R38 |
+| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R39 `pins-check` |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.440 / 3.456 / 2.995 ns, skew 0.456 ns at ss | 3.427 / 3.438 / 2.994 ns, 0.460 ns | R38 tree script |
+| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.199 / 0.200 / 0.182 ns at ss | 0.187 ns | R38 tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.702 ns, skew 0.131 ns | 2.683 ns, 0.072 ns | R38 tree script |
+| clock nets | every transition at ss 10% below the 0.5 ns limit | **missed**: 0.491 ns on the FFT gate's second feed (own check), 0.507 ns at its part inverter (sign-off) | 0.440 ns | R38, R39 |
+| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.160 ns at a sink, 6.295 ns at the mux at 78.75 MHz; 5.102 ns and 5.237 ns at 94.5 MHz (slow corner) | 6.180 ns at 78.75 MHz | R38 switch script |
+| SRAM reads | half a cycle at 10.582 ns | 2.690 ns of slack in the specification's budget (estimate); met in sign-off | 3.627 ns | R38 |
+| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.183 ns (mux leg hold, ff), datapath gates 1.019 ns, lane gates 1.130 ns (hold, ff) and 1.788 ns (setup, ss); 104 idle windows met; hold rule on 4,846 registers | 228 checks, mux legs 0.203 ns | R38 gating script, `gate-activity` |
+| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,733 flops; none unknown | same | R38 scan and four-state scripts |
+| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 90% (27 of 30) and 85% in control (17 of 20), IR drop 0.0589% (1.06 mV, estimate) | clean, 99.3% / 99.4%, 90% / 85%, 0.0565% | R39 |
+
+The runs and their records are in [runs/index.rst](runs/index.rst), the
+release record of 3.0 in
+[runs/r32_r39_release_3_0.rst](runs/r32_r39_release_3_0.rst), and that of
+2.0 in [runs/r26_r28_release_2_0.rst](runs/r26_r28_release_2_0.rst).
+
+The cell counts come from different netlists: 41,618 (3.0) and 38,771 (2.0)
+are the synthesized netlists of their release runs; the README of 2.0 gave
+37,457 for 1.2, the synthesized netlist of the 1.0 RTL (R23), from which the
+routed 1.2 block was made by two ECOs, while the 2.0 record gives 38,130 for
+1.2, the synthesis of the patched 1.2 RTL that its equivalence check reads
+(R25, R26).
+
+### Changed in 3.0
+
+- `clk_w` is timed at 10.582 ns with 0.318 ns of setup uncertainty; the
+  reset and crossing bounds, the minimum pulse width (5.0 ns on `clk_w`),
+  the SRAM read budget and the port budgets follow the period.
+- Synthesis maps the arithmetic for the shorter period: 41,618 cells
+  against 38,771 (+7.3%), no register added, cycle counts unchanged.
+- The gate trees: the FFT gate has a feed for each part, a gate counts
+  once in the balance target, and a far-spread gate node gets a sibling on
+  a wide net. The ECO stage's hold margin is 0.08 ns.
+- The power workload runs at 94.5 MHz, and a grade bench runs 18 MBd, 2 MBd
+  with the host's window and the workload at 10.582 ns in CI.
+- The 200-switch test runs at both grades, and the tree check holds the
+  duty-cycle distortion to 0.208 ns.
 
 ### Changed in 2.0
 
@@ -122,21 +143,41 @@ release record of 2.0 in
 
 ### Open
 
-Nothing is open in [signoff/pending](signoff/pending). These weaknesses are
-listed:
+[signoff/pending](signoff/pending) holds one row: the 0.507 ns transition at
+the FFT gate tree's second part inverter against 0.5 ns at ss (R38, R39).
+What limits it is the place of the FFT's registers south of the north macro
+row and the one gap through which every gate feed to the south half runs; a
+stronger first inverter on that feed would load the FFT gate beyond one
+`clkinv_16` and raise the duty-cycle distortion, as in R34. Open with it:
+
+- The own clock-net check fails on the same net (0.491 ns against 0.45 ns).
+- `scripts/path_table.tcl`, run on the routed 3.0 database, listed no
+  endpoint within 5 ns of slack, where sign-off reports +0.947 ns; the 3.0
+  path classes in the record are read from sign-off's setup report
+  instead, and the script's behaviour on that database was not resolved.
+- The grade bench's `below_bottom` run is a listed miss: a line at
+  1.707 MBd, below every hypothesis window, still passes `HYP2` (at bin 173,
+  on its skirt), and the
+  specification does not say that a rate outside every window must fail.
+  With the reset `HYP2` window, 2 MBd at 94.5 MHz is reported as 2.146 MBd
+  instead of failing, so the host write of the integration notes is
+  required. The locked bench at 10.582 ns reads 8,189 frame cycles in the
+  power run (its polling aim is set for 78.75 MHz); the grade bench reads
+  8,192.
+- The sign-off pulse-width items read the cells' own minimum widths; the
+  5.0 ns minimum phase of the grade is held by the 200-switch test and the
+  tree check's 0.208 ns distortion bound, and no pulse-width report at
+  78.75 MHz was run.
+
+These weaknesses of 2.0 still stand:
 
 - Every gate is open in capture, so the enable logic is not observed by scan
   test through the registers it gates (CG-2).
 - The hold check compares D and Q in four states, so an unknown D against an
   unknown Q counts as equal; a register without reset is checked only once
   it has loaded.
-- The worst hold slack is 0.026 ns at the fast corner in every mode
-  (1.2: 0.051 ns), from the soft-bus input `soft_in_data[81]` into its
-  stage-1 register. The hold repair stops at its 0.03 ns margin in the
-  flow's own timing, which reads these paths about 0.004 ns more
-  optimistically than sign-off.
-- The insertion of the core tree leaves 0.073 ns to the 3.5 ns target, and
-  the core registers' gate feed is at 0.440 ns against the 0.45 ns margin.
+- The insertion of the core tree leaves 0.044 ns to the 3.5 ns target in
+  3.0 (`func_n`, ss).
 - Of the 30 mutants of 2.0, three survive every test, and three of the 20
   control mutants; the specification gives the reason for each. One is new:
   the clock of the CIC's integrator gate inverted, which moves the CIC's
@@ -152,7 +193,9 @@ listed:
 
 ## Releases
 
-Release 2.0 is the commit tagged `v2.0`. Its sign-off verdict, from
+Release 3.0 is the commit tagged `v3.0`; its release run (R39, commit
+fb6275d) is given under Status and is not a pass. Release 2.0 is the commit
+tagged `v2.0`. Its sign-off verdict, from
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
 6f78a28 (run R28), is `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults`. Its deliverables are the GDS,
 netlists, SPEF and per-mode SDC that `make views` writes into
@@ -173,6 +216,7 @@ the sign-off command reports its lock check as not applicable there.
 
 | release | tag | commit | sign-off verdict |
 |---|---|---|---|
+| 3.0 | `v3.0` | fb6275d | `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
 | 2.0 | `v2.0` | 27df46d | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R28); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=2.0` (R29) |
 | 1.2 | `v1.2` | 9b5272e | `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults` (R25); `SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults` from `make release RELEASE=1.2` (R26) |
 | 1.1 | `v1.1` | ecf5068 | `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable: levels, faults` (R24) |
@@ -190,13 +234,14 @@ placement with the floorplan, soft-bus and npc checks and the tree estimate,
 an equivalence proof of the placed netlist against the RTL, the clock gates'
 idle windows and hold rule on the workload run of the placed netlist with
 their failing cases, `signoff run --early` on the placed block, and the
-bench at three and five lanes (`scripts/run_lanes.sh`). It closes with a
-line `N passed, M failed`.
+bench at three and five lanes (`scripts/run_lanes.sh`), and the 94.5 MHz
+grade bench (`scripts/run_grade.sh`) with its failing cases. It closes with
+a line `N passed, M failed`.
 
 `make signoff` builds the block from the sources to GDS, through the hold
 ECO stage, writes the hand-off views, runs the whole sign-off and then the
-project's own checks (`four-state`, `scan-shift`, `switch-test`,
-`tree-measure`, `tree-nets`, `gating-checks`, `soft-bus-check`,
+project's own checks (`four-state`, `scan-shift`, `switch-test` at
+78.75 MHz and `switch-test-grade` at 94.5 MHz, `tree-measure`, `tree-nets`, `gating-checks`, `soft-bus-check`,
 `gate-activity`, `gate-hold-runs`, `power-breakdown`, `pins-check`, the
 model check of the views, and the failing case of each).
 `SIGNOFF_FLAGS=--release` applies the release bars. Stage targets: `synth`,

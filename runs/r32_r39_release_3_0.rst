@@ -351,10 +351,15 @@ working clone), which the release run rebuilt unchanged::
   last_step: 19 gates, 17 with registers, 4846 registers behind gates, 0 hold events, PASS
   tree_nets: FAIL: clock net slew over 0.450 ns: func_w gate_tree_fft_l0_1_clock 0.491 ns, ...
 
-Each failing case failed for its own reason. The working clone's power
-breakdown by unit failed for want of the whole run's power report, which
-only the release run's own checks have; those were still running when this
-record was written, so the breakdown by unit of 3.0 is not given here.
+Each failing case failed for its own reason. The release run's own checks,
+which followed its sign-off, gave the same lines for the four-state check,
+scan shift, the switch test at both grades (and its 5.25 ns case: 5.102 ns
+at a sink), the tree measurement, the gating checks, the model check, the
+LEF, the clock-net check (0.491 ns) and the gates' idle windows and hold
+rule on the workload. Its hold rule on the 12 bench runs and the power
+breakdown by unit were still running when this record was written; the
+working clone's power breakdown failed for want of the whole run's power
+report. The breakdown of 3.0's power by unit is therefore not given here.
 
 The 200-switch test of R38, shortest phases in ns (slow corner; the fast
 corner is longer):

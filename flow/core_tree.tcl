@@ -37,8 +37,14 @@ set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 s
 set gate_split_feeds {fft}
 set gate_split_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 # With a clkinv_8 each, the FFT's feeds of 1,420 and 1,409 um reached 0.41
-# and 0.47 ns (R35), so their part inverters move further toward the gate.
-set gate_split_pull 0.25
+# and 0.47 ns (R35), and with the part inverters moved a quarter of the way
+# toward the gate the second feed still reached 0.507 ns (R38): it ran on
+# through the corridor to its part inverter after the channel between u_fft0
+# and u_env1, whose mouth it had crossed in short pieces. A split feed's part
+# inverter therefore stands where the feed leaves the macro row, at the
+# corridor end of the channel through which the path from the gate to the
+# part is shortest, and the part's net, driven by a clkinv_16, carries the
+# clock on from there.
 set gate_level_cell sky130_fd_sc_hd__clkinv_16
 set gate_part_nodes 4
 set gate_parts 2
@@ -441,8 +447,18 @@ proc gate_tree {inst name sinks gx gy feed_net} {
         set box [$part_inst getBBox]
         set px [expr {[$box xMin] / double($tree_dbu)}]
         set py [expr {[$box yMin] / double($tree_dbu)}]
-        set pull [expr {$feeds > 1 ? $::gate_split_pull : $::gate_part_pull}]
-        lassign [tree_point_clear [expr {$px + $pull * ($gx - $px)}] [expr {$py + $pull * ($gy - $py)}]] nx ny
+        set exit {}
+        if {$feeds > 1} {
+          set exit [tree_channel_exit $gx $gy $px $py]
+        }
+        if {[llength $exit] == 2} {
+          lassign $exit nx ny
+          puts [format "layout: gate tree %s part %s at the channel exit %.1f %.1f" $name \
+            [$part_inst getName] $nx $ny]
+        } else {
+          lassign [tree_point_clear [expr {$px + $::gate_part_pull * ($gx - $px)}] \
+            [expr {$py + $::gate_part_pull * ($gy - $py)}]] nx ny
+        }
         $part_inst setLocation [expr {round($nx * $tree_dbu)}] [expr {round($ny * $tree_dbu)}]
       }
     }
@@ -534,6 +550,57 @@ proc core_tree_bounds {loads} {
     $row_y $row_bottom $row_top $north_x $gap]
   puts [format "layout: core tree corridor split at x %.1f (FFT banks) and %.1f (averages)" $middle_x $east_x]
   return [list $row_y $north_x $middle_x $east_x]
+}
+
+# The point where a feed from a gate at gx gy to a part at px py leaves the
+# macro row between them: the channel between two macros of that row (or a
+# macro and the core's edge) through which the Manhattan path is shortest,
+# at the side of the part, just clear of the halo. Empty if no macro lies
+# between the two points.
+proc tree_channel_exit {gx gy px py} {
+  global tree_macro_boxes tree_macro_halo
+  set low [expr {min($gy, $py)}]
+  set high [expr {max($gy, $py)}]
+  set row {}
+  foreach box $tree_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y0 > $low && $y1 < $high} {
+      lappend row $box
+    }
+  }
+  if {[llength $row] == 0} {
+    return {}
+  }
+  set row [lsort -real -index 0 $row]
+  set core [[ord::get_db_block] getCoreArea]
+  set edges [list [expr {[$core xMin] / double($::tree_dbu)}]]
+  foreach box $row {
+    lassign $box x0 y0 x1 y1
+    lappend edges $x0 $x1
+  }
+  lappend edges [expr {[$core xMax] / double($::tree_dbu)}]
+  set best {}
+  set best_cost 1e18
+  foreach {left right} $edges {
+    if {$right - $left < 2.0 * $tree_macro_halo} {
+      continue
+    }
+    set cx [expr {($left + $right) / 2.0}]
+    set cost [expr {abs($gx - $cx) + abs($cx - $px)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $cx
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  if {$py < $gy} {
+    set y [expr {[tcl::mathfunc::min {*}[lmap box $row {lindex $box 1}]] - $tree_macro_halo - 2.0}]
+  } else {
+    set y [expr {[tcl::mathfunc::max {*}[lmap box $row {lindex $box 3}]] + $tree_macro_halo + 2.0}]
+  }
+  return [tree_point_clear $best $y]
 }
 
 proc tree_macro_box {name} {

@@ -625,10 +625,20 @@ the duty-cycle distortion to 0.30 ns (R34), so only the FFT splits, and its
 two ``clkinv_8`` load the gate as one ``clkinv_16``. A last-level node with
 five leaves gets a sibling when the star wire to its leaves passes 1.5 mm
 (the score table's node had 1.79 mm and 0.58 ns edges in R32). The part
-inverters stand 15% of the way toward the gate (25% for the FFT's split
-feeds), and a feed longer than 1.85 mm (the peak search and the
-reconfiguration unit) gets a ``clkbuf_16`` halfway, so that the feed edges
-stay near or under 0.45 ns. An inverter, and not a buffer, drives each long feed, because the
+inverters stand 15% of the way toward the gate, and a feed longer than
+1.85 mm (the peak search and the reconfiguration unit) gets a ``clkbuf_16``
+halfway, so that the feed edges stay near or under 0.45 ns. The FFT's part
+inverters stand instead at the corridor end of the channel in macro row M1
+through which the path from the gate to the part is shortest (the west
+control channel for the west part, the channel between ``u_fft0`` and
+``u_env1`` for the east part), so that each ``clkinv_8`` drives only the run
+from the gate through the channel and the part inverter's ``clkinv_16``
+carries the clock on through the corridor. With the part inverters a quarter
+of the way toward the gate, the east feed went on 300 µm through the corridor
+after the channel, crossed the channel's crowded mouth in 25 short pieces
+with jogs down to met1 (605 Ω against 402 Ω for the west feed of about the
+same length) and reached 0.507 ns at ss (R38); at the channel's end it is
+982 µm of wire at 0.347 ns (R40). An inverter, and not a buffer, drives each long feed, because the
 rise and fall delays of a buffer under a long wire add up along the path
 where those of inverters alternate. With buffers there the duty-cycle
 distortion reached 0.31 ns. The gate outputs keep their RTL net names and

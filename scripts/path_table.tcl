@@ -68,4 +68,8 @@ foreach end $ends {
     $depth [format %.3f $cell] [format %.3f $wire] $kind] \t]
 }
 close $channel
-puts "path_table: [llength $ends] failing endpoints written to $::env(PATH_OUT)"
+if {$slack_max > 0.0} {
+  puts "path_table: [llength $ends] endpoints with slack up to $slack_max ns written to $::env(PATH_OUT)"
+} else {
+  puts "path_table: [llength $ends] failing endpoints written to $::env(PATH_OUT)"
+}

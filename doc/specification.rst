@@ -538,7 +538,10 @@ derates. Each delay includes the wire to the next stage.
      - 0.073
 
 The insertion is 3.438 ns in ``func_n`` and 2.994 ns in ``shift``, the
-earliest sink arrives at 2.967 ns, and the skew is 0.460 ns in every mode.
+earliest sink arrives at 2.967 ns, and the skew is 0.460 ns in every mode. In
+3.0 at 10.582 ns (R42) the core tree reaches 3.387 / 3.402 / 2.944 ns in
+``func_w`` / ``func_n`` / ``shift`` with 0.427 ns of skew, and its latest
+sink is again a peak-search register.
 Release 1.2 had no gate on these paths and reached 3.330 ns with six
 inverters below the mux. A gate costs its own 0.56 ns and a feed driven from
 the mux area, against which the buffer trunks, two levels fewer and lighter

@@ -4,9 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
-Its rows were written on the layout of release 2.0, which R28 rebuilt
-unchanged, by a run of the size, bench, placement, routing, parasitics,
-power, slack, clock, SDC, constraint, exception and goal checks. The rows of
+Its rows were written on the 3.0 layout of R42 by a whole sign-off run
+with ``--record``; the release run R45 rebuilt that layout from the RTL. The rows of
 the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -295,3 +294,63 @@ SRAM views are estimates.
      - 0
      - 530,341
      - ``r32_r39_release_3_0.rst``
+   * - R40
+     - working clone, route script
+     - the wide clock nets routed first, then the FFT's feeds held to 1.3 times their half perimeter; routed database equal to R38's
+     - +0.947 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - not run
+     - 530,341
+     - ``r40_r45_release_3_0_tree.rst``
+   * - R41
+     - working clone, macro script
+     - the channel between ``u_fft0`` and ``u_env1`` at 100 µm; flow, tree checks; lane 3 spread over the macro row
+     - +0.134 (func_w, ss, flow)
+     - 0
+     - +0.092 (ff, flow)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r40_r45_release_3_0_tree.rst``
+   * - R42
+     - 4bd2f75 (working clone)
+     - the FFT's part inverters at the channel ends; flow, views, tree checks, whole sign-off with ``--record``
+     - +1.059 (func_w, ss)
+     - 0
+     - +0.075 (ff)
+     - 0 (detailed route)
+     - 0
+     - 534,745
+     - ``r40_r45_release_3_0_tree.rst``
+   * - R43
+     - working clone, probe on global routes
+     - power recovery after the repairs on global routes; no cell changed
+     - -0.11 (flow constraints, global routes)
+     - not read
+     - +0.08 (flow)
+     - not read
+     - not run
+     - unchanged
+     - ``r40_r45_release_3_0_tree.rst``
+   * - R44
+     - working clone, route script
+     - the soft-bus repeaters started again from ``buf_4`` and ``inv_4``; sign-off electrical: 136 pins over the slew limit, reverted
+     - +0.950 (func_w, ss, flow)
+     - 0
+     - +0.081 (ff, flow)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r40_r45_release_3_0_tree.rst``
+   * - R45
+     - ae6126d (fresh clone, ``make signoff SIGNOFF_FLAGS=--release``)
+     - release run of 3.0: the block from the RTL, views, whole sign-off, own checks
+     - running
+     - 0
+     - running
+     - 0 (detailed route)
+     - running
+     - 534,745 (rebuilt)
+     - ``r40_r45_release_3_0_tree.rst``

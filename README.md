@@ -15,8 +15,8 @@ sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 
 ![routed block](doc/images/routed.png)
 
-The routed block of release 3.0 (run R38, the layout of the release run
-R39): two SRAM rows facing the corridor, the soft-bus band on met3 through
+The routed block of release 3.0 (run R42, the layout of the release run
+R45): two SRAM rows facing the corridor, the soft-bus band on met3 through
 the middle of the corridor, the clock pins and the clock gates at the middle
 of the north edge, and the gate feeds to the south half in the gaps of the
 north macro row.
@@ -32,29 +32,22 @@ closed every path that failed when the 2.0 database was timed at 10.582 ns
 (732 endpoints, worst -1.289 ns, all arithmetic; run R29 to R31). The clock
 gate trees were rebuilt (six attempts, R33 to R38): the FFT gate has a feed
 for each of its two parts, a gate counts once in the balance target, and a
-gate node whose leaves lie far apart gets a sibling on a wide net.
+gate node whose leaves lie far apart gets a sibling on a wide net. The FFT's
+part inverters stand at the corridor end of the channel that each feed
+takes through the north macro row (R42), which took the last clock pin over
+the 0.5 ns transition limit (0.507 ns in R38 and R39) to 0.347 ns.
 
-**3.0 is not signed off.** One pin stays over the design's 0.5 ns
-transition at ss, 0.507 ns at the FFT gate tree's second part inverter,
-whose feed runs through the crowded gap in the north macro row; it is the
-one row of [signoff/pending](signoff/pending), and the same net is 0.491 ns
-against the 0.45 ns (10% below the limit) of the own clock-net check. The
-release run from a fresh clone of commit fb6275d
-(`make signoff SIGNOFF_FLAGS=--release`, run R39) ended in
-
-    SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
-
-with every other check passing: slack in every mode and corner, clocks,
-crossings, the power goal, DRC, LVS, coverage, mutants, the views against a
-fresh build ([[rebuilt]]) and the record. Its electrical item fails on the
-pending row alone. The project's own checks were run on the R38 layout, which
-the release run rebuilt unchanged: the four-state check, scan shift through
-8 chains, the 200-switch test at both grades, the tree measurement, 228
-gating checks, the soft-bus registers, the model check of the views, the pin
-order and LEF against 1.0, the gates' idle windows and hold rule, each with
-its failing case, passed; the clock-net check failed (0.491 ns against
-0.45 ns). The power breakdown by unit needs the whole run's power report and
-runs in the release run's own checks.
+**3.0 is not signed off.** The logic power of the 94.5 MHz workload is
+35.115 mW against its goal of 34.95 mW (105% of 2.0's 33.294 mW at
+94.5 MHz, estimate); it is the one row of
+[signoff/pending](signoff/pending). The clock tree does not cause it (its
+cells take 7.50 mW, as in R38): the repeaters that timing repair leaves on
+the soft-bus runs take 8.52 mW where R38's took 7.91 mW. Two attempts at it
+failed (R43: power recovery changed nothing; R44: smaller soft-bus
+repeaters broke the slew limit). The release run of commit ae6126d (`make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone, run R45) rebuilt R42's layout unchanged and was still
+running when this was written; the whole sign-off of R42 in the working
+clone gave every check but the goal passing (runs/r40_r45_release_3_0_tree.rst).
 
 The grade's figures are the project's own, derived in the specification
 (Clocks and modes, Duty cycle) by the same fractions of the half period as
@@ -67,24 +60,24 @@ notes, Host windows at 94.5 MHz).
 
 The table gives each figure of 3.0 with the run it comes from, and the 2.0
 figure. R28 is the 2.0 release run (at 12.698 ns), R31 the 2.0 database on
-the 94.5 MHz workload, R38 the 3.0 layout as built and R39 its release run.
+the 94.5 MHz workload, R42 the 3.0 layout as built and R45 its release run.
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates: every timing path through an SRAM, the power and the IR drop.
 
 | target | specification | measured (3.0) | release 2.0 | run |
 |---|---|---|---|---|
-| clock | `clk_w` 10.582 ns at ss in every mode | setup +0.947 ns (func_w, ss), +4.039 / +4.007 ns (func_n / shift), every mode and corner met | +0.764 ns at 12.698 ns | R38, R28 |
-| hold | at least 0.05 ns at ff in every mode | +0.081 / +0.081 / +0.077 ns (func_w / func_n / shift, ff) | +0.026 ns | R38, R28 |
-| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.444 mW, `power_mw` 108.049 mW (estimate) | 33.294 mW at 94.5 MHz, 30.061 mW at 78.75 MHz | R38, R31, R28 |
+| clock | `clk_w` 10.582 ns at ss in every mode | setup +1.059 ns (func_w, ss), +3.727 / +3.411 ns (func_n / shift), every mode and corner met | +0.764 ns at 12.698 ns | R42, R28 |
+| hold | at least 0.05 ns at ff in every mode | +0.079 / +0.079 / +0.075 ns (func_w / func_n / shift, ff) | +0.026 ns | R42, R28 |
+| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | **missed**: 35.115 mW, `power_mw` 108.720 mW (estimate) | 33.294 mW at 94.5 MHz, 30.061 mW at 78.75 MHz | R42, R31, R28 |
 | frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 (bench at 12.698 ns; grade bench at 10.582 ns) | 8,192 | bench `test=workload`, `scripts/run_grade.sh` |
 | retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload` |
-| size | about 38,000 instances | 41,618 synthesized cells at 4 lanes (the synthesized netlist of R38 and R39) | 38,771 | R38, R28 |
-| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um, as 1.0 | unchanged | R38 |
+| size | about 38,000 instances | 41,618 synthesized cells at 4 lanes (the synthesized netlist of R42 and R45) | 38,771 | R42, R28 |
+| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um, as 1.0 | unchanged | R42 |
 | pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R39 `pins-check` |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.440 / 3.456 / 2.995 ns, skew 0.456 ns at ss | 3.427 / 3.438 / 2.994 ns, 0.460 ns | R38 tree script |
-| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.199 / 0.200 / 0.182 ns at ss | 0.187 ns | R38 tree script |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.702 ns, skew 0.131 ns | 2.683 ns, 0.072 ns | R38 tree script |
-| clock nets | every transition at ss 10% below the 0.5 ns limit | **missed**: 0.491 ns on the FFT gate's second feed (own check), 0.507 ns at its part inverter (sign-off) | 0.440 ns | R38, R39 |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.387 / 3.402 / 2.944 ns, skew 0.427 ns at ss | 3.427 / 3.438 / 2.994 ns, 0.460 ns | R42 tree script |
+| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.175 / 0.175 / 0.158 ns at ss | 0.187 ns | R42 tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.625 ns, skew 0.102 ns | 2.683 ns, 0.072 ns | R42 tree script |
+| clock nets | every transition at ss 10% below the 0.5 ns limit | at most 0.437 ns (the sequencer gate's feed, own check); no clock pin over 0.5 ns in sign-off | 0.440 ns | R42 |
 | live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.160 ns at a sink, 6.295 ns at the mux at 78.75 MHz; 5.102 ns and 5.237 ns at 94.5 MHz (slow corner) | 6.180 ns at 78.75 MHz | R38 switch script |
 | SRAM reads | half a cycle at 10.582 ns | 2.690 ns of slack in the specification's budget (estimate); met in sign-off | 3.627 ns | R38 |
 | gating | every gate's check in every mode at both corners | 228 checks met; worst 0.183 ns (mux leg hold, ff), datapath gates 1.019 ns, lane gates 1.130 ns (hold, ff) and 1.788 ns (setup, ss); 104 idle windows met; hold rule on 4,846 registers | 228 checks, mux legs 0.203 ns | R38 gating script, `gate-activity` |
@@ -110,9 +103,10 @@ routed 1.2 block was made by two ECOs, while the 2.0 record gives 38,130 for
   the SRAM read budget and the port budgets follow the period.
 - Synthesis maps the arithmetic for the shorter period: 41,618 cells
   against 38,771 (+7.3%), no register added, cycle counts unchanged.
-- The gate trees: the FFT gate has a feed for each part, a gate counts
-  once in the balance target, and a far-spread gate node gets a sibling on
-  a wide net. The ECO stage's hold margin is 0.08 ns.
+- The gate trees: the FFT gate has a feed for each part, whose part
+  inverters stand at the corridor end of the channel that the feed takes,
+  a gate counts once in the balance target, and a far-spread gate node gets
+  a sibling on a wide net. The ECO stage's hold margin is 0.08 ns.
 - The power workload runs at 94.5 MHz, and a grade bench runs 18 MBd, 2 MBd
   with the host's window and the workload at 10.582 ns in CI.
 - The 200-switch test runs at both grades, and the tree check holds the
@@ -143,18 +137,15 @@ routed 1.2 block was made by two ECOs, while the 2.0 record gives 38,130 for
 
 ### Open
 
-[signoff/pending](signoff/pending) holds one row: the 0.507 ns transition at
-the FFT gate tree's second part inverter against 0.5 ns at ss (R38, R39).
-What limits it is the place of the FFT's registers south of the north macro
-row and the one gap through which every gate feed to the south half runs; a
-stronger first inverter on that feed would load the FFT gate beyond one
-`clkinv_16` and raise the duty-cycle distortion, as in R34. Open with it:
+[signoff/pending](signoff/pending) holds one row: the workload's logic
+power, 35.115 mW against the 34.95 mW goal (R42). What limits it is the
+sizing that timing repair leaves on the repeaters of the soft-bus runs
+(0.61 mW more than in R38 from the same placement); power recovery on
+global routes changed nothing (R43), and repeaters started again from the
+smaller sizes broke the slew limit on the bus after detailed routing (R44).
+Two attempts were made, not the three that the release asks for. Open with
+it:
 
-- The own clock-net check fails on the same net (0.491 ns against 0.45 ns).
-- `scripts/path_table.tcl`, run on the routed 3.0 database, listed no
-  endpoint within 5 ns of slack, where sign-off reports +0.947 ns; the 3.0
-  path classes in the record are read from sign-off's setup report
-  instead, and the script's behaviour on that database was not resolved.
 - The grade bench's `below_bottom` run is a listed miss: a line at
   1.707 MBd, below every hypothesis window, still passes `HYP2` (at bin 173,
   on its skirt), and the
@@ -164,6 +155,11 @@ stronger first inverter on that feed would load the FFT gate beyond one
   required. The locked bench at 10.582 ns reads 8,189 frame cycles in the
   power run (its polling aim is set for 78.75 MHz); the grade bench reads
   8,192.
+- Eight wide clock feeds cross the north macro row through the 60 µm
+  channel between `u_fft0` and `u_env1`; the sequencer gate's feed through
+  it is at 0.437 ns against the own check's 0.45 ns (R42). A 100 µm channel
+  (R41) eased the feeds but spread lane 3 over both sides of the macro row
+  (0.535 ns on its part net) and was not taken.
 - The sign-off pulse-width items read the cells' own minimum widths; the
   5.0 ns minimum phase of the grade is held by the 200-switch test and the
   tree check's 0.208 ns distortion bound, and no pulse-width report at
@@ -176,8 +172,8 @@ These weaknesses of 2.0 still stand:
 - The hold check compares D and Q in four states, so an unknown D against an
   unknown Q counts as equal; a register without reset is checked only once
   it has loaded.
-- The insertion of the core tree leaves 0.044 ns to the 3.5 ns target in
-  3.0 (`func_n`, ss).
+- The insertion of the core tree leaves 0.098 ns to the 3.5 ns target in
+  3.0 (`func_n`, ss, R42).
 - Of the 30 mutants of 2.0, three survive every test, and three of the 20
   control mutants; the specification gives the reason for each. One is new:
   the clock of the CIC's integrator gate inverted, which moves the CIC's

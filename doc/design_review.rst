@@ -597,7 +597,7 @@ below with the runs of the 3.0 record (runs/r32_r39_release_3_0.rst).
        sign-off command's pulse-width items read the cells' own minimum
        widths.
      - 200-switch test at both grades (R38: 6.160 ns and 5.102 ns at a
-       sink, slow corner)
+       sink, slow corner; R45: 6.178 ns and 5.120 ns)
    * - 3R-2
      - A 5.0 ns limit against the ideal 5.291 ns half period passes up to
        0.291 ns of distortion, not the 0.208 ns budget, and the 0.187 ns

@@ -347,10 +347,10 @@ SRAM views are estimates.
    * - R45
      - ae6126d (fresh clone, ``make signoff SIGNOFF_FLAGS=--release``)
      - release run of 3.0: the block from the RTL, views, whole sign-off, own checks
-     - running
+     - +1.059 (func_w, ss)
      - 0
-     - running
+     - +0.075 (ff)
      - 0 (detailed route)
-     - running
-     - 534,745 (rebuilt)
+     - 0
+     - 534,745
      - ``r40_r45_release_3_0_tree.rst``

@@ -322,5 +322,72 @@ R45: the release run
 
 The release run of commit ae6126d from a fresh clone with an empty build
 folder (``make signoff SIGNOFF_FLAGS=--release``) rebuilt R42's database
-stage by stage (the tree stage's database has R42's checksum) and was still
-running when this record was written.
+stage by stage (the tree stage's database has R42's checksum, and the
+record's 18 figures equal R42's), wrote the views and ran the whole
+sign-off, beside a CI dry run::
+
+  PASS  rebuilt      11 of 11 items passed, 19 s
+  PASS  electrical   28 of 28 items passed, 740 s
+  PASS  slack        72 of 72 items passed, 794 s
+  PASS  power        7 of 7 items passed, 890 s
+  PASS  clocks       30 of 30 items passed, 1129 s
+  PASS  lvs          11 of 11 items passed, 1892 s
+  PASS  mutants      2 of 2 items passed, 2846 s
+  PASS  drc          3 of 3 items passed, 3565 s
+  FAIL  goals        3 of 4 items passed, 0 s
+        fail logic_power_mw: 35.115 (at most 34.95) [open: ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+The release bars count the pending row as a failure, so 3.0 is not signed
+off. Its figures are R42's: setup +1.059 ns (``func_w``, ss), hold
++0.075 ns (ff), 41,618 synthesized cells, 534,745 µm² of cells, 2,857 mm of
+wire, logic power 35.115 mW (``power_mw`` 108.720 mW, estimate), IR drop
+0.0589% (1.061 mV, estimate), 0 DRC violations, LVS clean, coverage 99.3%
+of lines and 99.4% of branches, mutants 90% and 85% in control, with the
+three survivors of 2.0.
+
+The own checks that followed, on the same build::
+
+  four_state: PASS: 18621 samples of the control outputs, none unknown
+  scan_shift: PASS: 8 chains, 5733 flops
+  switch_test: PASS: clk_w 12.698 ns, no core clock phase under 6.0 ns at 2 corners
+  switch_test: PASS: clk_w 10.582 ns, no core clock phase under 5.0 ns at 2 corners
+  tree_measure: PASS: 3 modes at 3 corners
+  gating_checks: PASS: 228 checks, none negative (24 of the mux legs, 204 of 17 datapath gates)
+  model_check: PASS: 9 models
+  lef: 4026 lines equal, 2841 and 2815 antenna lines left out
+  tree_nets: PASS, every clock net at most 0.450 ns
+  gate_activity: PASS: hold rule on 4846 registers
+  gate_activity: PASS: 104 gate windows, 19 gates
+
+Each failing case failed (the switch test's 5.25 ns case at 5.120 ns, the
+model check's slow model at the fast corner with 845 misses, the clock-net
+check at 0.405 ns, the held-open gate and the register loading behind its
+closed gate). The gating checks' worst slack is 0.186 ns (the ``clk_w`` leg
+of the mux, hold at ff), 1.010 ns for the datapath gates and 1.116 ns (hold)
+and 1.594 ns (setup) for the lane gates. The hold rule on the 12 bench runs
+and the power breakdown by unit were still running when this record was
+written; 3.0's power by unit is therefore not given.
+
+The 200-switch test of R45, shortest phases in ns (slow corner; the fast
+corner is longer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - at the mux, high / low
+     - at a sink, high / low
+   * - 78.75 MHz (6.0 ns limit)
+     - 6.296 / 6.402
+     - 6.178 / 6.405
+   * - 94.5 MHz (5.0 ns limit)
+     - 5.238 / 5.344
+     - 5.120 / 5.347
+
+CI dry run from a fresh clone of ae6126d with an empty home folder, beside
+the release run: 9 passed, 0 failed in 1,590 s.
+
+Unchecked: the pulse-width report at 78.75 MHz (as in R39), and a third
+attempt at the power goal.

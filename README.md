@@ -44,10 +44,25 @@ the 0.5 ns transition limit (0.507 ns in R38 and R39) to 0.347 ns.
 cells take 7.50 mW, as in R38): the repeaters that timing repair leaves on
 the soft-bus runs take 8.52 mW where R38's took 7.91 mW. Two attempts at it
 failed (R43: power recovery changed nothing; R44: smaller soft-bus
-repeaters broke the slew limit). The release run of commit ae6126d (`make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone, run R45) rebuilt R42's layout unchanged and was still
-running when this was written; the whole sign-off of R42 in the working
-clone gave every check but the goal passing (runs/r40_r45_release_3_0_tree.rst).
+repeaters broke the slew limit). The release run from a fresh clone of commit ae6126d
+(`make signoff SIGNOFF_FLAGS=--release`, run R45) rebuilt R42's layout
+unchanged and ended in
+
+    SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+with every other check passing: electrical (no pin over its transition
+limit), slack in every mode and corner, clocks, crossings, DRC, LVS,
+coverage, mutants, IR, the views against a fresh build ([[rebuilt]]) and the
+record (18 of 18 figures equal to R42's). Its goals item fails on the
+pending row alone. The release run's own checks, on the same build, passed the
+four-state check, scan shift through 8 chains (5,733 flops), the 200-switch
+test at both grades, the tree measurement, 228 gating checks, the model
+check of the 9 views, the pin order, abstract and LEF against 1.0, the
+clock-net check (0.437 ns at most, against 0.45 ns), and the gates' idle
+windows (104) and hold rule (4,846 registers) on the workload, and each
+failing case failed. Its hold rule on the 12 bench runs and the power
+breakdown by unit were still running when this was written, so 3.0's power
+by unit is not given.
 
 The grade's figures are the project's own, derived in the specification
 (Clocks and modes, Duty cycle) by the same fractions of the half period as
@@ -73,16 +88,16 @@ estimates: every timing path through an SRAM, the power and the IR drop.
 | retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload` |
 | size | about 38,000 instances | 41,618 synthesized cells at 4 lanes (the synthesized netlist of R42 and R45) | 38,771 | R42, R28 |
 | outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um, as 1.0 | unchanged | R42 |
-| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R39 `pins-check` |
+| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R45 `pins-check` |
 | core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.387 / 3.402 / 2.944 ns, skew 0.427 ns at ss | 3.427 / 3.438 / 2.994 ns, 0.460 ns | R42 tree script |
 | duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.175 / 0.175 / 0.158 ns at ss | 0.187 ns | R42 tree script |
 | `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.625 ns, skew 0.102 ns | 2.683 ns, 0.072 ns | R42 tree script |
 | clock nets | every transition at ss 10% below the 0.5 ns limit | at most 0.437 ns (the sequencer gate's feed, own check); no clock pin over 0.5 ns in sign-off | 0.440 ns | R42 |
-| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.160 ns at a sink, 6.295 ns at the mux at 78.75 MHz; 5.102 ns and 5.237 ns at 94.5 MHz (slow corner) | 6.180 ns at 78.75 MHz | R38 switch script |
-| SRAM reads | half a cycle at 10.582 ns | 2.690 ns of slack in the specification's budget (estimate); met in sign-off | 3.627 ns | R38 |
-| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.183 ns (mux leg hold, ff), datapath gates 1.019 ns, lane gates 1.130 ns (hold, ff) and 1.788 ns (setup, ss); 104 idle windows met; hold rule on 4,846 registers | 228 checks, mux legs 0.203 ns | R38 gating script, `gate-activity` |
-| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,733 flops; none unknown | same | R38 scan and four-state scripts |
-| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 90% (27 of 30) and 85% in control (17 of 20), IR drop 0.0589% (1.06 mV, estimate) | clean, 99.3% / 99.4%, 90% / 85%, 0.0565% | R39 |
+| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.178 ns at a sink, 6.296 ns at the mux at 78.75 MHz; 5.120 ns and 5.238 ns at 94.5 MHz (slow corner) | 6.180 ns at 78.75 MHz | R45 switch script |
+| SRAM reads | half a cycle at 10.582 ns | 2.690 ns of slack in the specification's budget (estimate); met in sign-off | 3.627 ns | R42 |
+| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.186 ns (mux leg hold, ff), datapath gates 1.010 ns, lane gates 1.116 ns (hold, ff) and 1.594 ns (setup, ss); 104 idle windows met; hold rule on 4,846 registers | 228 checks, mux legs 0.203 ns | R45 gating script, `gate-activity` |
+| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,733 flops; none unknown | same | R45 scan and four-state scripts |
+| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 90% (27 of 30) and 85% in control (17 of 20), IR drop 0.0589% (1.06 mV, estimate) | clean, 99.3% / 99.4%, 90% / 85%, 0.0565% | R45 |
 
 The runs and their records are in [runs/index.rst](runs/index.rst), the
 release record of 3.0 in
@@ -189,8 +204,10 @@ These weaknesses of 2.0 still stand:
 
 ## Releases
 
-Release 3.0 is the commit tagged `v3.0`; its release run (R39, commit
-fb6275d) is given under Status and is not a pass. Release 2.0 is the commit
+Release 3.0 is the commit tagged `v3.0`; its release run (R45, commit
+ae6126d; the later commits change only the record, the README, the review
+table and the picture) is given under Status and is not a pass. The earlier
+3.0 release run (R39, commit fb6275d) failed on the 0.507 ns clock pin. Release 2.0 is the commit
 tagged `v2.0`. Its sign-off verdict, from
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
 6f78a28 (run R28), is `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults`. Its deliverables are the GDS,
@@ -212,7 +229,7 @@ the sign-off command reports its lock check as not applicable there.
 
 | release | tag | commit | sign-off verdict |
 |---|---|---|---|
-| 3.0 | `v3.0` | fb6275d | `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
+| 3.0 | `v3.0` | ae6126d | `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults` (R45); at fb6275d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
 | 2.0 | `v2.0` | 27df46d | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R28); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=2.0` (R29) |
 | 1.2 | `v1.2` | 9b5272e | `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults` (R25); `SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults` from `make release RELEASE=1.2` (R26) |
 | 1.1 | `v1.1` | ecf5068 | `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable: levels, faults` (R24) |

@@ -159,7 +159,7 @@ $(eval $(call stage_inputs,5_detail_place,$(LAYOUT_DIR)/4_scan_stitch.odb $(FLOW
 $(eval $(call stage_inputs,6_cts,$(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/core_tree.tcl flow/tree_report.tcl))
 $(eval $(call stage_inputs,7_cts_repair,$(LAYOUT_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_repair.tcl flow/timing_report.tcl flow/tree_report.tcl))
 $(eval $(call stage_inputs,8_route,$(LAYOUT_DIR)/7_cts_repair.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_report.tcl))
-$(eval $(call stage_inputs,9_final,$(LAYOUT_DIR)/8_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/timing_report.tcl flow/tree_report.tcl))
+$(eval $(call stage_inputs,9_final,$(LAYOUT_DIR)/8_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/power_eco.tcl flow/timing_report.tcl flow/tree_report.tcl))
 
 # $(1) stage, $(2) script
 define run_stage
@@ -320,6 +320,15 @@ soft-bus-check: $(LAYOUT_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --only busregs --synth $(SYNTH_NETLIST) \
 	  --placed $(CHECK_DEF)
 
+# the finish stage's bound on the soft-bus slew must fail on a bound under
+# the block's slew
+.PHONY: power-eco-case
+power-eco-case: $(LAYOUT_DIR)/9_final.odb
+	@echo "soft-bus slew of 9_final against a bound of 0.1 ns, which must fail:"
+	@if SLEW_BOUND=0.1 $(PNR) -exit flow/power_eco_case.tcl > $(LOG_DIR)/power_eco_case.log 2>&1; then \
+	  echo "the bound passed a slew over it"; exit 1; fi
+	@grep "^layout: error: soft-bus slew" $(LOG_DIR)/power_eco_case.log
+
 # power of each unit from the sign-off's power report
 POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_REPORT    ?= $(SIGNOFF_OUT)/report.json
@@ -419,7 +428,7 @@ gate-hold-runs: $(GATE_NETLIST)
 	done; \
 	exit $$status
 
-own-checks: four-state scan-shift switch-test switch-test-grade switch-test-grade-case tree-measure gating-checks soft-bus-check \
+own-checks: four-state scan-shift switch-test switch-test-grade switch-test-grade-case tree-measure gating-checks soft-bus-check power-eco-case \
   model-check-views model-check-views-case pin-order-case abstract-case pins-check pins-check-case \
   tree-nets tree-nets-case gate-activity gate-activity-case gate-hold-case gate-hold-runs power-breakdown power-breakdown-case
 

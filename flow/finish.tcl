@@ -2,11 +2,31 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 
+source [file join [file dirname [info script]] power_eco.tcl]
+
 load_stage 8_route
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# soft-bus repeaters one size down where slew and slack allow
+# The slews are read on wires extracted with the kit's maximum RC rules. On
+# R42's routed block the sign-off slews of the soft-bus pins came at most 9%
+# above these, so a change is kept only within 0.4 ns, and the runs on their
+# new routes must stay within 0.42 ns, under the 0.5 ns limit at sign-off.
+# The slack floor keeps 1 ns of setup slack at each changed repeater.
+set_estimate_rc
+set_signal_layers
+set_cell_rules
+keep_clock_trees
+set max_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+size_down_and_route $max_rc_rules 0.4 0.42 1.0 [file join $report_dir 9_final.eco_drc.rpt] \
+  [file join $report_dir 9_final.eco_antenna.rpt]
+
+# Fill may abut the padded cells, as in the ECO stage, so the padding of
+# the cell rules is taken off again.
+set_placement_padding -masters $::npc_side_cells -left 0 -right 0
 
 # fill
 # Decap cells take the larger gaps, and plain fill cells what is left.

@@ -1408,6 +1408,24 @@ Over 2.8 mm, met3 has about 0.44 kΩ and 0.6 pF. A ``buf_16`` at stage 1
 drives that in about 0.83 ns at the slow corner, and the wire adds about
 0.1 ns, so the run leaves about 8 ns of the cycle as an estimate.
 
+The repairs before detailed routing size all cells together, for slack and
+area, and leave many of the runs' repeaters larger than their slack needs:
+in R42, 173 ``clkbuf_16``, 141 ``buf_12`` and 310 ``inv_8`` among 838
+repeaters, which take 8.52 mW of the workload's logic power. A run's wires
+are the same whatever drives them, so a smaller repeater saves its own
+internal power and the load of its input pin. The finish stage therefore
+takes each repeater of the 129 runs one size down at a time, down to a drive
+of 4, on the routed block with wires extracted by the kit's maximum RC rules
+at the slow corner. A change is kept only while every pin of its run stays
+within 0.4 ns of slew and the repeater keeps 1 ns of setup slack. The changed
+nets are routed again on met3, a run whose new routes take it over 0.4 ns
+gets its first sizes back (up to three rounds), and the stage fails if a run
+is then over 0.42 ns. On R42's routed block the sign-off slews of the
+soft-bus pins were at most 9% above the same pins read on these rules, so
+0.42 ns stays under the 0.5 ns limit. In R48, 391 of the 838 repeaters stay
+sized down, the worst soft-bus pin is at 0.441 ns at sign-off (R42:
+0.439 ns), and the logic power falls from 35.115 to 34.526 mW (estimate).
+
 Power grid
 ----------
 
@@ -1686,25 +1704,33 @@ sign-off goal is 33.24 mW.
    * - figure
      - 1.2 (R26)
      - 2.0 (R28)
+     - 3.0 (R49, 94.5 MHz)
    * - ``power_mw``
      - 112.248
      - 100.751
+     - 108.131
    * - ``macro_power_mw``
      - 70.688
      - 70.691
+     - 73.605
    * - logic power
      - 41.560
      - 30.061
+     - 34.526
    * - ``clock_power_mw``
      - 10.222
      - 6.497
+     - 7.672
    * - ``sequential_power_mw``
      - 17.792
      - 9.326
+     - 10.623
    * - ``combinational_power_mw``
      - 13.546
      - 14.238
+     - 16.231
    * - ``leakage_power_mw``
+     - 0.117
      - 0.117
      - 0.117
 
@@ -1727,101 +1753,121 @@ the configuration, and the sequencer and core registers between events.
      - idle, 1.2
      - 1.2 (R26)
      - 2.0 (R28)
+     - 3.0 (R49, 94.5 MHz)
    * - soft bus
      - 258
      - 0.000
      - 9.895
      - 10.024
+     - 10.808
    * - FFT
      - 843
      - 0.500
      - 6.482
      - 4.905
+     - 5.714
    * - CIC
      - 709
      - 0.221
      - 6.381
      - 5.615
+     - 6.701
    * - SRAM wrappers (seven)
      - 538
      - 0.27 to 1.00
      - 3.708
      - 4.534
+     - 5.406
    * - sequencer
      - 430
      - 1.000
      - 2.491
      - 0.180
+     - 0.219
    * - core registers
      - 402
      - 0.980
      - 2.251
      - 0.118
+     - 0.146
    * - peak search
      - 360
      - 0.995
      - 1.901
      - 0.016
+     - 0.019
    * - lanes (four)
      - 1,296
      - 0.864
      - 1.886
      - 1.789
+     - 2.163
    * - sweep
      - 318
      - 0.748
      - 1.776
      - 0.466
+     - 0.631
    * - averager
      - 238
      - 0.910
      - 1.230
      - 0.185
+     - 0.220
    * - envelope
      - 98
      - 0.221
      - 0.937
      - 0.927
+     - 1.101
    * - score table
      - 90
      - 0.996
      - 0.573
      - 0.006
+     - 0.007
    * - ring interface
      - 246
      - 0.935
      - 0.542
      - 0.524
+     - 0.563
    * - reconfiguration
      - 85
      - 0.999
      - 0.499
+     - 0.003
      - 0.003
    * - configuration link
      - 42
      - 1.000
      - 0.249
      - 0.009
+     - 0.012
    * - frame writer
      - 31
      - 0.611
      - 0.230
      - 0.204
+     - 0.224
    * - clock mux and reset synchronizers
      - 16
      -
      - 0.173
      - 0.237
+     - 0.248
    * - ports and cells without a register
      -
      -
      - 0.357
      - 0.320
+     - 0.342
    * - total
      - 6,000
      -
      - 41.560
      - 30.061
+     - 34.526
 
 Clock gating pays where a unit holds many registers and rests for much of
 the run, because a register's clock pin and its share of the tree take power
@@ -1846,6 +1892,15 @@ the register now takes a symbol only while the sweep runs. The load
 conditions cost logic of their own, so the combinational class rises by
 0.7 mW while the clock and sequential classes fall by 12.2 mW. In R28 the
 logic power is 30.061 mW, 72.3% of release 1.2's.
+
+Release 3.0 runs the workload at 94.5 MHz. Its goal is at most 105% of the
+2.0 database's logic power on that workload under the 3.0 constraints,
+33.294 mW (R31), so 34.95 mW. In R49 the logic power is 34.526 mW, 3.7%
+over R31's. The finish stage sizes the soft-bus repeaters down where slew
+and slack allow (see Soft-bus band); before that step the same layout took
+35.115 mW (R42). The 1.2 and 2.0 columns are at 78.75 MHz and the 3.0
+column at 94.5 MHz, so the columns show where the power lies, not what the
+period costs.
 
 Verification
 ============

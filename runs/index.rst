@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
-Its rows were written on the 3.0 layout of R42 by a whole sign-off run
-with ``--record``; the release run R45 rebuilt that layout from the RTL. The rows of
+Its rows were written on the 3.0 layout of R48 by a whole sign-off run
+with ``--record`` (R49). The rows of
 the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -354,3 +354,43 @@ SRAM views are estimates.
      - 0
      - 534,745
      - ``r40_r45_release_3_0_tree.rst``
+   * - R46
+     - working clone, tree and route scripts
+     - setup repair of failing paths alone before detailed routing; the tree stage changed no cell, ECO stage failed on setup
+     - -0.531 (func_w, ss, flow)
+     - -16.156 (flow)
+     - +0.404 (flow)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r46_r50_release_3_0_power.rst``
+   * - R47
+     - working clone, tree and route scripts
+     - setup repair gives slack beyond its target for area and power; logic power 34.376 mW, but one clock pin at 0.5059 ns
+     - +0.327 (func_w, ss)
+     - 0
+     - +0.069 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r46_r50_release_3_0_power.rst``
+   * - R48
+     - 169643e (working clone, from R42's routed database)
+     - the soft-bus repeaters sized down on the routed block in the finish stage; partial sign-off: logic power 34.526 mW
+     - +1.059 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r46_r50_release_3_0_power.rst``
+   * - R49
+     - d4e3941 (working clone; the flow of 169643e)
+     - whole sign-off of R48's layout with ``--record``; every goal met, goals failed on the stale pending row, which was removed
+     - +1.059 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - 0
+     - 532,339
+     - ``r46_r50_release_3_0_power.rst``

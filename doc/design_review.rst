@@ -597,7 +597,7 @@ below with the runs of the 3.0 record (runs/r32_r39_release_3_0.rst).
        sign-off command's pulse-width items read the cells' own minimum
        widths.
      - 200-switch test at both grades (R38: 6.160 ns and 5.102 ns at a
-       sink, slow corner; R45: 6.178 ns and 5.120 ns)
+       sink, slow corner; R45 and R50: 6.178 ns and 5.120 ns)
    * - 3R-2
      - A 5.0 ns limit against the ideal 5.291 ns half period passes up to
        0.291 ns of distortion, not the 0.208 ns budget, and the 0.187 ns
@@ -607,7 +607,7 @@ below with the runs of the 3.0 record (runs/r32_r39_release_3_0.rst).
        distortion to the grade's 0.208 ns in every mode at every corner
        (2.0 held 0.25 ns). The first 3.0 layout failed it (0.237 ns, R32),
        the layout as built passes.
-     - ``make tree-measure`` (R38: 0.200 ns at ss; R42: 0.175 ns)
+     - ``make tree-measure`` (R38: 0.200 ns at ss; R42 and R50: 0.175 ns)
    * - 3R-3
      - The +0.431 ns of R30 is the flow's figure; sign-off's derates and
        clock paths may take the twiddle path and its neighbours negative.
@@ -615,7 +615,7 @@ below with the runs of the 3.0 record (runs/r32_r39_release_3_0.rst).
      - Done: the sign-off command timed the first 3.0 layout (R32) with
        setup met in every mode at both corners (+0.632 ns in ``func_w`` at
        ss), so the RTL keeps 2.0's and the fallback was not taken.
-     - sign-off slack on R32, R38 and R42 (+1.059 ns)
+     - sign-off slack on R32, R38, R42 and R49 (+1.059 ns)
    * - 3R-4
      - In the fallback the sign control of the twiddle must be delayed with
        the registered ROM output, or a lookup crossing a quadrant takes the
@@ -653,9 +653,11 @@ below with the runs of the 3.0 record (runs/r32_r39_release_3_0.rst).
      - low
      - Kept: the 3.0 target is 0.05 ns of hold slack at ff beyond the
        uncertainty. The flow's timer read +0.077 ns after the ECO stage in
-       R38 and sign-off +0.077 ns, and +0.082 ns against sign-off's
-       +0.075 ns in R42; the gap by path class was not measured.
-     - sign-off hold at ff in every mode (R38: +0.077 ns; R42: +0.075 ns)
+       R38 and sign-off +0.077 ns, +0.082 ns against sign-off's
+       +0.075 ns in R42, and +0.082 ns against +0.077 ns in R49; the gap by
+       path class was not measured.
+     - sign-off hold at ff in every mode (R38: +0.077 ns; R42: +0.075 ns;
+       R49: +0.077 ns)
    * - 3R-9
      - The plan names 13 gates, but the lanes add four more (17 at
        ``LANES`` = 4), and the lanes are the largest failing class.

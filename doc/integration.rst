@@ -600,15 +600,18 @@ west and east edges or by straps of its own laid exactly over them.
 
 The block's power is measured by sign-off from the activity of the workload
 run. In R28 it is 100.75 mW, of which 30.06 mW is logic power, the rest being
-the SRAMs (112.25 mW and 41.56 mW in release 1.2). The figure is an estimate,
-because the SRAMs have typical views only and each is taken as 8 mW.
+the SRAMs (112.25 mW and 41.56 mW in release 1.2). Release 3.0, with the
+workload at 94.5 MHz, takes 108.13 mW, of which 34.53 mW is logic power
+(R49). The figures are estimates, because the SRAMs have typical views only
+and each is taken as 8 mW.
 
 The block keeps its static IR drop within 3% on each rail, counted from its
 own supply pins, with each SRAM taken as 8 mW. Its own worst drop was
 0.0565% (1.02 mV at 1.80 V, on ``VGND``) at 112.2 mW in R23, with the whole
 met5 straps held as ideal supplies. The 2.0 layout keeps the grid of 1.0 and
 draws less power, and R23's figure stands for it until its own drop is
-measured. The drops of the levels add, so the top may use the rest of the 3%
+measured. The 3.0 layout's own drop is 0.0589% (1.06 mV, on ``VGND``) at
+108.1 mW (R49, estimate). The drops of the levels add, so the top may use the rest of the 3%
 on each rail up to the block's pins, 2.94% (53 mV at 1.80 V), less the margin
 it keeps for the block's figure to move.
 

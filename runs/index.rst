@@ -5,7 +5,7 @@ Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
 Its rows were written on the 3.0 layout of R48 by a whole sign-off run
-with ``--record`` (R49). The rows of
+with ``--record`` (R49); the release run R50 rebuilt that layout from the RTL. The rows of
 the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -387,6 +387,16 @@ SRAM views are estimates.
    * - R49
      - d4e3941 (working clone; the flow of 169643e)
      - whole sign-off of R48's layout with ``--record``; every goal met, goals failed on the stale pending row, which was removed
+     - +1.059 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - 0
+     - 532,339
+     - ``r46_r50_release_3_0_power.rst``
+   * - R50
+     - d4e3941 (fresh clone, ``make signoff SIGNOFF_FLAGS=--release``)
+     - release run of 3.0: the block from the RTL, views, whole sign-off, own checks; ``SIGNOFF PASS``
      - +1.059 (func_w, ss)
      - 0
      - +0.077 (ff)

@@ -51,7 +51,8 @@ R46: repair of failing paths alone
 ----------------------------------
 
 The setup repairs of the tree stage and the route stage limited to the
-cells of failing paths (the repair's ``-few_cells``). At the tree stage the
+cells of failing paths (an option of the layout tool's repair, named in
+``tools/README.rst``, Repair options tried for 3.0). At the tree stage the
 repair changed no cell and left -0.880 ns at the sequencer gate's enable;
 on global routes -1.335 ns; the ECO stage failed on -0.531 ns in
 ``func_w`` at the slow corner (``u_fft.twiddle_re[14]``). The whole-design
@@ -60,9 +61,10 @@ sizing is what closes the period, so this was not taken.
 R47: slack given for area and power
 -----------------------------------
 
-``set_opt_config -spend_slack 1`` before the setup repairs of the tree and
-route stages, so that setup repair gives slack beyond its target for area
-and power. Partial sign-off (power, goals, electrical, slack): logic power
+An optimization setting of the layout tool (``tools/README.rst``, Repair
+options tried for 3.0) before the setup repairs of the
+tree and route stages, so that setup repair gives slack beyond its target
+for area and power. Partial sign-off (power, goals, electrical, slack): logic power
 34.376 mW, setup +0.327 ns (``func_w``, ss), hold +0.069 ns (ff), but
 electrical failed on one clock pin, ``gate_tree_peak_search_repeater_buf/A``
 at 0.5059 ns at ss. The clock tree was R42's, but the resized cells changed
@@ -173,3 +175,61 @@ The hold rule on all 12 bench runs, which the release run R45 had not
 finished, passed on R48's routed netlist (``make gate-hold-runs``, 4 minutes
 45 seconds): 19 gates, 4,846 registers behind them, 0 hold events in each
 run.
+
+R50: release run
+----------------
+
+A fresh clone of e1dcfe1 with an empty build ran ``make final views``
+(synthesis, the layout from the floorplan, the finish stage's sizing, the
+hold ECO stage and the views); its ``final.def`` and the committed subset of
+its views were equal byte for byte to R48's and R49's. The clone was then
+brought to d4e3941, which adds the committed views, ``runs/signoff.csv`` of
+R49 and the emptied ``signoff/pending``, none of them an input of a build
+stage, and ``make signoff SIGNOFF_FLAGS=--release`` found the build up to
+date and ran the whole sign-off under the release bars and the own checks:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 862 s
+   PASS  slack        72 of 72 items passed, 864 s
+   PASS  power        7 of 7 items passed, 1034 s
+   PASS  drc          3 of 3 items passed, 3314 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults
+
+Own checks on the same build (excerpts of the log):
+
+.. code-block:: text
+
+   four_state: PASS: 18621 samples of the control outputs, none unknown
+   scan_shift: PASS: 8 chains, 5733 flops
+   switch_test: PASS: clk_w 12.698 ns, no core clock phase under 6.0 ns at 2 corners
+   switch_test: PASS: clk_w 10.582 ns, no core clock phase under 5.0 ns at 2 corners
+   tree_measure: PASS: 3 modes at 3 corners
+   gating_checks: PASS: 228 checks, none negative (24 of the mux legs, 204 of 17 datapath gates)
+   soft-bus slew of 9_final against a bound of 0.1 ns, which must fail:
+   layout: error: soft-bus slew 0.419 ns over 0.100 ns
+   model_check: PASS: 9 models
+   lef: 4026 lines equal, 2841 and 2821 antenna lines left out
+   tree_nets: PASS, every clock net at most 0.450 ns
+   gate_activity: PASS: hold rule on 4846 registers
+   gate_activity: PASS: 104 gate windows, 19 gates
+   workload: 19 gates, 17 with registers, 4846 registers behind gates, 0 hold events, PASS
+   (and the same for the other 11 bench runs)
+   power_breakdown: sum of the report 52.131 mW, of the table 52.131 mW, logic 34.526 mW
+   power_breakdown: PASS
+
+Every failing case failed. Figures: core tree insertion 3.388, 3.403 and
+2.944 ns at ss (``func_w``, ``func_n``, ``shift``), skew 0.428 ns,
+duty-cycle distortion 0.174, 0.175 and 0.158 ns; ``clk_fec`` 2.627 ns,
+skew 0.104 ns; worst clock net 0.437 ns (the sequencer gate's feed,
+``gate_tree_sequencer_l0_0_clock``); shortest phase of the 200-switch test
+6.178 ns at a sink and 6.296 ns at the mux at 78.75 MHz, 5.120 and 5.238 ns
+at 94.5 MHz (slow corner); worst gating check 0.186 ns (mux leg hold, ff),
+datapath gates 1.010 ns, lane gates 1.116 ns (hold, ff) and 1.584 ns
+(setup, ss). The soft-bus slew reads 0.419 ns on the filled ``9_final``,
+against 0.416 ns in the stage before the fill.
+
+The CI dry run, from a fresh clone of d4e3941 with an empty ``HOME`` beside
+the release run, ended in ``9 passed, 0 failed`` in 1,381 s.

@@ -221,7 +221,7 @@ These weaknesses of 2.0 still stand:
 
 Release 3.0 is the commit tagged `v3.0`. Its release run (R50, commit
 d4e3941; the later commits change only the record, the README, the
-specification's and review's figures, the integration notes and the
+specification's and review's figures, the integration notes, the tools notes and the
 picture) is given under Status and is a pass. The earlier 3.0 release runs
 failed: R39 (commit fb6275d) on a 0.507 ns clock pin, and R45 (commit
 ae6126d) on the logic power. Release 2.0 is the commit

@@ -18,7 +18,7 @@ configuration are those of its commit. No lock lies beside that folder, so
 the lock check is not applicable::
 
   verdict: SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults
-  lock check: n/a | there is no ../shared/lock, so nothing was compared
+  lock check: n/a | (the command found no lock folder beside the release folder, so nothing was compared; its message, which names that path, is shortened here)
   make status: 0
 
 Its power report gives the breakdown that 2.0 is measured against: logic

@@ -14,7 +14,7 @@ R29: release 2.0 from its commit
 bars and its own checks, in 3,247 s::
 
     verdict: SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults
-    lock check: n/a | there is no ../shared/lock, so nothing was compared
+    lock check: n/a | (the command found no lock folder beside the release folder, so nothing was compared; its message, which names that path, is shortened here)
     make status: 0
 
 Its figures equal those of R28: setup +0.764 ns (``func_w``, ss), hold

@@ -709,7 +709,7 @@ reset (``core_rst_n`` or ``clk_rst_n``).
      - ``RESULT_RATE``
      - RO
      - 0
-     - [8:0] peak bin, [18:16] hypothesis index, [27:24] log2 R
+     - [8:0] peak bin, [18:16] hypothesis index, [27:24] log2 R as clamped
    * - 0x0B
      - ``RESULT_PEAK``
      - RO
@@ -786,8 +786,13 @@ registers reset to
 
 The hypotheses of a range are walked upward modulo 8 from the first to the
 last, so a first index above the last wraps from 7 to 0. A log2 R outside 1 to
-8 is clamped (0 is taken as 1, and values above 8 as 8). A window with
-``bin_lo`` above ``bin_hi`` is empty, and its hypothesis fails. The host keeps
+8 is clamped when the hypothesis starts (0 is taken as 1, and values above 8
+as 8), and log2 D, ``RESULT_RATE`` and the spectrum all follow the clamped
+value. A window with
+``bin_lo`` above ``bin_hi`` is empty, and its hypothesis fails. A hypothesis
+also fails when a bin from floor(``bin_lo`` / 2) + 1 to ``bin_lo`` - 1 holds
+more than 4 times the window's peak (specification, Peak search), so a line
+below ``bin_lo`` is found only by a hypothesis whose window holds it. The host keeps
 log2 R + 8 - floor(log2 ``bin_lo``) ≤ 15 with ``bin_lo`` ≥ 1, so that log2 D
 fits ``RESULT_CFG``. Beyond that the link word 0x00 still carries the whole
 log2 D (up to 16) and ``RESULT_CFG`` its low 4 bits, and a peak at bin 0 gives

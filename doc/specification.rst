@@ -1455,9 +1455,8 @@ CIC
 ---
 
 Four integrators run at the input rate. The chain decimates by R = 2^k
-(k = 1 to 8), and four combs with a differential delay of 1 run at the output
-rate. A log2 R outside 1 to 8 is clamped (0 is taken as 1, and values above
-8 as 8). All stages are modulo 2^57. The output is
+(k = 1 to 8, the clamped log2 R of the Sequencer section), and four combs
+with a differential delay of 1 run at the output rate. All stages are modulo 2^57. The output is
 ``y = min(comb4 >> (4k + 9), 32767)`` (15 bits, unsigned). At a hypothesis
 start all integrator, comb and phase state is cleared. The phase counter
 counts accepted samples, and an output is produced on the R-th, 2R-th and
@@ -1540,15 +1539,35 @@ average.
 Peak search
 -----------
 
-The peak search runs on the held bank after each completed average, over
-k = ``bin_lo`` to ``bin_hi``. ``peak`` is the largest ``avg[k]``, the lowest k
-winning a tie, ``peak_bin`` is that k and ``sum`` is the sum of ``avg[k]``
-(41 bits). With ``width = bin_hi - bin_lo + 1``, the test passes when
-``peak != 0`` and ``16 * peak * width >= PTM_THRESH * sum``. The search gives
-its result (``ps_done``) ``width`` + 16 cycles after ``avg_done``. An empty
-window (``bin_lo`` above ``bin_hi``) gives ``ps_done``
-with the test failed, ``peak`` and ``sum`` 0 and ``peak_bin`` equal to
-``bin_lo``.
+The peak search runs on the held bank after each completed average. It
+reads one bin a cycle, from ``first = min(bin_lo, floor(bin_lo / 2) + 1)`` up
+to ``bin_hi``. The bins below ``bin_lo`` form the lower range, which is empty
+when ``bin_lo`` is below 3, and ``lower_max`` is their largest ``avg[k]`` (0
+for an empty range). Over the window k = ``bin_lo`` to ``bin_hi``, ``peak`` is
+the largest ``avg[k]``, the lowest k winning a tie, ``peak_bin`` is that k
+and ``sum`` is the sum of ``avg[k]`` (41 bits). With
+``width = bin_hi - bin_lo + 1``, the test passes when all three of these hold:
+
+.. code-block:: text
+
+   peak != 0
+   16 * peak * width >= PTM_THRESH * sum
+   lower_max <= 4 * peak
+
+The search gives its result (``ps_done``) ``bin_hi - first + 17`` cycles
+after ``avg_done``. An empty window (``bin_lo`` above ``bin_hi``) reads no
+bin and gives ``ps_done`` 16 cycles after ``avg_done``, with the test failed,
+``peak``, ``sum`` and ``lower_max`` 0 and ``peak_bin`` equal to ``bin_lo``.
+
+The last condition keeps a hypothesis from passing on a line that lies below
+its window. The squared envelope has a continuous spectrum from 0 up to
+(1 + roll-off) times the symbol rate, so the part above a line just below
+``bin_lo`` enters the window. Its largest bin there passes the peak-to-mean
+test (7 MBd in ``HYP0``: bins 185 to 189, peak-to-mean 9 to 66 against 3),
+but it stays below 1/10 of the line at 1% below ``bin_lo`` and below 1/30 at
+2% and more. A line inside the window is at least 0.66 of the largest bin of
+its lower range at roll-off 0.2, and more at larger roll-offs. A line below
+``floor(bin_lo / 2)`` puts no spectrum into the window.
 
 A ``SPEC_DATA`` readback reads the held bank at ``SPEC_INDEX``. It waits
 until the search has made its reads, and with no search running its data
@@ -1591,14 +1610,19 @@ flags are kept during hold and after ``run`` is cleared, and are cleared at
 the next start. ``FRAME_COUNT`` clears when ``run`` rises. The result
 registers are cleared only by the core reset.
 
-The hypothesis settings are sampled at each hypothesis start, the roll-off
-when the configuration starts, and the sweep settings and ``LOCK_THRESH``
-when the sweep starts.
+The first and last index of the range are taken from ``HYP_RANGE`` at the
+start of each walk, and the last index is kept until the walk ends. The
+hypothesis settings (log2 R, ``bin_lo``, ``bin_hi``, ``PTM_THRESH`` and
+``AVG_FRAMES``) are sampled at each hypothesis start, the roll-off when the
+configuration starts, and the sweep settings and ``LOCK_THRESH`` when the
+sweep starts. A log2 R outside 1 to 8 is clamped as it is sampled (0 is
+taken as 1, and values above 8 as 8), and the CIC, the frame writer, log2 D
+and ``RESULT_RATE`` all use the clamped value.
 
 Reconfiguration
 ---------------
 
-With b = ``peak_bin`` and k = log2 R:
+With b = ``peak_bin`` and k the clamped log2 R:
 
 .. code-block:: text
 

@@ -216,7 +216,9 @@ Each reset is asserted asynchronously. A domain leaves reset on the second or
 third rising edge of its own clock after its reset pin rises (two synchronizer
 stages, the first of which may be metastable), and its ports accept transfers
 from the next edge on. No port accepts a transfer while the logic behind it is
-in reset. In test mode the synchronizers are bypassed.
+in reset. In test mode the synchronizers are bypassed. ``core_rst_n`` and
+``ring_rst_n`` are held low for at least three ring cycles, and ``fec_rst_n``
+for at least three ``clk_fec`` cycles.
 
 Power-up order
 --------------
@@ -370,7 +372,9 @@ NCO word and dwell timing
 loads ``nco_word`` on the core edge after the one that launched the pulse
 (the edge at which it sees ``nco_load`` high). ``nco_word`` keeps its value
 until the next load. ``nco_load`` pulses once at the start of each dwell
-and once after the last dwell, with the word of the best step.
+and once after the last dwell, with the word of the best step. The first
+``nco_load`` of a sweep is launched on the third core edge after the edge
+that transfers the apply word.
 
 Edge 0 is the edge that samples the dwell's last accumulated symbol at
 ``sym_``. The next ``nco_load`` is launched no later than edge 9 (8 in the
@@ -549,11 +553,11 @@ Ring registers
      - 0
      - [0] searching, [1] rate, [2] locked, [3] failed, as the ``lock_`` pins
 
-Addresses 0x0A to 0xFF are unknown. All ring registers except ``CLK_SEL`` are
-reset by ``ring_rst_n``. ``CLK_SEL`` and the live select are reset only while
-``ring_rst_n`` and ``clk_rst_n`` are asserted together, as at power-up.
-``clk_rst_n`` sets ``PORT_HOLD``, and a write of 0 clears it only once the
-clock-select logic has left reset.
+Bits not named read 0. Addresses 0x0A to 0xFF are unknown. All ring registers
+except ``CLK_SEL`` are reset by ``ring_rst_n``. ``CLK_SEL`` and the live
+select are reset only while ``ring_rst_n`` and ``clk_rst_n`` are asserted
+together, as at power-up. ``clk_rst_n`` sets ``PORT_HOLD``, and a write of 0
+clears it only once the clock-select logic has left reset.
 
 Clock select and port hold
 --------------------------
@@ -623,7 +627,8 @@ counts as finished only after the synchronized acknowledge has been low for
        cycles since it was last high, which is on the next ring edge when the
        core has not acknowledged. An acknowledge that arrives after the error
        restarts that count, and a ``CORE_CMD`` before it ends is refused with
-       the error bit
+       the error bit. ``busy`` stays 0 through a restarted count, so after an
+       error the host retries a refused ``CORE_CMD``
    * - ``ring_rst_n`` during an access
      - see the reset table: busy clears at once, and new commands are
        refused until the mailbox has settled
@@ -636,9 +641,13 @@ Core registers
 ==============
 
 All core registers are 32 bits. Unknown addresses (0x17 and 0x20 to 0xFF) read
-0 and ignore writes with no error. Writes to read-only registers are ignored.
-Result registers are written by the core alone and cleared only by a core
-reset (``core_rst_n`` or ``clk_rst_n``).
+0 and ignore writes with no error. Writes to read-only registers are ignored
+with no error. Result registers are written by the core alone and cleared
+only by a core reset (``core_rst_n`` or ``clk_rst_n``). ``RESULT_RATE``,
+``RESULT_PEAK`` and ``RESULT_SUM`` are written when a peak search passes,
+``RESULT_CFG`` and ``RESULT_STEP`` when the configuration is done, and
+``RESULT_CARRIER``, ``RESULT_SCORE`` and ``RESULT_NCO`` when a sweep ends,
+locked or not. Between these points they keep their values.
 
 .. list-table::
    :header-rows: 1
@@ -788,15 +797,14 @@ The hypotheses of a range are walked upward modulo 8 from the first to the
 last, so a first index above the last wraps from 7 to 0. A log2 R outside 1 to
 8 is clamped when the hypothesis starts (0 is taken as 1, and values above 8
 as 8), and log2 D, ``RESULT_RATE`` and the spectrum all follow the clamped
-value. A window with
-``bin_lo`` above ``bin_hi`` is empty, and its hypothesis fails. A hypothesis
-also fails when a bin from floor(``bin_lo`` / 2) + 1 to ``bin_lo`` - 1 holds
-more than 4 times the window's peak (specification, Peak search), so a line
-below ``bin_lo`` is found only by a hypothesis whose window holds it. The host keeps
-log2 R + 8 - floor(log2 ``bin_lo``) ≤ 15 with ``bin_lo`` ≥ 1, so that log2 D
-fits ``RESULT_CFG``. Beyond that the link word 0x00 still carries the whole
-log2 D (up to 16) and ``RESULT_CFG`` its low 4 bits, and a peak at bin 0 gives
-a resampler step of 0xFFFFFFFF.
+value. A window with ``bin_lo`` above ``bin_hi`` is empty, and its hypothesis
+fails. A hypothesis also fails when a bin from floor(``bin_lo`` / 2) + 1 to
+``bin_lo`` - 1 holds more than 4 times the window's peak (specification, Peak
+search), so a line below ``bin_lo`` is found only by a hypothesis whose window
+holds it. The host keeps log2 R + 8 - floor(log2 ``bin_lo``) ≤ 15 with
+``bin_lo`` ≥ 1, so that log2 D fits ``RESULT_CFG``. Beyond that the link word
+0x00 still carries the whole log2 D (up to 16) and ``RESULT_CFG`` its low 4
+bits, and a peak at bin 0 gives a resampler step of 0xFFFFFFFF.
 
 Acquisition control
 -------------------
@@ -804,15 +812,16 @@ Acquisition control
 With ``CTRL.run`` at 1, the block walks the hypotheses of the live mode, sends
 the configuration for the first that passes and sweeps the carrier. With
 ``run`` at 1, a quiet request in any state, including locked and failed, puts
-the sequencer in hold (``STATUS`` state 7), while an idle sequencer stays idle
-(state 0), and when the quiet request ends acquisition restarts
-from the first hypothesis of the live mode. Clearing ``run`` returns it to
-idle. The rate, locked and failed bits of ``STATUS``, and with them
-``lock_rate``, ``lock_locked`` and ``lock_failed``, are kept during hold and
-after ``run`` is cleared, and are cleared at the next start. With
-``CTRL.repeat`` set, the failed bit is never set. An abort (``run`` cleared,
-or quiet while searching) or a new sweep leaves the scores already written in
-the score table.
+the sequencer in hold (``STATUS`` state 7), while with ``run`` at 0 the
+sequencer stays idle (state 0). Setting ``run`` while the ports are quiet also
+gives state 7. When the quiet request ends acquisition restarts from the first
+hypothesis of the live mode. Clearing ``run`` returns it to idle. The rate,
+locked and failed bits of ``STATUS``, and with them ``lock_rate``,
+``lock_locked`` and ``lock_failed``, are kept during hold and after ``run`` is
+cleared, and are cleared at the next start. A restart with ``CTRL.repeat`` is
+a start. With ``CTRL.repeat`` set, the failed bit is never set. An abort
+(``run`` cleared, or quiet while searching) or a new sweep leaves the scores
+already written in the score table.
 
 Where requests meet
 ===================
@@ -824,11 +833,12 @@ Where requests meet
    * - case
      - outcome
    * - host write to a configuration register during acquisition
-     - takes effect at the next point where the sequencer samples it: at each
-       hypothesis start (``AVG_FRAMES``, ``PTM_THRESH``, ``HYP_RANGE``,
-       ``HYP0`` to ``HYP7``), at the configuration start (``CTRL`` roll-off)
-       and at the sweep start (``SWEEP_START``, ``SWEEP_STEP``,
-       ``LANE_STEP``, ``DWELL``, ``LOCK_THRESH``)
+     - takes effect at the next point where the sequencer samples it: at the
+       start of each walk (``HYP_RANGE``), at each hypothesis start
+       (``AVG_FRAMES``, ``PTM_THRESH``, ``HYP0`` to ``HYP7``), at the
+       configuration start (``CTRL`` roll-off) and at the sweep start
+       (``SWEEP_START``, ``SWEEP_STEP``, ``LANE_STEP``, ``DWELL``,
+       ``LOCK_THRESH``)
    * - host read of a status or result register while the core updates it
      - returns the whole old or the whole new value. Registers read one after
        another may come from different steps of the acquisition
@@ -878,6 +888,8 @@ These rules bind the demodulator top and its host software:
   by writing ``CLK_SEL`` with the running clock and pulsing ``clk_rst_n``,
   provided that the stopped clock stopped low. A clock that stops high with
   its gate open holds the core clock high until it runs again.
+- The live core clock may stop outside a switch. The core then holds its
+  state, and a core access in progress ends at the mailbox time-out.
 - The host sets ``PORT_HOLD`` before it switches the clock of any block,
   switches every block, waits until each shows its switch completed, and
   clears ``PORT_HOLD`` only after the last block has switched. The ports stay

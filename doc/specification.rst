@@ -362,10 +362,9 @@ with at most one 12 × 12 multiplier in each stage.
    * - 8
      - ``nco_word`` and ``nco_load`` output register
 
-No word is launched while the ports are quiet. A launch that falls due then
-waits for the first edge after the quiet request falls in the core, although
-the sequencer aborts a running sweep one cycle after quiet begins (see
-Sequencer). The bench figure ``retune_cycles`` is the worst case over the
+No word is launched while the ports are quiet. A launch that falls due while
+the ports are quiet is dropped, because the sequencer aborts the sweep one
+cycle after quiet begins (see Sequencer). The bench figure ``retune_cycles`` is the worst case over the
 workload run and must not exceed 9. A 256-step sweep takes
 ceil(256 / ``LANES``) dwells (64 at ``LANES`` = 4).
 
@@ -914,9 +913,12 @@ Hold ECO
 
 The last stage of the flow, ``10_eco``, works on the routed and filled
 database. It times hold in each mode at the fast corner with the minimum RC
-rules and, where the worst slack is under 0.03 ns, repairs it with every
-existing cell locked, routes the touched nets incrementally, fills again and
-checks setup in each mode at the slow corner. The clock trees and the
+rules and, where the worst slack is under 0.08 ns, repairs it with every
+existing cell locked. The margin is the 0.05 ns of hold that sign-off
+requires plus the up to 0.025 ns by which the stage's timer reads hold more
+optimistically than the sign-off timer, rounded up. The stage routes the
+touched nets incrementally, fills again and checks setup in each mode at the
+slow corner. The clock trees and the
 soft-bus registers are kept. With nothing to repair it passes the database
 through. It writes ``final.odb``, ``final.def`` and ``final.v``, from which
 the GDS and the hand-off views are made.
@@ -1659,8 +1661,7 @@ With L = ``LANES``, the dwells are d = 0 to ceil(256 / L) - 1 and the steps of
 dwell d are s = d·L + l for l = 0 to L - 1. Lanes with s > 255 are idle in
 that dwell. They write no score and take no part in the compare. At the start
 of dwell d, ``nco_word = SWEEP_START + d * L * SWEEP_STEP`` (mod 2^24) and
-``nco_load`` pulses for one cycle. The first ``nco_load`` follows the sweep
-start by one cycle. A symbol is accepted when ``sym_valid`` is 1 and the ports
+``nco_load`` pulses for one cycle. A symbol is accepted when ``sym_valid`` is 1 and the ports
 are not quiet. The first symbol counted toward ``DWELL_GAP`` is one at
 ``sym_`` in the cycle in which ``nco_load`` is high, or later. Symbols between
 the dwell's last symbol and that cycle are dropped without counting. The next

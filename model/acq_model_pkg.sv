@@ -49,6 +49,15 @@ package acq_model_pkg;
     return word_t'(si * si + sq * sq);
   endfunction
 
+  // log2 R as the sequencer samples it
+  function automatic int model_log2r(int log2r);
+    if (log2r < 1)
+      return 1;
+    if (log2r > 8)
+      return 8;
+    return log2r;
+  endfunction
+
   // cic decimator
 
   // the integrators are not pipelined here. an output combs the integrator state
@@ -62,8 +71,9 @@ package acq_model_pkg;
     longint unsigned delay[4];
 
     function new(int log2r);
-      shift = 4 * log2r + 9;
-      ratio = 32'd1 << log2r;
+      int k = model_log2r(log2r);
+      shift = 4 * k + 9;
+      ratio = 32'd1 << k;
       clear();
     endfunction
 
@@ -112,9 +122,10 @@ package acq_model_pkg;
   localparam int RESTART_FIRST_SAMPLE = 1;
 
   function automatic int model_frame_stride(int log2r);
-    if (log2r == 1)
+    int k = model_log2r(log2r);
+    if (k == 1)
       return 4;
-    if (log2r == 2)
+    if (k == 2)
       return 2;
     return 1;
   endfunction
@@ -226,11 +237,12 @@ package acq_model_pkg;
   endfunction
 
   // an empty window (bin_lo above bin_hi) fails with bin = bin_lo and zero peak
-  // and sum
+  // and sum. the lower range is empty for bin_lo below 3
   function automatic void model_peak(input int unsigned avg[512], input int bin_lo, input int bin_hi, input int thresh,
                                      output bit pass, output int bin, output int unsigned peak, output longint unsigned sum);
     int lo = bin_lo & 511;
     int hi = bin_hi & 511;
+    int unsigned lower_max = 0;
     int window;
     int level;
 
@@ -240,6 +252,10 @@ package acq_model_pkg;
     sum = 0;
     if (lo > hi)
       return;
+
+    for (int k = lo / 2 + 1; k < lo; k++)
+      if (avg[k] > lower_max)
+        lower_max = avg[k];
 
     for (int k = lo; k <= hi; k++) begin
       if (avg[k] > peak) begin
@@ -251,7 +267,8 @@ package acq_model_pkg;
 
     window = hi - lo + 1;
     level = thresh & 32'hFF;
-    pass = (peak != 0) && (64'd16 * peak * longint'(window) >= longint'(level) * sum);
+    pass = (peak != 0) && (64'd16 * peak * longint'(window) >= longint'(level) * sum)
+           && (longint'(lower_max) <= 64'd4 * peak);
   endfunction
 
   // rrc taps
@@ -300,7 +317,7 @@ package acq_model_pkg;
     for (int position = 0; position < 9; position++)
       if (((b >> position) & 1) != 0)
         m = position;
-    log2d = log2r + 8 - m;
+    log2d = model_log2r(log2r) + 8 - m;
     if (b == 0)
       step = 32'hFFFF_FFFF;
     else

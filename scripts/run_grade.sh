@@ -45,10 +45,8 @@ else
           "workload +test=workload")
 fi
 
-# Listed misses are run and reported, but do not fail the script. below_bottom:
-# a line below HYP2's bin_lo passes at a bin near bin_lo, because the
-# peak-to-mean test has no guard at the window edge.
-misses=" below_bottom "
+# Listed misses are run and reported, but do not fail the script.
+misses=" "
 
 passed=0
 failed=0

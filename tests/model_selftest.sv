@@ -200,6 +200,13 @@ module model_selftest;
       check(first == (5 << log2r) && wrong == 0 && outputs == samples / (1 << log2r) - 4,
             $sformatf("cic constant at log2 R = %0d", log2r));
     end
+
+    begin
+      acq_cic_model low = new(0);
+      acq_cic_model high = new(9);
+      check(low.ratio == 2 && low.shift == 13 && high.ratio == 256 && high.shift == 41,
+            "cic log2 R of 0 and 9 taken as 1 and 8");
+    end
   endtask
 
   task automatic test_cic_response();
@@ -257,6 +264,12 @@ module model_selftest;
     check(log2d == 2 && step == 32'd1485826524, "reconfig b = 185, log2 R = 1");
     model_reconfig(420, 7, 0, log2d, step, taps);
     check(log2d == 7 && step == 32'd1308942414, "reconfig b = 420, log2 R = 7");
+    model_reconfig(256, 0, 0, log2d, step, taps);
+    check(log2d == 1, "reconfig log2 R = 0 taken as 1");
+    model_reconfig(256, 9, 0, log2d, step, taps);
+    check(log2d == 8, "reconfig log2 R = 9 taken as 8");
+    model_reconfig(256, 15, 0, log2d, step, taps);
+    check(log2d == 8, "reconfig log2 R = 15 taken as 8");
 
     model_cfg_words(300, 3, 2, count, addr, data);
     order_ok = count == 20 && addr[0] == 'h00 && addr[1] == 'h01 && addr[19] == 'h3F && data[19] == 1;
@@ -309,17 +322,63 @@ module model_selftest;
     avg[12] = 5;
     avg[13] = 0;
     model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
+    check(!pass && bin == 10 && peak == 10 && sum == 20, "lower range above 4 * peak fails");
+
+    // lower range of bin_lo 10 is bins 6 to 9, and bin 5 is not read
+    for (int k = 6; k < 10; k++)
+      avg[k] = 1;
+    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
     check(pass && bin == 10 && peak == 10 && sum == 20, "peak passes at equality");
+    avg[8] = 40;
+    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
+    check(pass, "lower_max of exactly 4 * peak passes");
+    avg[8] = 41;
+    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
+    check(!pass && bin == 10 && sum == 20, "lower_max of 4 * peak + 1 fails");
+    avg[8] = 1;
     avg[12] = 6;
     model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
     check(!pass && sum == 21, "peak fails one below equality");
     avg[12] = 10;
     model_peak(avg, 10, 13, 0, pass, bin, peak, sum);
     check(pass && bin == 10, "lowest bin wins a tie");
+
     foreach (avg[k])
       avg[k] = 0;
     model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
     check(!pass && bin == 185, "empty spectrum fails");
+
+    // line below bin_lo with its skirt in the window
+    foreach (avg[k])
+      avg[k] = 10;
+    avg[180] = 5000;
+    avg[185] = 1000;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(!pass && bin == 185 && peak == 1000, "a line below bin_lo fails");
+    avg[180] = 3999;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(pass && bin == 185, "a lower bin above the peak but below 4 * peak passes");
+    avg[92] = 32'hFFFF_FFFF;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(pass, "bin 92 is below the lower range of bin_lo 185");
+    avg[93] = 4001;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(!pass, "bin 93 is the first of the lower range of bin_lo 185");
+
+    // bin_lo 0 to 2 have no lower range, and bin_lo 3 has bin 2 alone
+    for (int lo = 0; lo <= 3; lo++) begin
+      foreach (avg[k])
+        avg[k] = (k < lo) ? 401 : 0;
+      avg[lo + 1] = 100;
+      model_peak(avg, lo, lo + 3, 16, pass, bin, peak, sum);
+      check(pass == (lo < 3) && bin == lo + 1 && peak == 100 && sum == 100,
+            $sformatf("bin_lo %0d with the bins below at 4 * peak + 1", lo));
+    end
+    avg[2] = 400;
+    model_peak(avg, 3, 6, 16, pass, bin, peak, sum);
+    check(pass, "bin_lo 3 with bin 2 at 4 * peak and bins 0 and 1 above");
+    model_peak(avg, 3, 2, 0, pass, bin, peak, sum);
+    check(!pass && bin == 3 && peak == 0 && sum == 0, "empty window with a lower range fails");
   endtask
 
   // lock lane
@@ -365,6 +424,7 @@ module model_selftest;
           "dwell counts");
     check(model_frame_stride(1) == 4 && model_frame_stride(2) == 2 && model_frame_stride(3) == 1
           && model_frame_stride(8) == 1, "frame strides");
+    check(model_frame_stride(0) == 4 && model_frame_stride(9) == 1, "frame strides of clamped log2 R");
   endtask
 
   initial begin

@@ -40,6 +40,8 @@ step early signoff run signoff/clinker_acq.toml -j 8 --early build/layout/5_deta
 step lanes make lanes
 step grade scripts/run_grade.sh
 step grade-case bash -c 'scripts/run_grade.sh --case; [ $? -eq 1 ]'
+step search scripts/run_search.sh
+step search-case bash -c 'scripts/run_search.sh --case; [ $? -eq 1 ]'
 
 echo "ci: $(( $(date +%s) - start )) s in all"
 [ -z "$failures" ] || echo "ci: failed:$failures"

@@ -30,6 +30,8 @@ build() {
 # and 151.6 (18.0%) of HYP0, below its bin_lo of 185. At 20% the window of
 # HYP0 averages to 1 or 2 in its largest bin, and whether it passes the
 # peak-to-mean test depends on the symbols, so the far run lies at 18%.
+# low_window reads a window from bin 2, whose lower range is empty, so the
+# scan must end at bin_hi.
 runs=(
     "found_n_r20 +test=found_n +rolloff=0 +lower_test=0"
     "found_n_r35 +test=found_n +rolloff=2"
@@ -43,6 +45,7 @@ runs=(
     "clamp_0 +test=clamp +field=0"
     "clamp_9 +test=clamp +field=9"
     "clamp_15 +test=clamp +field=15"
+    "low_window +test=clamp +field=1 +bin_lo=2"
 )
 
 # Listed misses are run and reported, but neither fail the script nor count

@@ -495,6 +495,7 @@ module clinker_acq_search_tb;
     logic [31:0] st;
     logic [31:0] value;
     int field = option("field", -1);
+    int bin_lo = option("bin_lo", 300);
     int log2r = clamp_log2r(field);
     int log2d;
     int unsigned step;
@@ -509,7 +510,7 @@ module clinker_acq_search_tb;
                    field, log2r, sample_mhz() * 350.0 / real'(tone.period), 1 << log2r));
 
     ring.core_write(HYP_RANGE, 32'h7300);
-    ring.core_write(HYP0, 32'(field & 15) | (32'd300 << 4) | (32'd420 << 16));
+    ring.core_write(HYP0, 32'(field & 15) | (32'(bin_lo) << 4) | (32'd420 << 16));
     ring.core_write(AVG_FRAMES, 1);
     ring.core_write(DWELL, 32'h0000_0001);
     ring.core_write(LOCK_THRESH, 0);

@@ -204,6 +204,36 @@ proc route_again {nets drc_report antenna_report} {
   global_route -end_incremental
   set violations [route_and_count $drc_report -verbose 1]
   puts "layout: router violations $violations"
+
+  # On met3 alone the router left 10 opens at the li1 pins of two
+  # neighbouring bits' repeaters (R58), so the nets that it cannot finish are
+  # routed once more with every signal layer.
+  if {$violations > 0} {
+    set block [ord::get_db_block]
+    set channel [open $drc_report]
+    set names [lsort -unique [regexp -all -inline -line {net:\S+} [read $channel]]]
+    close $channel
+    set open_nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net == "NULL"} {
+        fail "router violation on $name, which is no net of the block"
+      }
+      lappend open_nets $net
+    }
+    puts "layout: [llength $open_nets] nets routed again on met1 to met4"
+    global_route -start_incremental
+    set_net_routing -reset [lmap net $open_nets {sta::db_to_sta_net $net}]
+    foreach net $open_nets {
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set violations [route_and_count $drc_report -verbose 1]
+    puts "layout: router violations $violations"
+  }
   if {$violations > 0} {
     fail "$violations router violations"
   }

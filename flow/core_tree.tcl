@@ -21,7 +21,8 @@ set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 s
 # halfway. A third part on the FFT's feed took its edge to 0.48 ns, and one
 # part for the sequencer's 409 sinks made it 0.06 ns the latest. With its two part inverters at their
 # centroids the FFT's feed reached 0.469 ns, so they move a share
-# gate_part_pull of the way toward the gate.
+# gate_part_pull of the way toward the gate. With 15% the sequencer's feed of
+# 1,611 um reached 0.458 ns (R59), and with a quarter 0.356 ns (R60).
 #
 # The gates of gate_split_feeds have a first inverter for each part. The
 # FFT's one feed detoured round the FFT banks to 1,749 um of wire for a
@@ -45,12 +46,17 @@ set gate_split_sizes {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 # corridor end of the channel through which the path from the gate to the
 # part is shortest, and the part's net, driven by a clkinv_16, carries the
 # clock on from there.
+# The peak search's feed of 1,762 um to two parts in the corridor ran along
+# the soft-bus band on 510 um of met1 and reached 0.567 ns (R54), and 0.619 ns
+# with 650 um of met1 once its part left the band (R56), so a feed gets its
+# buffer from 1,700 um on; the sequencer's and the registers' feeds stay
+# under 1,550 um.
 set gate_level_cell sky130_fd_sc_hd__clkinv_16
 set gate_part_nodes 4
 set gate_parts 2
 set gate_node_fanout 4
-set gate_repeat_um 1850.0
-set gate_part_pull 0.15
+set gate_repeat_um 1700.0
+set gate_part_pull 0.25
 
 # A last-level node may take one leaf over its fanout once wide clusters are
 # halved. In a gate tree such a node gets siblings instead when the star wire
@@ -93,6 +99,73 @@ proc tree_point_clear {x y} {
     }
   }
   return [list $x $y]
+}
+
+# A point on a macro moves off it on the side that faces the target. The
+# halfway point of the peak search's feed fell on u_env1 and moved to its
+# north edge, which left 1,356 um of wire and both parts behind the buffer,
+# at 0.522 ns (R57).
+proc tree_point_clear_toward {x y tx ty} {
+  global tree_macro_boxes tree_macro_halo
+  foreach box $tree_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $tree_macro_halo}]
+    set y0 [expr {$y0 - $tree_macro_halo}]
+    set x1 [expr {$x1 + $tree_macro_halo}]
+    set y1 [expr {$y1 + $tree_macro_halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$ty <= $y0} {
+        set y $y0
+      } elseif {$ty >= $y1} {
+        set y $y1
+      } elseif {$tx <= $x0} {
+        set x $x0
+      } else {
+        set x $x1
+      }
+      return [tree_point_clear $x $y]
+    }
+  }
+  return [list $x $y]
+}
+
+# The soft-bus band's met3 tracks carry the soft bus, so a feed that runs
+# along the band to a part inverter in it drops to met1: the peak search's
+# feed took 510 um of met1 there and reached 0.567 ns (R54). A point in the
+# band moves to a row above its north edge, on the side of the gates.
+proc tree_point_above_band {x y} {
+  set region [[ord::get_db_block] findRegion soft_bus_stage1]
+  if {$region eq "NULL"} {
+    fail "no soft-bus region to find the band from"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set bottom [expr {[$box yMin] / double($::tree_dbu)}]
+  set top [expr {[$box yMax] / double($::tree_dbu)}]
+  if {$y >= $bottom && $y < $top} {
+    return [tree_point_clear $x [expr {$top + 2.72}]]
+  }
+  return [list $x $y]
+}
+
+# True when some loads lie north and some south of one macro.
+proc tree_spans_macro_row {loads} {
+  foreach box $::tree_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set north 0
+    set south 0
+    foreach load $loads {
+      set y [lindex $load 2]
+      if {$y > $y1} {
+        set north 1
+      } elseif {$y < $y0} {
+        set south 1
+      }
+    }
+    if {$north && $south} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Splits {iterm x y} entries into count groups. Each cut is a straight line
@@ -418,6 +491,16 @@ proc gate_tree {inst name sinks gx gy feed_net} {
   set leaves [expr {max(1, round(double([llength $sinks]) / $core_leaf_size))}]
   set nodes [expr {int(ceil(double($leaves) / $gate_node_fanout))}]
   set parts [expr {min($::gate_parts, int(ceil(double($nodes) / $gate_part_nodes)))}]
+
+  # A lane belongs to band N, but the placer can put part of a lane's
+  # registers into the corridor. With one part, lane 1's part inverter then
+  # stood in the channel east of u_env1 and drove nodes on both sides of row
+  # M1 over 1,850 um of wire at 0.555 ns (R54), so such a lane gets a part on
+  # each side of the row.
+  if {$parts == 1 && [string match gen_lane_* $name] && [tree_spans_macro_row $sinks]} {
+    set parts 2
+    puts "layout: gate tree $name has sinks on both sides of a macro row and gets two parts"
+  }
   set gated [[$inst findITerm GCLK] getNet]
   set saved $core_leaf_fanout
   set core_leaf_fanout $gate_node_fanout
@@ -438,15 +521,17 @@ proc gate_tree {inst name sinks gx gy feed_net} {
     if {$feed eq "NULL"} {
       fail "gate tree $name has no feed for part $part"
     }
-    if {$parts > 1} {
-      foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set part_inst [$iterm getInst]
-        set box [$part_inst getBBox]
-        set px [expr {[$box xMin] / double($tree_dbu)}]
-        set py [expr {[$box yMin] / double($tree_dbu)}]
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set part_inst [$iterm getInst]
+      set box [$part_inst getBBox]
+      set px [expr {[$box xMin] / double($tree_dbu)}]
+      set py [expr {[$box yMin] / double($tree_dbu)}]
+      set nx $px
+      set ny $py
+      if {$parts > 1} {
         set exit {}
         if {$feeds > 1} {
           set exit [tree_channel_exit $gx $gy $px $py]
@@ -459,8 +544,13 @@ proc gate_tree {inst name sinks gx gy feed_net} {
           lassign [tree_point_clear [expr {$px + $::gate_part_pull * ($gx - $px)}] \
             [expr {$py + $::gate_part_pull * ($gy - $py)}]] nx ny
         }
-        $part_inst setLocation [expr {round($nx * $tree_dbu)}] [expr {round($ny * $tree_dbu)}]
       }
+      lassign [tree_point_above_band $nx $ny] bx by
+      if {$by != $ny} {
+        puts [format "layout: gate tree %s part %s moves out of the soft-bus band to %.1f %.1f" $name \
+          [$part_inst getName] $bx $by]
+      }
+      $part_inst setLocation [expr {round($bx * $tree_dbu)}] [expr {round($by * $tree_dbu)}]
     }
 
     # A feed longer than gate_repeat_um gets a buffer halfway, or its edge at
@@ -482,7 +572,8 @@ proc gate_tree {inst name sinks gx gy feed_net} {
       incr count
     }
     if {$far > $::gate_repeat_um} {
-      lassign [tree_point_clear [expr {($gx + $sx / $count) / 2.0}] [expr {($gy + $sy / $count) / 2.0}]] rx ry
+      lassign [tree_point_clear_toward [expr {($gx + $sx / $count) / 2.0}] [expr {($gy + $sy / $count) / 2.0}] \
+        [expr {$sx / $count}] [expr {$sy / $count}]] rx ry
       set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
       set repeater gate_tree_${name}_repeater
       if {$part > 0} {

@@ -52,17 +52,14 @@ puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
 # table's detoured round the macro row to 1,861 um of default-width wire and
 # gave a node a 0.54 ns edge at ss (R36). The wide rule on every part net of
 # the gate trees (R37) crowded the gap in the macro row and pushed the
-# registers' and the sequencer's feeds to 0.56 ns. A net that feeds the
-# extra nodes of a sparse part gets the rule too: the FFT's east part drives
-# six nodes over 1.1 mm of the corridor and reached 0.457 ns at the default
-# width (R60).
+# registers' and the sequencer's feeds to 0.56 ns.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
   set wide [regexp {^(core|gate)_tree_(.*_)?(trunk_[a-z0-9_]+|repeater(_[0-9]+)?|root|l0_[0-9]+)_clock$} [$net getName]]
   if {!$wide && [regexp {^gate_tree_.+_clock$} [$net getName]]} {
     foreach iterm [$net getITerms] {
-      if {[regexp {^gate_tree_.+_l[0-9]+_(far|extra)_[0-9]+_inv$} [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      if {[regexp {^gate_tree_.+_l[0-9]+_far_[0-9]+_inv$} [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
         set wide 1
       }
     }

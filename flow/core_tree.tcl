@@ -22,7 +22,9 @@ set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 s
 # part for the sequencer's 409 sinks made it 0.06 ns the latest. With its two part inverters at their
 # centroids the FFT's feed reached 0.469 ns, so they move a share
 # gate_part_pull of the way toward the gate. With 15% the sequencer's feed of
-# 1,611 um reached 0.458 ns (R59), and with a quarter 0.356 ns (R60).
+# 1,611 um reached 0.458 ns against the clock nets' 0.45 ns (R59). A quarter
+# brought it to 0.356 ns but the FFT's east part net to 0.457 ns (R60), and
+# clkinv_8 part inverters took the insertion to 3.526 ns (R61).
 #
 # The gates of gate_split_feeds have a first inverter for each part. The
 # FFT's one feed detoured round the FFT banks to 1,749 um of wire for a
@@ -56,7 +58,7 @@ set gate_part_nodes 4
 set gate_parts 2
 set gate_node_fanout 4
 set gate_repeat_um 1700.0
-set gate_part_pull 0.25
+set gate_part_pull 0.15
 
 # A last-level node may take one leaf over its fanout once wide clusters are
 # halved. In a gate tree such a node gets siblings instead when the star wire

@@ -627,9 +627,19 @@ the duty-cycle distortion to 0.30 ns (R34), so only the FFT splits, and its
 two ``clkinv_8`` load the gate as one ``clkinv_16``. A last-level node with
 five leaves gets a sibling when the star wire to its leaves passes 1.5 mm
 (the score table's node had 1.79 mm and 0.58 ns edges in R32). The part
-inverters stand 15% of the way toward the gate, and a feed longer than
-1.85 mm (the peak search and the reconfiguration unit) gets a ``clkbuf_16``
-halfway, so that the feed edges stay near or under 0.45 ns. The FFT's part
+inverters stand a quarter of the way toward the gate (with 15% the
+sequencer's feed reached 0.458 ns in R59), and a feed longer than 1.7 mm
+(the peak search and the reconfiguration unit) gets a ``clkbuf_16``
+halfway, on the side of the macro row that faces its parts, so that the
+feed edges stay under 0.45 ns. A part
+inverter never stands in the soft-bus band, whose met3 tracks the soft bus
+takes: a feed that ran along the band to a part inverter in it dropped to
+510 µm of met1 and reached 0.567 ns (the peak search's, R54), so such an
+inverter moves to the row above the band. A lane's gate gets a part on each
+side of macro row M1 when some of the lane's registers lie in the corridor:
+with one part, lane 1's part inverter stood in the channel east of
+``u_env1`` and drove nodes on both sides over 1.85 mm of wire at 0.555 ns
+(R54). The FFT's part
 inverters stand instead at the corridor end of the channel in macro row M1
 through which the path from the gate to the part is shortest (the west
 control channel for the west part, the channel between ``u_fft0`` and
@@ -659,7 +669,8 @@ each stage, with four repeaters on the 1.4 mm feed, and is balanced to
 2.8 ns with the 5% derate. Its reset synchronizer is placed beside the
 stage 1 registers. The tree nets, the gate outputs and the mux output are
 kept from every later repair. Every trunk, repeater, root, first-level and
-gate feed net is routed with twice the width and spacing on met3 and met4.
+gate feed net, and every net that feeds a gate tree's far or extra nodes, is
+routed with twice the width and spacing on met3 and met4.
 The ring tree is left to the tree builder.
 
 Clock gating
@@ -1420,13 +1431,15 @@ takes each repeater of the 129 runs one size down at a time, down to a drive
 of 4, on the routed block with wires extracted by the kit's maximum RC rules
 at the slow corner. A change is kept only while every pin of its run stays
 within 0.4 ns of slew and the repeater keeps 1 ns of setup slack. The changed
-nets are routed again on met3, a run whose new routes take it over 0.4 ns
-gets its first sizes back (up to three rounds), and the stage fails if a run
-is then over 0.42 ns. On R42's routed block the sign-off slews of the
+nets are routed again on met3, and a net that the router cannot finish there
+is routed once more on every signal layer. A run whose new routes take it
+over 0.4 ns gets its first sizes back (up to three rounds), and the stage
+fails if a run is then over 0.42 ns. A run that keeps all its sizes keeps
+the slew that routing gave it, which may lie a little over 0.4 ns. On R42's routed block the sign-off slews of the
 soft-bus pins were at most 9% above the same pins read on these rules, so
-0.42 ns stays under the 0.5 ns limit. In R48, 391 of the 838 repeaters stay
-sized down, the worst soft-bus pin is at 0.441 ns at sign-off (R42:
-0.439 ns), and the logic power falls from 35.115 to 34.526 mW (estimate).
+0.42 ns stays under the 0.5 ns limit. In the 3.1 layout (R59), 388 of the
+815 repeaters stay sized down, the worst soft-bus run reads 0.409 ns on
+these rules, and the logic power is 34.081 mW (estimate).
 
 Power grid
 ----------
@@ -1542,13 +1555,13 @@ Peak search
 -----------
 
 The peak search runs on the held bank after each completed average. It
-reads one bin a cycle, from ``first = min(bin_lo, floor(bin_lo / 2) + 1)`` up
-to ``bin_hi``. The bins below ``bin_lo`` form the lower range, which is empty
-when ``bin_lo`` is below 3, and ``lower_max`` is their largest ``avg[k]`` (0
-for an empty range). Over the window k = ``bin_lo`` to ``bin_hi``, ``peak`` is
-the largest ``avg[k]``, the lowest k winning a tie, ``peak_bin`` is that k
-and ``sum`` is the sum of ``avg[k]`` (41 bits). With
-``width = bin_hi - bin_lo + 1``, the test passes when all three of these hold:
+reads one bin a cycle, first the window k = ``bin_lo`` to ``bin_hi`` and then
+the lower range k = ``floor(bin_lo / 2) + 1`` to ``bin_lo - 1``, which is
+empty when ``bin_lo`` is below 3. Over the window, ``peak`` is the largest
+``avg[k]``, the lowest k winning a tie, ``peak_bin`` is that k and ``sum`` is
+the sum of ``avg[k]`` (41 bits). ``lower_max`` is the largest ``avg[k]`` of
+the lower range (0 for an empty range). With ``width = bin_hi - bin_lo + 1``,
+the test passes when all three of these hold:
 
 .. code-block:: text
 
@@ -1556,20 +1569,25 @@ and ``sum`` is the sum of ``avg[k]`` (41 bits). With
    16 * peak * width >= PTM_THRESH * sum
    lower_max <= 4 * peak
 
-The search gives its result (``ps_done``) ``bin_hi - first + 17`` cycles
-after ``avg_done``. An empty window (``bin_lo`` above ``bin_hi``) reads no
-bin and gives ``ps_done`` 16 cycles after ``avg_done``, with the test failed,
-``peak``, ``sum`` and ``lower_max`` 0 and ``peak_bin`` equal to ``bin_lo``.
+With n bins read, the search gives its result (``ps_done``) n + 16 cycles
+after ``avg_done`` (344 cycles for the reset windows). An empty window
+(``bin_lo`` above ``bin_hi``) reads no bin and gives ``ps_done`` 16 cycles
+after ``avg_done``, with the test failed, ``peak``, ``sum`` and ``lower_max``
+0 and ``peak_bin`` equal to ``bin_lo``.
 
 The last condition keeps a hypothesis from passing on a line that lies below
 its window. The squared envelope has a continuous spectrum from 0 up to
 (1 + roll-off) times the symbol rate, so the part above a line just below
-``bin_lo`` enters the window. Its largest bin there passes the peak-to-mean
-test (7 MBd in ``HYP0``: bins 185 to 189, peak-to-mean 9 to 66 against 3),
-but it stays below 1/10 of the line at 1% below ``bin_lo`` and below 1/30 at
-2% and more. A line inside the window is at least 0.66 of the largest bin of
-its lower range at roll-off 0.2, and more at larger roll-offs. A line below
-``floor(bin_lo / 2)`` puts no spectrum into the window.
+``bin_lo`` enters the window, and its largest bin there passes the
+peak-to-mean test (7 MBd in ``HYP0``: bins 185 to 188, peak-to-mean 14 to
+100 against 3). That bin holds at most 1/9.5 of the line when the line lies
+1% below ``bin_lo``, 1/23 at 1.6% (7 MBd) and 1/29 at 3% or more. A line
+inside the window holds at least 2/3 of the largest bin of its lower range
+(roll-off 0.2), so the factor of 4 leaves a margin on both sides. A line
+below ``floor(bin_lo / 2)`` puts no spectrum into the window for roll-offs up
+to 1. The figures come from a floating-point model of the envelope, CIC,
+transform and average over four seeds and roll-offs of 0.2, 0.35 and 0.5
+(``scripts/skirt_margin.py``, run R51).
 
 A ``SPEC_DATA`` readback reads the held bank at ``SPEC_INDEX``. It waits
 until the search has made its reads, and with no search running its data
@@ -2069,6 +2087,13 @@ written are listed as such, and their targets are unchecked until they are.
    * - ``LANES`` = 3 and 5 with the carrier in step 255 (``test=last_step``)
      - ``scripts/run_lanes.sh``
      - CI
+   * - the lower-range test and the log2 R clamp end to end: RRC-shaped
+       noisy QPSK at roll-offs 0.2, 0.35 and 0.5 from the reset windows
+       (7 MBd and lines 2.2%, 10% and 18% below ``bin_lo`` of ``HYP0`` at
+       78.75 MHz, 0.1 MBd on ``clk_n`` from ``HYP6``), tones with log2 R
+       fields 0, 9 and 15 and a window from bin 2
+     - ``scripts/run_search.sh`` (``tests/search``)
+     - CI, where each of its three failing cases must fail it
    * - tree skew, insertion and duty-cycle distortion per mode and corner
        after the tree, from the clock port to every register and SRAM clock
        pin, with extracted parasitics
@@ -2140,15 +2165,20 @@ written are listed as such, and their targets are unchecked until they are.
 Mutants that no test sees
 -------------------------
 
-Three of the thirty mutants drawn in the sign-off of run R28 (release 2.0)
-survive every run of the testbench (27 caught, 90%), and three of the twenty
-drawn in control logic (17 caught, 85%). None lies in the enable logic of a
+Four of the thirty mutants drawn in the sign-off of run R65 (release 3.1)
+survive every run of the testbench (26 caught, 87%), and two of the twenty
+drawn in control logic (18 caught, 90%). None lies in the enable logic of a
 clock gate, where an enable stuck at 1 and a ``~rst_n`` term stuck at 0 were
-proved equivalent. Five of the six change nothing at the ports for any input.
-The sixth moves the CIC output one cycle earlier with unchanged contents, so
-it is a weakness of the testbench. The table gives the reason for each and the
-sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25 for
-1.2).
+proved equivalent. Four of the six change nothing at the ports for any
+input. The CIC clock mutant moves the CIC output one cycle earlier with
+unchanged contents, and the peak search mutant needs a window that starts
+below bin 3, which no run of the testbench uses, so both are weaknesses of
+the testbench. The search bench (``scripts/run_search.sh``, run in CI) fails
+on the second, which its failing case
+``tests/cases/search_short_window_unended.patch`` plants, but the sign-off
+runs only the testbench. The table gives the reason for each and the
+sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25
+for 1.2, R28 for 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -2159,13 +2189,13 @@ sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25 for
      - why no port shows it
    * - the CIC overflow case for log2 R = 2 stuck at 0 (``ratio_select``
        3'd1 in the logic of ``u_cic.overflow``)
-     - R23, R24, R25, R28
+     - R23, R24, R25, R28, R65
      - With cleared state the CIC is a 13-tap filter of non-negative
        weights summing to R^4 = 2^8, and every envelope value is at most
        2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
        0, the overflow flag is 0 and ``cic_data`` is unchanged.
    * - the clock of ``u_cic.u_clock_gate`` inverted at its ``CLK`` pin
-     - R28
+     - R28, R65
      - The CIC integrator group then loads on the falling edge, with the
        same values, and the CIC output leaves one cycle earlier with
        unchanged contents. No check of the testbench measures the absolute
@@ -2173,25 +2203,26 @@ sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25 for
        timing flags it, because the group's paths become half-cycle paths.
    * - lane 3's ``phase_increment`` loaded on every enabled edge
        (``sweep_start_reg`` stuck at 1 as its load condition)
-     - R23, R24, R25, R28
+     - R23, R24, R25, R28, R65
      - The load value depends only on the sequencer's lane step register,
        which loads on the edge that starts a sweep or clears in a core reset,
        after which no dwell begins before the next sweep start. Every extra
        load writes the value already held, and the increment is read only
        after a sweep start.
-   * - bit 1 of the value after ``avg_done`` inverted in the ``hyp_start``
-       branch of the peak search's ``scan_index`` (control)
-     - R28
-     - The index is loaded again before it is read, so the wrong value is
-       never used.
+   * - ``window_last & ~lower_present`` stuck at 0 in the peak search's
+       ``scan_last``
+     - R65
+     - With ``bin_lo`` below 3 the lower range is empty and the scan never
+       ends, so the search gives no result. Every window of the testbench
+       starts above bin 2. The search bench's ``low_window`` run fails on it.
    * - ``sweep_start`` inverted as the load condition of the sweep's
        ``dwell_increment`` (control)
-     - R28
+     - R28, R65
      - ``dwell_increment`` is read only after its load, and the value it
        loads is the one a sweep start gives it.
    * - ``carrier_abort_reg`` stuck at 0 as the condition of ``state <= IDLE``
        in the logic of ``rolloff_index`` (control)
-     - R28
+     - R28, R65
      - An abort and a configuration start are never high in the same cycle,
        so the dropped term never decides the next state.
 

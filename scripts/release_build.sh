@@ -20,7 +20,8 @@ case "$release" in
     1.1) commit=ecf5068; goal=eco1-signoff; config=clinker_acq_eco1 ;;
     1.2) commit=9b5272e; goal=eco2-signoff; config=clinker_acq_eco2 ;;
     2.0) commit=27df46d; goal=signoff;      config=clinker_acq ;;
-    *) echo "release: give one of 1.0, 1.1, 1.2, 2.0 (got '$release')"; exit 2 ;;
+    3.0) commit=d4e3941; goal=signoff;      config=clinker_acq ;;
+    *) echo "release: give one of 1.0, 1.1, 1.2, 2.0, 3.0 (got '$release')"; exit 2 ;;
 esac
 
 if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then

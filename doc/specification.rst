@@ -540,7 +540,9 @@ The insertion is 3.438 ns in ``func_n`` and 2.994 ns in ``shift``, the
 earliest sink arrives at 2.967 ns, and the skew is 0.460 ns in every mode. In
 3.0 at 10.582 ns (R42) the core tree reaches 3.387 / 3.402 / 2.944 ns in
 ``func_w`` / ``func_n`` / ``shift`` with 0.427 ns of skew, and its latest
-sink is again a peak-search register.
+sink is again a peak-search register. In 3.1 (R59, R65) it reaches 3.432 /
+3.446 / 2.998 ns with 0.524 ns of skew, and its latest sink is an FFT
+register.
 Release 1.2 had no gate on these paths and reached 3.330 ns with six
 inverters below the mux. A gate costs its own 0.56 ns and a feed driven from
 the mux area, against which the buffer trunks, two levels fewer and lighter
@@ -1943,7 +1945,11 @@ over R31's. The finish stage sizes the soft-bus repeaters down where slew
 and slack allow (see Soft-bus band); before that step the same layout took
 35.115 mW (R42). The 1.2 and 2.0 columns are at 78.75 MHz and the 3.0
 column at 94.5 MHz, so the columns show where the power lies, not what the
-period costs.
+period costs. Release 3.1 keeps the goal: its layout takes 34.081 mW
+(R65, estimate), of which the clock takes 7.715 mW, the sequential class
+10.542 mW and the combinational class 15.824 mW. The unit columns above are
+those of 3.0, and the release run's own power breakdown gives 3.1's (the
+peak search 0.022 mW, the soft bus 10.252 mW).
 
 Verification
 ============

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
-Its rows were written on the 3.0 layout of R48 by a whole sign-off run
-with ``--record`` (R49); the release run R50 rebuilt that layout from the RTL. The rows of
+Its rows were written on the 3.1 layout of R59 by a sign-off run of the
+checks that give them, with ``--record`` (R64); the release run R65 rebuilt
+that layout from the RTL. The rows of
 the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -404,3 +405,153 @@ SRAM views are estimates.
      - 0
      - 532,339
      - ``r46_r50_release_3_0_power.rst``
+   * - R51
+     - scripts/skirt_margin.py
+     - floating-point model of the envelope, CIC, transform and average; sets the lower-range factor at 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r51_r65_release_3_1.rst``
+   * - R52
+     - 23258a3 (working clone)
+     - lower-range RTL with the lower range's largest bin in a register; floorplan utilization 46.51% against 46.5%
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 41,987 cells
+     - ``r51_r65_release_3_1.rst``
+   * - R53
+     - 7e53821, 2d0a4b7 (working clone)
+     - window read first: 46.45%; the finish stage stopped on a soft-bus run at 0.404 ns, then setup missed on the log2 R clamp
+     - -0.102 (flow)
+     - -0.289 (flow)
+     - +0.165 (flow)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R54
+     - ed18d1d (working clone)
+     - clamp ahead of the mux; partial sign-off: slack and power met (34.062 mW), electrical failed on 8 clock pins (0.567 ns)
+     - +0.654 (func_w, ss)
+     - 0
+     - +0.055 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R55
+     - working clone, floorplan script
+     - lane registers held to band N by a region; placement apart from their logic, tree stage stopped
+     - -14.295 (global placement)
+     - -2038.861
+     - n/a
+     - not run
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R56
+     - working clone, tree script
+     - a part on each side of row M1 for a split lane, part inverters out of the soft-bus band; peak search feed 0.619 ns
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R57
+     - working clone, tree script
+     - gate feeds buffered from 1,700 µm; the peak search buffer at u_env1's north edge, 0.522 ns behind it
+     - +0.724 (flow)
+     - 0
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R58
+     - working clone, tree script
+     - the buffer off the macro on the side of its parts; the finish stage stopped on 10 router opens
+     - not read
+     - not read
+     - not read
+     - 10 (finish stage)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R59
+     - de38a23 flow (working clone)
+     - opens routed again on every layer; partial sign-off met (power 34.081 mW, electrical, slack, clocks); sequencer feed 0.458 ns against the own 0.45 ns
+     - +0.744 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R60
+     - working clone, tree script
+     - part inverters a quarter of the way to the gate; FFT east part net 0.457 ns
+     - +0.571 (func_w, ss, flow)
+     - 0
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R61
+     - working clone, tree script
+     - clkinv_8 part inverters; insertion 3.526 ns, lane 1 part net 0.529 ns; not taken
+     - +0.379 (func_w, ss, flow)
+     - 0
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R62
+     - f7ba9ff (working clone)
+     - R60 with the wide rule on extra-node nets; FFT part 0.451 ns, a hold buffer at 0.5031 ns in sign-off
+     - +0.657 (func_w, ss)
+     - 0
+     - +0.078 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R63
+     - working clone, tree script
+     - R62 with clkinv_8 extra nodes; peak search feed 0.527 ns; not taken
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r51_r65_release_3_1.rst``
+   * - R64
+     - 57adca2 (working clone, R59's layout)
+     - sign-off of the recorded figures with ``--record``; every check run passed
+     - +0.744 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - not run
+     - 530,272
+     - ``r51_r65_release_3_1.rst``
+   * - R65
+     - 780f1df (fresh clone, ``make signoff SIGNOFF_FLAGS=--release``)
+     - release run of 3.1: ``SIGNOFF PASS``; own clock-net check 0.458 ns against 0.45 ns
+     - +0.744 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - 0
+     - 530,272
+     - ``r51_r65_release_3_1.rst``

@@ -15,109 +15,114 @@ sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 
 ![routed block](doc/images/routed.png)
 
-The routed block of release 3.0 (run R48, the layout of the release run
-R50): two SRAM rows facing the corridor, the soft-bus band on met3 through
+The routed block of release 3.1 (run R59, the layout of the release run
+R65): two SRAM rows facing the corridor, the soft-bus band on met3 through
 the middle of the corridor, the clock pins and the clock gates at the middle
 of the north edge, and the gate feeds to the south half in the gaps of the
 north macro row.
 
 ## Status
 
-Release 3.0 is the block for the demodulator's 94.5 MHz grade: `clk_w` at
-10.582 ns in every mode and at both corners, mode W up to 18 MBd, with the
-function, ports, pins, pin order, outline, memories, `LANES` 4, host
-registers, cycle counts and clock gating of 2.0. It still serves the
-78.75 MHz grade. The RTL is 2.0's: synthesis against the shorter period
-closed every path that failed when the 2.0 database was timed at 10.582 ns
-(732 endpoints, worst -1.289 ns, all arithmetic; run R29 to R31). The clock
-gate trees were rebuilt (six attempts, R33 to R38): the FFT gate has a feed
-for each of its two parts, a gate counts once in the balance target, and a
-gate node whose leaves lie far apart gets a sibling on a wide net. The FFT's
-part inverters stand at the corridor end of the channel that each feed
-takes through the north macro row (R42), which took the last clock pin over
-the 0.5 ns transition limit (0.507 ns in R38 and R39) to 0.347 ns.
+Release 3.1 is release 3.0 with two function faults repaired, in a new
+layout from the RTL. A hypothesis no longer passes on the skirt of a line
+that lies below its window: the peak search also reads the bins from
+floor(`bin_lo` / 2) + 1 to `bin_lo` - 1 and fails when one of them holds
+more than 4 times the window's peak (specification, Peak search). A log2 R
+outside 1 to 8 is clamped once, where the sequencer samples the hypothesis,
+so that log2 D and `RESULT_RATE` follow the R that the CIC and the frame
+writer use. The function otherwise, the ports, pins, pin order, outline,
+memories, `LANES` 4, host registers and cycle counts are those of 3.0, and
+the block serves both grades (78.75 MHz and `clk_w` at 10.582 ns for
+94.5 MHz). A search result now comes after the lower range's bins too
+(344 cycles after `avg_done` for the reset windows, against 252).
 
-The workload's logic power came to 35.115 mW on that layout, over its goal
-of 34.95 mW (105% of 2.0's 33.294 mW at 94.5 MHz, estimate), because the
-repairs before detailed routing size every cell together and left the
-soft-bus repeaters larger than their slack needs. The finish stage now
-sizes those repeaters down on the routed block while each run stays within
-its slew bound (R48), which brings the logic power to 34.526 mW. Two more
-attempts were not taken (R46: repair of failing paths alone missed setup;
-R47: slack given for power moved a clock feed over the transition limit).
+The search bench (`scripts/run_search.sh`, in CI) drives RRC-shaped noisy
+QPSK at roll-offs 0.2, 0.35 and 0.5 from the reset windows: 7 MBd at
+78.75 MHz misses `HYP0` and is found in `HYP1` at bin 364 with log2 D 2 and
+step 0x5A05A05A, lines 2.2%, 10% and 18% below `bin_lo` of `HYP0` are found
+in `HYP1`, and 0.1 MBd on `clk_n` misses `HYP6` and is found in `HYP7` at
+bin 328 with log2 D 7 and step 0x63E7063E. Tone runs with log2 R fields 0, 9
+and 15 check word 0x00, `RESULT_CFG` and `RESULT_RATE`. On the 3.0 RTL 11 of
+its runs fail (run record R51 to R65), and on 3.1 all 13 pass. Its three
+failing cases plant the 3.0 rule, the unclamped field and a mutant of the
+new scan end.
 
-**3.0 is signed off.** The release run (R50) started from a fresh clone
-of commit e1dcfe1 with an empty build; the clone was brought to commit
-d4e3941, which adds only the committed views, the record of R49 and the
-emptied [signoff/pending](signoff/pending), before
-`make signoff SIGNOFF_FLAGS=--release` ran the sign-off. None of these files
-is an input of a build stage, and the build rebuilt R48's layout byte for
-byte. It ended in
+**3.1 is signed off by the sign-off command, with one own check open.** The
+release run (R65) started from a fresh clone with an empty build, which
+built the layout at the tree of commit f7ba9ff (the flow of R62). The clone was brought to
+commit 57adca2, where `make final` redid the stages from the clock tree on
+by their content checks and rebuilt R59's layout byte for byte, and `make
+views` wrote the views. It was then brought to commit 780f1df, whose later
+commits add only the committed views, the tools notes, the specification,
+the `make release` entry for 3.0, the record of R64 and the row of
+[signoff/pending](signoff/pending), none of them an input of a build stage,
+and `make signoff SIGNOFF_FLAGS=--release` found the build up to date and
+ran the sign-off. It ended in
 
     SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults
 
-with the goals (logic power 34.526 mW against 34.95 mW, estimate; frame
+with the goals (logic power 34.081 mW against 34.95 mW, estimate; frame
 cycles 8,192; retune cycles 8), electrical, slack in every mode and corner,
 clocks, crossings, DRC, LVS, coverage, mutants, IR, the views against a
-fresh build ([[rebuilt]]) and the record (18 of 18 figures equal to R49's)
-all passing. Its own checks, on the same build, passed the four-state check, scan
-shift through 8 chains (5,733 flops), the 200-switch test at both grades,
+fresh build and the record (18 of 18 figures within 2% of R64's) all
+passing. Its own checks on the same build passed the four-state check, scan
+shift through 8 chains (5,738 flops), the 200-switch test at both grades,
 the tree measurement, 228 gating checks, the model check of the 9 views,
-the pin order, abstract and LEF against 1.0, the clock-net check
-(0.437 ns at most, against 0.45 ns), the gates' idle windows (104) and hold
-rule (4,846 registers) on the workload, the hold rule on all 12 bench runs,
-and the power breakdown by unit (in the specification's Power section),
-and each failing case failed, among them the finish stage's soft-bus slew
-bound (0.419 ns read against a bound of 0.1 ns).
+the pin order, abstract and LEF against 1.0, the gates' idle windows (104)
+and hold rule (4,851 registers) on the workload and on all 12 bench runs,
+the soft-bus registers and the power breakdown by unit, and each failing
+case failed. The clock-net check (`tree-nets`) failed: it reads 0.458 ns on
+the sequencer gate's feed with the kit's maximum RC rules, against the
+specification's 0.45 ns, while sign-off reads no pin of the block over
+0.358 ns against the 0.5 ns limit. It stands in signoff/pending and under
+Open.
 
-The grade's figures are the project's own, derived in the specification
-(Clocks and modes, Duty cycle) by the same fractions of the half period as
-the requirements' figures at 78.75 MHz: no core-clock phase under 5.0 ns in
-the 200-switch test, a pin phase of at least 5.208 ns, and 0.208 ns of
-duty-cycle distortion from pin to sink. The requirements' 6 ns minimum phase
-and 6.25 ns pin phase still hold at 78.75 MHz, where the 200-switch test
-also runs. The host writes `HYP2` with `bin_lo` 154 at 94.5 MHz (integration
-notes, Host windows at 94.5 MHz).
-
-The table gives each figure of 3.0 with the run it comes from, and the 2.0
-figure. R28 is the 2.0 release run (at 12.698 ns), R31 the 2.0 database on
-the 94.5 MHz workload, R42 the 3.0 layout before the repeater sizing, R48
-and R49 the 3.0 layout as built and its whole sign-off, and R50 its release
-run.
+The table gives each figure of 3.1 with the run it comes from, and the 3.0
+figure. R59 is the 3.1 layout, R64 its recorded figures and R65 its release
+run; R49 and R50 are those of 3.0.
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates: every timing path through an SRAM, the power and the IR drop.
 
-| target | specification | measured (3.0) | release 2.0 | run |
+| target | specification | measured (3.1) | release 3.0 | run |
 |---|---|---|---|---|
-| clock | `clk_w` 10.582 ns at ss in every mode | setup +1.059 ns (func_w, ss), +3.424 / +3.407 ns (func_n / shift), every mode and corner met | +0.764 ns at 12.698 ns | R49, R50, R28 |
-| hold | at least 0.05 ns at ff in every mode | +0.079 / +0.079 / +0.077 ns (func_w / func_n / shift, ff) | +0.026 ns | R49, R50, R28 |
-| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.526 mW, `power_mw` 108.131 mW (estimate); 35.115 mW before the soft-bus repeater sizing (R42) | 33.294 mW at 94.5 MHz, 30.061 mW at 78.75 MHz | R49, R50, R31, R28 |
+| function | no hypothesis passes on a line below its window; log2 R clamped for log2 D and `RESULT_RATE` | search bench 13 of 13 runs pass (11 of 12 fail on 3.0), its 3 failing cases fail; locked bench 12 of 12 | `HYP0` passed 7 MBd at bin 186 | CI, R65 |
+| clock | `clk_w` 10.582 ns at ss in every mode | setup +0.744 ns (func_w, ss), +3.259 / +4.009 ns (func_n / shift), every mode and corner met | +1.059 ns | R64, R65, R49 |
+| hold | at least 0.05 ns at ff in every mode | +0.085 / +0.085 / +0.067 ns (func_w / func_n / shift, ff) | +0.079 / +0.079 / +0.077 ns | R64, R65, R49 |
+| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.081 mW, `power_mw` 107.688 mW (estimate) | 34.526 mW | R64, R65, R49 |
 | frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 (bench at 12.698 ns; grade bench at 10.582 ns) | 8,192 | bench `test=workload`, `scripts/run_grade.sh` |
 | retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload` |
-| size | about 38,000 instances | 41,618 synthesized cells at 4 lanes (the synthesized netlist of R49 and R50) | 38,771 | R49, R28 |
-| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um, as 1.0 | unchanged | R49 |
-| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R50 `pins-check` |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.388 / 3.403 / 2.944 ns, skew 0.428 ns at ss | 3.427 / 3.438 / 2.994 ns, 0.460 ns | R50 tree script |
-| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.174 / 0.175 / 0.158 ns at ss | 0.187 ns | R50 tree script |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.627 ns, skew 0.104 ns | 2.683 ns, 0.072 ns | R50 tree script |
-| clock nets | every transition at ss 10% below the 0.5 ns limit | at most 0.437 ns (the sequencer gate's feed, own check); no clock pin over 0.5 ns in sign-off | 0.440 ns | R50 `tree-nets`, R49, R50 |
-| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.178 ns at a sink, 6.296 ns at the mux at 78.75 MHz; 5.120 ns and 5.238 ns at 94.5 MHz (slow corner) | 6.180 ns at 78.75 MHz | R50 switch script |
-| SRAM reads | half a cycle at 10.582 ns | 2.690 ns of slack in the specification's budget (estimate); met in sign-off | 3.627 ns | R49, R50 |
-| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.186 ns (mux leg hold, ff), datapath gates 1.010 ns, lane gates 1.116 ns (hold, ff) and 1.584 ns (setup, ss); 104 idle windows met; hold rule on 4,846 registers in the workload and in each of the 12 bench runs | 228 checks, mux legs 0.203 ns | R50 gating script, `gate-activity`, `gate-hold-runs` |
-| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,733 flops; none unknown | same | R50 scan and four-state scripts |
-| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 90% (27 of 30) and 85% in control (17 of 20), IR drop 0.0589% (1.06 mV, estimate) | clean, 99.3% / 99.4%, 90% / 85%, 0.0565% | R49, R50 |
+| size | about 38,000 instances | 41,771 synthesized cells at 4 lanes (sign-off's count) | 41,618 | R65, R49 |
+| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um as 1.0, starting utilization 46.45% | 46.44% | R59, CI |
+| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R65 `pins-check` |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.432 / 3.446 / 2.998 ns, skew 0.524 ns at ss | 3.388 / 3.403 / 2.944 ns, 0.428 ns | R65 tree script |
+| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.193 / 0.193 / 0.177 ns at ss | 0.174 / 0.175 / 0.158 ns | R65 tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.699 ns, skew 0.091 ns | 2.627 ns, 0.104 ns | R65 tree script |
+| clock nets | every transition at ss 10% below the 0.5 ns limit | **open**: 0.458 ns on the sequencer gate's feed (own check, maximum RC rules); no pin over 0.358 ns in sign-off | 0.437 ns | R65 `tree-nets`, R65 |
+| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.171 ns at a sink, 6.295 ns at the mux at 78.75 MHz; 5.113 ns and 5.237 ns at 94.5 MHz (slow corner) | 6.178 ns, 5.120 ns | R65 switch script |
+| SRAM reads | half a cycle at 10.582 ns | met in sign-off (estimate) | met | R65 |
+| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.180 ns (mux leg hold, ff), datapath gates 0.759 ns (setup, ss), lane gates 1.154 ns (hold, ff) and 1.985 ns (setup, ss); 104 idle windows met; hold rule on 4,851 registers in the workload and in each of the 12 bench runs | 228 checks, mux legs 0.186 ns | R65 gating script, `gate-activity`, `gate-hold-runs` |
+| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,738 flops; none unknown | 5,733 flops | R65 scan and four-state scripts |
+| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 87% (26 of 30) and 90% in control (18 of 20), IR drop 0.0589% (1.06 mV, estimate) | clean, 99.3% / 99.4%, 90% / 85%, 0.0589% | R65 |
 
-The runs and their records are in [runs/index.rst](runs/index.rst), the
-release record of 3.0 in
-[runs/r32_r39_release_3_0.rst](runs/r32_r39_release_3_0.rst), and that of
-2.0 in [runs/r26_r28_release_2_0.rst](runs/r26_r28_release_2_0.rst).
+The runs and their records are in [runs/index.rst](runs/index.rst), and the
+release record of 3.1 in
+[runs/r51_r65_release_3_1.rst](runs/r51_r65_release_3_1.rst).
 
-The cell counts come from different netlists: 41,618 (3.0) and 38,771 (2.0)
-are the synthesized netlists of their release runs; the README of 2.0 gave
-37,457 for 1.2, the synthesized netlist of the 1.0 RTL (R23), from which the
-routed 1.2 block was made by two ECOs, while the 2.0 record gives 38,130 for
-1.2, the synthesis of the patched 1.2 RTL that its equivalence check reads
-(R25, R26).
+### Changed in 3.1
+
+- The peak search reads the window and then the octave below it, and a
+  hypothesis fails when a bin there holds more than 4 times the window's
+  peak. An empty window's result comes 16 cycles after `avg_done`, as the
+  specification's formula gives (13 in 3.0).
+- The sequencer clamps each hypothesis's log2 R to 1 to 8 ahead of its
+  index mux; the CIC and frame writer no longer clamp.
+- The reference model follows both rules, and the search bench runs in CI.
+- The gate trees: a part inverter never stands in the soft-bus band, a lane
+  with registers on both sides of row M1 gets a part on each side, a gate
+  feed gets its buffer from 1.7 mm on the side of the macro row that faces
+  its parts. The finish stage holds only the soft-bus runs that it changes
+  to its 0.4 ns sizing margin, and routes a net that it cannot finish on
+  met3 once more on every signal layer.
 
 ### Changed in 3.0
 
@@ -163,33 +168,44 @@ routed 1.2 block was made by two ECOs, while the 2.0 record gives 38,130 for
 
 ### Open
 
-[signoff/pending](signoff/pending) is empty. Open and listed in 3.0:
+[signoff/pending](signoff/pending) holds one row of the project's own:
 
-- The logic power meets its goal by 0.42 mW (34.526 against 34.95 mW,
-  R49), an estimate on the SRAMs' typical views. The margin comes from the
-  soft-bus repeater sizing on the routed block, whose 0.42 ns bound rests on
-  the gap between the flow's extraction and the sign-off parasitics
-  measured on R42 alone (at most 9%); the worst soft-bus pin is at
-  0.441 ns at sign-off against the 0.5 ns limit (R49).
+- The clock-net check (`tree-nets`) reads 0.458 ns on the sequencer gate's
+  feed against the specification's bound of 0.45 ns, 10% under the 0.5 ns
+  limit, which sign-off's electrical check holds and which the feed meets
+  (R59). Eight wide clock feeds cross the north macro row through the 60 µm
+  channel between `u_fft0` and `u_env1`, and each of four further attempts
+  (R60 to R63) mended the sequencer's feed but took another clock net or a
+  hold buffer over its bound.
+
+Open and listed in 3.1:
+
+- At roll-off 0.2 the continuous spectrum of the envelope near `bin_lo` can
+  exceed a line in the upper part of a window, which neither the
+  peak-to-mean test nor the lower-range test tells from a line. In the
+  floating-point model of R51, 0.1 MBd in `HYP7` peaked at bins 187 to 204
+  in 5 of 16 seeds, and 2 MBd in mode N passed `HYP3` at bins 192 to 201
+  (about 0.95 MBd) in every seed. The search bench's seed finds 328 for
+  0.1 MBd. A test of each bin against its neighbours would mend both but
+  needs about 400 more registers, and the outline's starting utilization is
+  46.45% against its bar of 46.5%.
+- The lower-range test is not relative to the noise: with one frame and a
+  low `PTM_THRESH`, the largest noise bin of about 90 lower bins can exceed
+  4 times a weak peak, and with `bin_lo` of 3 to about 10 the lower range
+  lies next to DC. No bench run covers either.
+- Sign-off's mutant check runs the locked testbench alone, which never
+  uses a window from below bin 3, so the mutant that never ends such a scan
+  survives there (26 of 30 caught); the search bench fails on it.
+- The logic power meets its goal by 0.87 mW (34.081 against 34.95 mW, R59),
+  an estimate on the SRAMs' typical views. The soft-bus repeater sizing's
+  0.42 ns bound rests on the gap between the flow's extraction and the
+  sign-off parasitics measured on R42 alone (at most 9%).
 - The repairs before detailed routing still size every cell of the block
-  together. Giving slack for power there (R47) reached 34.376 mW but moved
-  the peak search gate's feed onto met1 and met2 and its repeater's input
-  to 0.5059 ns, so the clock routes depend on the data cells around the
-  corridor.
-- The grade bench's `below_bottom` run is a listed miss: a line at
-  1.707 MBd, below every hypothesis window, still passes `HYP2` (at bin 173,
-  on its skirt), and the
-  specification does not say that a rate outside every window must fail.
-  With the reset `HYP2` window, 2 MBd at 94.5 MHz is reported as 2.146 MBd
-  instead of failing, so the host write of the integration notes is
-  required. The locked bench at 10.582 ns reads 8,189 frame cycles in the
-  power run (its polling aim is set for 78.75 MHz); the grade bench reads
-  8,192.
-- Eight wide clock feeds cross the north macro row through the 60 µm
-  channel between `u_fft0` and `u_env1`; the sequencer gate's feed through
-  it is at 0.437 ns against the own check's 0.45 ns (R50). A 100 µm channel
-  (R41) eased the feeds but spread lane 3 over both sides of the macro row
-  (0.535 ns on its part net) and was not taken.
+  together, so the clock routes depend on the data cells around the
+  corridor (R47), and a small change of the netlist moves the worst clock
+  net (R54 to R63).
+- The locked bench at 10.582 ns reads 8,189 frame cycles in the power run
+  (its polling aim is set for 78.75 MHz); the grade bench reads 8,192.
 - The sign-off pulse-width items read the cells' own minimum widths; the
   5.0 ns minimum phase of the grade is held by the 200-switch test and the
   tree check's 0.208 ns distortion bound, and no pulse-width report at
@@ -202,13 +218,11 @@ These weaknesses of 2.0 still stand:
 - The hold check compares D and Q in four states, so an unknown D against an
   unknown Q counts as equal; a register without reset is checked only once
   it has loaded.
-- The insertion of the core tree leaves 0.097 ns to the 3.5 ns target in
-  3.0 (`func_n`, ss, R50).
-- Of the 30 mutants of 2.0, three survive every test, and three of the 20
-  control mutants; the specification gives the reason for each. One is new:
-  the clock of the CIC's integrator gate inverted, which moves the CIC's
-  output one cycle earlier with the same values and which no bench check
-  measures.
+- The insertion of the core tree leaves 0.054 ns to the 3.5 ns target
+  (`func_n`, ss, R59).
+- The clock of the CIC's integrator gate inverted moves the CIC's output
+  one cycle earlier with the same values, which no bench check measures;
+  the specification gives the reason for each surviving mutant.
 - The overlap of `ring_rst_n` and `clk_rst_n` is a power-up reset (RV-1,
   RV-2), a `PORT_HOLD` write of 0 during `clk_rst_n` is answered and then
   overridden (RV-4), and the failing cases of RR-3 and RR-4 need reset-tree
@@ -219,7 +233,10 @@ These weaknesses of 2.0 still stand:
 
 ## Releases
 
-Release 3.0 is the commit tagged `v3.0`. Its release run (R50, commit
+Release 3.1 is the commit tagged `v3.1`. Its release run (R65, at commit
+780f1df; the later commits change only the README, the run record and
+index, the integration notes, the specification's figures and the picture)
+is given under Status. Release 3.0 is the commit tagged `v3.0`. Its release run (R50, commit
 d4e3941; the later commits change only the record, the README, the
 specification's and review's figures, the integration notes, the tools notes and the
 picture) is given under Status and is a pass. The earlier 3.0 release runs
@@ -237,15 +254,16 @@ Each earlier release is built from its own commit by
     make release RELEASE=1.2
 
 which unpacks the commit into `build/release/1.2/source`, runs that
-release's own make target there (`signoff` for 2.0, `eco2-signoff` for 1.2,
+release's own make target there (`signoff` for 3.0 and 2.0, `eco2-signoff` for 1.2,
 `eco1-signoff` for 1.1, `signoff` for 1.0) with `SIGNOFF_FLAGS=--release`, and ends with the
 verdict and the status of the release's own checks in
 `build/release/1.2/result.txt`. The release's sources, flow and sign-off
 configuration are those of its commit. No lock lies beside that folder, so
-the sign-off command reports its lock check as not applicable there.
+the sign-off command reports its lock check as not applicable there. The entry for 3.0 (commit d4e3941) has not been run yet.
 
 | release | tag | commit | sign-off verdict |
 |---|---|---|---|
+| 3.1 | `v3.1` | 780f1df | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R65), with the own clock-net check open |
 | 3.0 | `v3.0` | d4e3941 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R50); at ae6126d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults` (R45); at fb6275d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
 | 2.0 | `v2.0` | 27df46d | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R28); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=2.0` (R29) |
 | 1.2 | `v1.2` | 9b5272e | `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults` (R25); `SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults` from `make release RELEASE=1.2` (R26) |
@@ -265,7 +283,8 @@ an equivalence proof of the placed netlist against the RTL, the clock gates'
 idle windows and hold rule on the workload run of the placed netlist with
 their failing cases, `signoff run --early` on the placed block, and the
 bench at three and five lanes (`scripts/run_lanes.sh`), and the 94.5 MHz
-grade bench (`scripts/run_grade.sh`) with its failing cases. It closes with
+grade bench (`scripts/run_grade.sh`) and the search bench
+(`scripts/run_search.sh`) with their failing cases. It closes with
 a line `N passed, M failed`.
 
 `make signoff` builds the block from the sources to GDS, through the hold

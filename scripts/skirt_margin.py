@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Floating-point model of the envelope, CIC, transform and average, used to
-set the factor of the peak search's lower-range test (specification, Peak
-search). Prints, for each case, the window's peak bin, its peak-to-mean
-ratio and lower_max / peak over four seeds and three roll-offs."""
+"""Floating-point model of the envelope, CIC, transform and average behind the
+factor of the peak search's lower-range test."""
 import sys
 
 import numpy as np

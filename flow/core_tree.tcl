@@ -22,9 +22,9 @@ set core_tree_repeaters {north_west 1 north_east 1 south_west 1 south_middle 1 s
 # part for the sequencer's 409 sinks made it 0.06 ns the latest. With its two part inverters at their
 # centroids the FFT's feed reached 0.469 ns, so they move a share
 # gate_part_pull of the way toward the gate. With 15% the sequencer's feed of
-# 1,611 um reached 0.458 ns against the clock nets' 0.45 ns (R59). A quarter
-# brought it to 0.356 ns but the FFT's east part net to 0.457 ns (R60), and
-# clkinv_8 part inverters took the insertion to 3.526 ns (R61).
+# 1,611 um reached 0.458 ns against the clock nets' 0.45 ns (R59), with 20%
+# the peak search's unrepeated feed of 1,822 um reached 0.495 ns (R69), and a
+# quarter keeps every feed under 0.43 ns (R68).
 #
 # The gates of gate_split_feeds have a first inverter for each part. The
 # FFT's one feed detoured round the FFT banks to 1,749 um of wire for a
@@ -58,7 +58,8 @@ set gate_part_nodes 4
 set gate_parts 2
 set gate_node_fanout 4
 set gate_repeat_um 1700.0
-set gate_part_pull 0.15
+set gate_part_pull 0.25
+set gate_part_fanout 5
 
 # A last-level node may take one leaf over its fanout once wide clusters are
 # halved. In a gate tree such a node gets siblings instead when the star wire
@@ -553,6 +554,29 @@ proc gate_tree {inst name sinks gx gy feed_net} {
           [$part_inst getName] $bx $by]
       }
       $part_inst setLocation [expr {round($bx * $tree_dbu)}] [expr {round($by * $tree_dbu)}]
+    }
+
+    # A part inverter over more than gate_part_fanout nodes gets a twin
+    # beside it on the same feed, which takes the nodes on one side of a
+    # straight cut. The FFT's east part drove six nodes, two of them
+    # siblings of a sparse node, at 0.458 ns (R59). With a twin for two of
+    # them the part's net reached 0.367 ns and the twin's 0.233 ns (R68).
+    set part_insts [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+    foreach part_inst $part_insts {
+      set part_net [[tree_output $part_inst] getNet]
+      set nodes [lmap iterm [$part_net getITerms] {expr {[$iterm isInputSignal] ? [tree_load $iterm] : [continue]}}]
+      if {[llength $nodes] <= $::gate_part_fanout} {
+        continue
+      }
+      lassign [tree_partition $nodes 2 $tree_cut_window] kept moved
+      set box [$part_inst getBBox]
+      set twin [tree_stage [[$part_inst getMaster] getName] [expr {([$box xMax] * 1.5 - [$box xMin] / 2.0) / $tree_dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $tree_dbu}] $feed [regsub {_inv$} [$part_inst getName] {}]_twin]
+      foreach node $moved {
+        tree_move_pin [lindex $node 0] $twin
+      }
+      puts [format "layout: gate tree %s part %s drives %d nodes and gets a twin for %d of them" $name \
+        [$part_inst getName] [llength $nodes] [llength $moved]]
     }
 
     # A feed longer than gate_repeat_um gets a buffer halfway, or its edge at

@@ -55,6 +55,7 @@ puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
 # registers' and the sequencer's feeds to 0.56 ns.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set trunk_nets 0
+set wide_nets {}
 foreach net [$block getNets] {
   set wide [regexp {^(core|gate)_tree_(.*_)?(trunk_[a-z0-9_]+|repeater(_[0-9]+)?|root|l0_[0-9]+)_clock$} [$net getName]]
   if {!$wide && [regexp {^gate_tree_.+_clock$} [$net getName]]} {
@@ -66,9 +67,15 @@ foreach net [$block getNets] {
   }
   if {$wide} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend wide_nets [sta::db_to_sta_net $net]
     incr trunk_nets
   }
 }
+
+# The wide nets keep to met3 and met4. The peak search's feed ran 579 um on
+# met1 along the soft-bus band's north edge and reached 0.514 ns at ss, where
+# the driver gave 0.365 ns (R67).
+set_net_routing -layers met3-met4 $wide_nets
 puts "layout: $trunk_nets clock trunk nets get the wide rule"
 
 # global route

@@ -10,6 +10,10 @@ SIMULATE ?= $(POPPY) sim --threads 4 --build-threads 8
 SIMULATE_TIMED ?= $(SIMULATE) +notimingchecks
 export SIMULATE SIMULATE_TIMED
 
+# per-net routing settings that the route and finish stages call
+ROUTE_HOOKS ?= tools/route_hooks.tcl
+export ROUTE_HOOKS
+
 # synthesis
 LANES ?= 4
 SYNTH_DIR ?= build/synth

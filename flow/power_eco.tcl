@@ -11,6 +11,8 @@
 # setup slack stays above the slack floor. The nets of the changed repeaters
 # are then routed again.
 
+source $::env(ROUTE_HOOKS)
+
 # smaller sizes of each repeater kind, largest first, down to a drive of 4
 set power_eco_sizes {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
@@ -194,7 +196,7 @@ proc route_and_count {drc_report args} {
 # The nets are routed again on met3, as in the route stage, after the
 # global router's incremental session was opened for the edits.
 proc route_again {nets drc_report antenna_report} {
-  set_net_routing -layers met3 [lmap net $nets {sta::db_to_sta_net $net}]
+  keep_nets_on_layers $nets met3
   foreach net $nets {
     set wire [$net getWire]
     if {$wire != "NULL"} {
@@ -223,7 +225,7 @@ proc route_again {nets drc_report antenna_report} {
     }
     puts "layout: [llength $open_nets] nets routed again on met1 to met4"
     global_route -start_incremental
-    set_net_routing -reset [lmap net $open_nets {sta::db_to_sta_net $net}]
+    free_nets_of_layers $open_nets
     foreach net $open_nets {
       set wire [$net getWire]
       if {$wire != "NULL"} {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source $::env(ROUTE_HOOKS)
 
 load_stage 7_cts_repair
 set ::clock_tree_built 1
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
 if {[llength $bus_nets] < 129} {
   fail "found [llength $bus_nets] soft-bus nets, expected at least 129"
 }
-set_net_routing -layers met3 -max_length 3200 [lmap net $bus_nets {sta::db_to_sta_net $net}]
+keep_nets_on_layers $bus_nets met3 3200
 set bus_names [lmap net $bus_nets {$net getName}]
 puts "layout: [llength $bus_nets] soft-bus nets kept to met3"
 
@@ -67,7 +68,7 @@ foreach net [$block getNets] {
   }
   if {$wide} {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend wide_nets [sta::db_to_sta_net $net]
+    lappend wide_nets $net
     incr trunk_nets
   }
 }
@@ -75,7 +76,7 @@ foreach net [$block getNets] {
 # The wide nets keep to met3 and met4. The peak search's feed ran 579 um on
 # met1 along the soft-bus band's north edge and reached 0.514 ns at ss, where
 # the driver gave 0.365 ns (R67).
-set_net_routing -layers met3-met4 $wide_nets
+keep_nets_on_layers $wide_nets met3-met4
 puts "layout: $trunk_nets clock trunk nets get the wide rule"
 
 # global route
@@ -109,8 +110,7 @@ check_antennas -report_file [file join $report_dir 8_route.antenna_global.rpt]
 
 # detailed route
 set drc_report [file join $report_dir 8_route.drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1 \
-  -first_nets $bus_names
+route_nets_first $bus_names -output_drc $drc_report -verbose 1
 set channel [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel

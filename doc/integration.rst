@@ -10,12 +10,12 @@ die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
 2,852.26 × 1,782.56 µm. The delivered LEF gives the outline, with its origin
 at the south-west corner of the die.
 
-Release 3.1 is a new layout from the RTL, with the outline, pins and pin order
-of release 1.0. Figures marked R59 were measured on its database after the
-hold ECO (``final.def``) and on the hand-off views written from it; the
-release run R65 rebuilt that database byte for byte. Figures marked R28 are
-those of release 2.0 and R23 those of release 1.0, and stand where 3.1 has
-no figure of its own. The views are rebuilt as a whole
+Release 3.2 is a new layout from the RTL, with the outline, pins and pin order
+of release 1.0. Figures marked R72 were measured on its database after the
+hold ECO (``final.def``, the layout of R68) and on the hand-off views written
+from it; the release run R74 rebuilt that database byte for byte. Figures
+marked R28 are those of release 2.0 and R23 those of release 1.0, and stand
+where 3.2 has no figure of its own. The views are rebuilt as a whole
 from whatever database ``FINAL_STAGE`` names (see Building the views).
 
 Pins and edges
@@ -335,7 +335,7 @@ with the 5% derates: the mean over the clock's registers, and the early and
 late arrival at the reference register, as the views' timing of the flat
 block gives them.
 
-.. list-table:: Core tree, R59
+.. list-table:: Core tree, R72
    :header-rows: 1
 
    * - mode
@@ -347,69 +347,69 @@ block gives them.
      - reference early / late (ns)
    * - ``func_w``
      - ss_100C_1v60
-     - 2.908
-     - 3.432
-     - 0.524
-     - 3.166
-     - 3.000 / 3.332
+     - 2.885
+     - 3.437
+     - 0.552
+     - 3.115
+     - 2.954 / 3.276
    * - ``func_w``
      - tt_025C_1v80
-     - 1.605
+     - 1.587
      - 1.921
-     - 0.316
-     - 1.748
-     - 1.656 / 1.841
+     - 0.334
+     - 1.717
+     - 1.629 / 1.806
    * - ``func_w``
      - ff_n40C_1v95
-     - 1.069
-     - 1.291
-     - 0.223
-     - 1.168
-     - 1.107 / 1.230
+     - 1.059
+     - 1.292
+     - 0.233
+     - 1.148
+     - 1.089 / 1.208
    * - ``func_n``
      - ss_100C_1v60
-     - 2.922
-     - 3.446
-     - 0.524
-     - 3.180
-     - 3.014 / 3.347
+     - 2.899
+     - 3.450
+     - 0.552
+     - 3.128
+     - 2.967 / 3.290
    * - ``func_n``
      - tt_025C_1v80
-     - 1.614
-     - 1.930
-     - 0.316
-     - 1.757
-     - 1.664 / 1.850
+     - 1.595
+     - 1.929
+     - 0.334
+     - 1.726
+     - 1.637 / 1.815
    * - ``func_n``
      - ff_n40C_1v95
-     - 1.075
+     - 1.066
      - 1.298
-     - 0.223
-     - 1.175
-     - 1.113 / 1.238
+     - 0.233
+     - 1.155
+     - 1.095 / 1.214
    * - ``shift``
      - ss_100C_1v60
-     - 2.474
-     - 2.998
-     - 0.524
-     - 2.751
-     - 2.611 / 2.891
+     - 2.456
+     - 3.008
+     - 0.552
+     - 2.700
+     - 2.563 / 2.837
    * - ``shift``
      - tt_025C_1v80
-     - 1.372
-     - 1.688
-     - 0.316
-     - 1.527
-     - 1.447 / 1.606
+     - 1.358
+     - 1.692
+     - 0.334
+     - 1.496
+     - 1.419 / 1.574
    * - ``shift``
      - ff_n40C_1v95
-     - 0.918
-     - 1.140
-     - 0.223
-     - 1.024
-     - 0.970 / 1.078
+     - 0.911
+     - 1.144
+     - 0.233
+     - 1.005
+     - 0.952 / 1.057
 
-.. list-table:: ``clk_fec`` tree and ring tree, R59, the same in every mode
+.. list-table:: ``clk_fec`` tree and ring tree, R72, the same in every mode
    :header-rows: 1
 
    * - clock
@@ -421,59 +421,58 @@ block gives them.
      - reference early / late (ns)
    * - ``clk_fec``
      - ss_100C_1v60
-     - 2.607
-     - 2.699
-     - 0.091
-     - 2.660
-     - 2.531 / 2.797
+     - 2.554
+     - 2.704
+     - 0.150
+     - 2.634
+     - 2.534 / 2.801
    * - ``clk_fec``
      - tt_025C_1v80
-     - 1.474
-     - 1.534
-     - 0.060
-     - 1.508
-     - 1.435 / 1.586
+     - 1.440
+     - 1.540
+     - 0.099
+     - 1.493
+     - 1.439 / 1.591
    * - ``clk_fec``
      - ff_n40C_1v95
-     - 0.981
-     - 1.033
-     - 0.051
-     - 1.010
-     - 0.954 / 1.055
+     - 0.962
+     - 1.035
+     - 0.073
+     - 1.000
+     - 0.966 / 1.068
    * - ``clk_ring``
      - ss_100C_1v60
      -
      -
      -
-     - 2.806
-     - 2.663 / 2.948
+     - 2.701
+     - 2.559 / 2.833
    * - ``clk_ring``
      - tt_025C_1v80
      -
      -
      -
-     - 1.568
-     - 1.488 / 1.648
+     - 1.514
+     - 1.434 / 1.589
    * - ``clk_ring``
      - ff_n40C_1v95
      -
      -
      -
-     - 1.038
-     - 0.985 / 1.091
+     - 1.007
+     - 0.952 / 1.055
 
 The core tree meets its targets of 3.5 ns insertion and 0.6 ns skew in every
-mode at every corner (at most 3.446 ns and 0.524 ns, ``func_n`` at the slow
-corner), and its duty-cycle distortion from pin to sink is at most 0.193 ns
-against the 94.5 MHz grade's 0.208 ns (``func_w`` and ``func_n``, slow
-corner). The top balances its
+mode at every corner (at most 3.450 ns and 0.552 ns, ``func_n`` at the slow
+corner), and its duty-cycle distortion from pin to sink is at most 0.183 ns
+against the 94.5 MHz grade's 0.208 ns (``func_w``, slow corner). The top balances its
 registers on the core ports to the core arrivals above. In ``shift`` the
 ring registers also run on ``scan_clk``, and ``clk_ring`` reaches no register.
 
-The ``clk_fec`` registers sit at a mean of 2.660 ns at the slow corner
-(2.699 ns at the latest), against the decoder's 3.0 ns. At that corner the
-top should bring ``clk_fec`` to the block's pin 0.34 ns later than to the
-decoder's clock root, or count those 0.34 ns as skew on the soft bus. At the
+The ``clk_fec`` registers sit at a mean of 2.634 ns at the slow corner
+(2.704 ns at the latest), against the decoder's 3.0 ns. At that corner the
+top should bring ``clk_fec`` to the block's pin 0.37 ns later than to the
+decoder's clock root, or count those 0.37 ns as skew on the soft bus. At the
 typical and fast corners it compares the table with the decoder's own
 figures.
 
@@ -522,13 +521,13 @@ clock, and the table lookups add a few picoseconds, so inputs must agree
 within 0.03 ns. An output budget ends at the reference register, and the flat
 block takes the reconvergence credit that register shares with the launching
 one. A top register shares no part of the block's tree, so the model rightly
-reads up to the early-to-late spread at the reference register (0.332 ns in
-``func_w`` at the slow corner in R59) lower, and never more than 0.03 ns higher. The
+reads up to the early-to-late spread at the reference register (0.322 ns in
+``func_w`` at the slow corner in R72) lower, and never more than 0.03 ns higher. The
 longest tree path must lie within 0.015 ns of the measured insertion. The
 shortest may be shorter, and in ``shift`` the longest may be longer, because
 of the extra registers named above.
 
-.. list-table:: Worst port slack, flat block against model, R59 (ns)
+.. list-table:: Worst port slack, flat block against model, R72 (ns)
    :header-rows: 1
 
    * - mode
@@ -540,52 +539,52 @@ of the extra registers named above.
      - largest input difference
    * - ``func_w``
      - ss_100C_1v60
-     - 1.379 / 1.387
-     - 0.404 / 0.412
-     - 2.739 / 2.684
-     - 0.890 / 0.806
-     - +0.029
+     - 1.292 / 1.296
+     - 0.417 / 0.426
+     - 2.458 / 2.418
+     - 0.810 / 0.723
+     - +0.023
    * - ``func_w``
      - ff_n40C_1v95
-     - 4.130 / 4.134
-     - 0.076 / 0.079
-     - 4.176 / 4.155
-     - 0.250 / 0.215
-     - +0.013
+     - 4.085 / 4.086
+     - 0.093 / 0.097
+     - 4.095 / 4.078
+     - 0.208 / 0.170
+     - +0.009
    * - ``func_n``
      - ss_100C_1v60
-     - 4.008 / 4.019
-     - 0.404 / 0.412
-     - 4.223 / 4.161
-     - 0.890 / 0.806
-     - +0.024
+     - 4.045 / 4.057
+     - 0.417 / 0.426
+     - 4.103 / 4.046
+     - 0.810 / 0.723
+     - +0.018
    * - ``func_n``
      - ff_n40C_1v95
-     - 5.236 / 5.240
-     - 0.076 / 0.079
-     - 5.283 / 5.255
-     - 0.250 / 0.215
-     - +0.010
+     - 5.240 / 5.243
+     - 0.093 / 0.097
+     - 5.277 / 5.249
+     - 0.208 / 0.170
+     - +0.008
    * - ``shift``
      - ss_100C_1v60
-     - 4.008 / 4.019
-     - 0.404 / 0.412
-     - 4.223 / 4.161
-     - 0.890 / 0.806
+     - 4.045 / 4.057
+     - 0.417 / 0.426
+     - 4.103 / 4.046
+     - 0.810 / 0.723
      - +0.017
    * - ``shift``
      - ff_n40C_1v95
-     - 5.236 / 5.240
-     - 0.076 / 0.079
-     - 5.283 / 5.255
-     - 0.250 / 0.215
-     - +0.011
+     - 5.240 / 5.243
+     - 0.093 / 0.097
+     - 5.277 / 5.249
+     - 0.208 / 0.170
+     - +0.010
 
-Every model passed. The outputs read 0.08 to 0.12 ns lower at the slow corner
+Every model passed. The outputs read 0.09 to 0.12 ns lower at the slow corner
 and 0.04 to 0.05 ns lower at the fast corner, as derived above, and none reads
-higher. The models' longest tree paths lay within 0.013 ns of the measured
+higher. The models' longest tree paths lay within 0.007 ns of the measured
 insertion in the functional modes. Because the models read input hold up to
-0.029 ns (slow) and 0.013 ns (fast) above the flat block, the top keeps
+0.023 ns (slow) and 0.010 ns (fast) above the flat block, the top keeps
 0.03 ns of hold margin on its paths into the block. The check fails, as it
 must, when the fast corner is timed with the slow model (``make
 model-check-views-case``, input hold -1.354 ns against 0.029 ns in R28).
@@ -601,9 +600,9 @@ west and east edges or by straps of its own laid exactly over them.
 
 The block's power is measured by sign-off from the activity of the workload
 run. In R28 it is 100.75 mW, of which 30.06 mW is logic power, the rest being
-the SRAMs (112.25 mW and 41.56 mW in release 1.2). Release 3.1, with the
-workload at 94.5 MHz, takes 107.69 mW, of which 34.08 mW is logic power
-(R59; 3.0 took 108.13 mW and 34.53 mW). The figures are estimates, because the SRAMs have typical views only
+the SRAMs (112.25 mW and 41.56 mW in release 1.2). Release 3.2, with the
+workload at 94.5 MHz, takes 107.72 mW, of which 34.11 mW is logic power
+(R72; 3.0 took 108.13 mW and 34.53 mW). The figures are estimates, because the SRAMs have typical views only
 and each is taken as 8 mW.
 
 The block keeps its static IR drop within 3% on each rail, counted from its
@@ -611,8 +610,8 @@ own supply pins, with each SRAM taken as 8 mW. Its own worst drop was
 0.0565% (1.02 mV at 1.80 V, on ``VGND``) at 112.2 mW in R23, with the whole
 met5 straps held as ideal supplies. The 2.0 layout keeps the grid of 1.0 and
 draws less power, and R23's figure stands for it until its own drop is
-measured. The 3.1 layout's own drop is 0.0589% (1.06 mV) at 107.7 mW
-(R65, estimate). The drops of the levels add, so the top may use the rest of the 3%
+measured. The 3.2 layout's own drop is 0.0589% (1.06 mV) at 107.7 mW
+(R72, estimate). The drops of the levels add, so the top may use the rest of the 3%
 on each rail up to the block's pins, 2.94% (53 mV at 1.80 V), less the margin
 it keeps for the block's figure to move.
 
@@ -661,10 +660,10 @@ sign-off checks that they equal a fresh build. The other views are build
 products. The views of each release come from its own commit, as Building the
 views describes.
 
-The 3.1 LEF equals that of release 1.0 except for the antenna figures of the
+The 3.2 LEF equals that of release 1.0 except for the antenna figures of the
 port pins, which change with the new routing of the port nets. The pin order
 file equals 1.0's. A top built on the 1.0 views therefore keeps its pins, but
-must run its antenna check again with the 3.1 LEF. ``make pins-check``
+must run its antenna check again with the 3.2 LEF. ``make pins-check``
 compares the LEF and the pin order with the copies of 1.0 kept in
 ``views/1.0/``.
 
@@ -694,7 +693,7 @@ routed database of 1.0 (runs R24 and R25) and keep its pins, outline and clock
 trees. The views committed with a release can also be taken from its tag. At
 the tags of 1.1 and 1.2 the models lie in ``views/1.1/`` and ``views/1.2/``,
 and the LEF and pin order, which equal those of 1.0, in ``views/``. Release
-3.1 is built from this checkout with ``make final`` and ``make views``.
+3.2 is built from this checkout with ``make final`` and ``make views``.
 
 .. list-table::
    :header-rows: 1

@@ -540,8 +540,8 @@ The insertion is 3.438 ns in ``func_n`` and 2.994 ns in ``shift``, the
 earliest sink arrives at 2.967 ns, and the skew is 0.460 ns in every mode. In
 3.0 at 10.582 ns (R42) the core tree reaches 3.387 / 3.402 / 2.944 ns in
 ``func_w`` / ``func_n`` / ``shift`` with 0.427 ns of skew, and its latest
-sink is again a peak-search register. In 3.1 (R59, R65) it reaches 3.432 /
-3.446 / 2.998 ns with 0.524 ns of skew, and its latest sink is an FFT
+sink is again a peak-search register. In 3.2 (R68, R72) it reaches 3.437 /
+3.450 / 3.008 ns with 0.552 ns of skew, and its latest sink is a sequencer
 register.
 Release 1.2 had no gate on these paths and reached 3.330 ns with six
 inverters below the mux. A gate costs its own 0.56 ns and a feed driven from
@@ -628,10 +628,14 @@ part of every two-part gate doubled the load on those gates' outputs and took
 the duty-cycle distortion to 0.30 ns (R34), so only the FFT splits, and its
 two ``clkinv_8`` load the gate as one ``clkinv_16``. A last-level node with
 five leaves gets a sibling when the star wire to its leaves passes 1.5 mm
-(the score table's node had 1.79 mm and 0.58 ns edges in R32). The part
+(the score table's node had 1.79 mm and 0.58 ns edges in R32). A part
+inverter that would drive more than five nodes gets a twin beside it on the
+same feed, which takes the nodes on one side of a straight cut (the FFT's
+east part drove six nodes at 0.458 ns in R59). The part
 inverters stand a quarter of the way toward the gate (with 15% the
-sequencer's feed reached 0.458 ns in R59), and a feed longer than 1.7 mm
-(the peak search and the reconfiguration unit) gets a ``clkbuf_16``
+sequencer's feed reached 0.458 ns in R59, and with 20% the peak search's
+0.495 ns in R69), and a feed longer than 1.7 mm
+(the reconfiguration unit's in 3.2) gets a ``clkbuf_16``
 halfway, on the side of the macro row that faces its parts, so that the
 feed edges stay under 0.45 ns. A part
 inverter never stands in the soft-bus band, whose met3 tracks the soft bus
@@ -671,8 +675,10 @@ each stage, with four repeaters on the 1.4 mm feed, and is balanced to
 2.8 ns with the 5% derate. Its reset synchronizer is placed beside the
 stage 1 registers. The tree nets, the gate outputs and the mux output are
 kept from every later repair. Every trunk, repeater, root, first-level and
-gate feed net, and every net that feeds a gate tree's far or extra nodes, is
-routed with twice the width and spacing on met3 and met4.
+gate feed net, and every net that feeds a gate tree's far nodes, is
+routed with twice the width and spacing on met3 and met4, and on those two
+layers alone: a feed that ran 579 µm on met1 along the soft-bus band reached
+0.514 ns (R67).
 The ring tree is left to the tree builder.
 
 Clock gating
@@ -1439,9 +1445,9 @@ over 0.4 ns gets its first sizes back (up to three rounds), and the stage
 fails if a run is then over 0.42 ns. A run that keeps all its sizes keeps
 the slew that routing gave it, which may lie a little over 0.4 ns. On R42's routed block the sign-off slews of the
 soft-bus pins were at most 9% above the same pins read on these rules, so
-0.42 ns stays under the 0.5 ns limit. In the 3.1 layout (R59), 388 of the
-815 repeaters stay sized down, the worst soft-bus run reads 0.409 ns on
-these rules, and the logic power is 34.081 mW (estimate).
+0.42 ns stays under the 0.5 ns limit. In the 3.2 layout (R68), 397 of the
+815 repeaters stay sized down, the worst soft-bus run reads 0.406 ns on
+these rules, and the logic power is 34.112 mW (estimate).
 
 Power grid
 ----------
@@ -1945,11 +1951,11 @@ over R31's. The finish stage sizes the soft-bus repeaters down where slew
 and slack allow (see Soft-bus band); before that step the same layout took
 35.115 mW (R42). The 1.2 and 2.0 columns are at 78.75 MHz and the 3.0
 column at 94.5 MHz, so the columns show where the power lies, not what the
-period costs. Release 3.1 keeps the goal: its layout takes 34.081 mW
-(R65, estimate), of which the clock takes 7.715 mW, the sequential class
-10.542 mW and the combinational class 15.824 mW. The unit columns above are
-those of 3.0, and the release run's own power breakdown gives 3.1's (the
-peak search 0.022 mW, the soft bus 10.252 mW).
+period costs. Release 3.2 keeps the goal: its layout takes 34.112 mW
+(R72, estimate), of which the clock takes 7.780 mW, the sequential class
+10.564 mW and the combinational class 15.768 mW. The unit columns above are
+those of 3.0, and the sign-off run's own power breakdown gives 3.2's (the
+peak search 0.022 mW, the soft bus 10.187 mW).
 
 Verification
 ============
@@ -2171,7 +2177,8 @@ written are listed as such, and their targets are unchecked until they are.
 Mutants that no test sees
 -------------------------
 
-Four of the thirty mutants drawn in the sign-off of run R65 (release 3.1)
+Four of the thirty mutants drawn in the sign-off of runs R65 and R72
+(releases 3.1 and 3.2)
 survive every run of the testbench (26 caught, 87%), and two of the twenty
 drawn in control logic (18 caught, 90%). None lies in the enable logic of a
 clock gate, where an enable stuck at 1 and a ``~rst_n`` term stuck at 0 were
@@ -2195,13 +2202,13 @@ for 1.2, R28 for 2.0).
      - why no port shows it
    * - the CIC overflow case for log2 R = 2 stuck at 0 (``ratio_select``
        3'd1 in the logic of ``u_cic.overflow``)
-     - R23, R24, R25, R28, R65
+     - R23, R24, R25, R28, R65, R72
      - With cleared state the CIC is a 13-tap filter of non-negative
        weights summing to R^4 = 2^8, and every envelope value is at most
        2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
        0, the overflow flag is 0 and ``cic_data`` is unchanged.
    * - the clock of ``u_cic.u_clock_gate`` inverted at its ``CLK`` pin
-     - R28, R65
+     - R28, R65, R72
      - The CIC integrator group then loads on the falling edge, with the
        same values, and the CIC output leaves one cycle earlier with
        unchanged contents. No check of the testbench measures the absolute
@@ -2209,7 +2216,7 @@ for 1.2, R28 for 2.0).
        timing flags it, because the group's paths become half-cycle paths.
    * - lane 3's ``phase_increment`` loaded on every enabled edge
        (``sweep_start_reg`` stuck at 1 as its load condition)
-     - R23, R24, R25, R28, R65
+     - R23, R24, R25, R28, R65, R72
      - The load value depends only on the sequencer's lane step register,
        which loads on the edge that starts a sweep or clears in a core reset,
        after which no dwell begins before the next sweep start. Every extra
@@ -2217,18 +2224,18 @@ for 1.2, R28 for 2.0).
        after a sweep start.
    * - ``window_last & ~lower_present`` stuck at 0 in the peak search's
        ``scan_last``
-     - R65
+     - R65, R72
      - With ``bin_lo`` below 3 the lower range is empty and the scan never
        ends, so the search gives no result. Every window of the testbench
        starts above bin 2. The search bench's ``low_window`` run fails on it.
    * - ``sweep_start`` inverted as the load condition of the sweep's
        ``dwell_increment`` (control)
-     - R28, R65
+     - R28, R65, R72
      - ``dwell_increment`` is read only after its load, and the value it
        loads is the one a sweep start gives it.
    * - ``carrier_abort_reg`` stuck at 0 as the condition of ``state <= IDLE``
        in the logic of ``rolloff_index`` (control)
-     - R28, R65
+     - R28, R65, R72
      - An abort and a configuration start are never high in the same cycle,
        so the dropped term never decides the next state.
 

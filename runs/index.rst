@@ -4,9 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
-Its rows were written on the 3.1 layout of R59 by a sign-off run of the
-checks that give them, with ``--record`` (R64); the release run R65 rebuilt
-that layout from the RTL. The rows of
+Its rows were written on the 3.2 layout of R68 by the whole sign-off with
+``--record`` (R72); the release run R74 rebuilt that layout from the RTL. The rows of
 the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -555,3 +554,103 @@ SRAM views are estimates.
      - 0
      - 530,272
      - ``r51_r65_release_3_1.rst``
+   * - R66
+     - b131b1d (working clone, tree script)
+     - part inverters at a quarter, a twin for a part over five nodes; worst clock net 0.433 ns; a hold buffer at 0.7426 ns in sign-off
+     - +1.038 (func_w, ss)
+     - 0
+     - +0.075 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r66_r75_release_3_2.rst``
+   * - R67
+     - b131b1d (working clone, tree script)
+     - R66 with the pull at 20%; peak search feed 0.514 ns on 579 µm of met1; not taken
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r66_r75_release_3_2.rst``
+   * - R68
+     - b131b1d (working clone, tree and route scripts)
+     - R66 with the wide clock nets on met3 and met4; worst clock net 0.432 ns; power, electrical, slack and clocks passed; taken
+     - +1.042 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r66_r75_release_3_2.rst``
+   * - R69
+     - b131b1d (working clone, tree and route scripts)
+     - R67 with the layer range; peak search feed 0.495 ns; not taken
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r66_r75_release_3_2.rst``
+   * - R70
+     - b131b1d (working clone, ECO script)
+     - R66 with the ECO nets held to twice their half perimeter; the hold buffer at 0.7408 ns; not kept
+     - +1.038 (func_w, ss)
+     - 0
+     - +0.077 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r66_r75_release_3_2.rst``
+   * - R71
+     - b131b1d (working clone, ECO script)
+     - R68 with the bound of R70; power, electrical, slack and clocks passed; not kept
+     - +1.043 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r66_r75_release_3_2.rst``
+   * - R72
+     - d5743d9 (working clone, R68's layout)
+     - whole sign-off with ``--record``; every check but rebuilt (the 3.1 views) passed, every own check passed
+     - +1.042 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - 0
+     - 530,758
+     - ``r66_r75_release_3_2.rst``
+   * - R73
+     - f9c8692 (fresh clone away from the lock, ``make signoff SIGNOFF_FLAGS=--release``)
+     - release run away from the lock: ``SIGNOFF PASS``, 30 passed, lock not applicable; every own check passed
+     - +1.042 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - 0
+     - 530,758
+     - ``r66_r75_release_3_2.rst``
+   * - R74
+     - c6667a9 (fresh clone, ``make signoff SIGNOFF_FLAGS=--release``)
+     - release run of 3.2: ``SIGNOFF PASS``, 31 passed; every own check passed
+     - +1.042 (func_w, ss)
+     - 0
+     - +0.067 (ff)
+     - 0 (detailed route)
+     - 0
+     - 530,758
+     - ``r66_r75_release_3_2.rst``
+   * - R75
+     - d4e3941 (``make release RELEASE=3.0`` in the working clone)
+     - release 3.0 rebuilt from its commit: ``SIGNOFF PASS`` with the lock not applicable, every own check passed, 4,760 s
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - 0
+     - not read
+     - ``r66_r75_release_3_2.rst``

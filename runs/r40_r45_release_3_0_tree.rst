@@ -57,15 +57,16 @@ R40: routing order
 
 Two changes of the route script, each judged on the routed database:
 
-- the wide clock nets after the soft bus in ``detailed_route -first_nets``:
+- the wide clock nets after the soft bus among the nets that detailed routing
+  takes first (``route_nets_first``):
   the routed database (``8_route.odb``) came out byte for byte equal to
   R38's;
-- ``set_net_routing -max_length`` at 1.3 times the half perimeter of each of
+- the router's per-net length limit at 1.3 times the half perimeter of each of
   the FFT's two feeds (1,606 and 1,215 µm): the second feed was routed as in
   R38 (1,402 µm, 28 met3-to-met4 vias).
 
-``set_net_routing -layers met3-met4`` on the 45 wide nets and
-``-max_length`` left the global guides unchanged as well. Neither change was
+The router's per-net layer range of met3 to met4 on the 45 wide nets and the
+length limit left the global guides unchanged as well. Neither change was
 kept.
 
 R41: a wider middle channel

@@ -15,15 +15,15 @@ sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 
 ![routed block](doc/images/routed.png)
 
-The routed block of release 3.1 (run R59, the layout of the release run
-R65): two SRAM rows facing the corridor, the soft-bus band on met3 through
+The routed block of release 3.2 (run R68, the layout of the release run
+R74): two SRAM rows facing the corridor, the soft-bus band on met3 through
 the middle of the corridor, the clock pins and the clock gates at the middle
 of the north edge, and the gate feeds to the south half in the gaps of the
 north macro row.
 
 ## Status
 
-Release 3.1 is release 3.0 with two function faults repaired, in a new
+Release 3.2 is release 3.0 with two function faults repaired, in a new
 layout from the RTL. A hypothesis no longer passes on the skirt of a line
 that lies below its window: the peak search also reads the bins from
 floor(`bin_lo` / 2) + 1 to `bin_lo` - 1 and fails when one of them holds
@@ -35,6 +35,9 @@ memories, `LANES` 4, host registers and cycle counts are those of 3.0, and
 the block serves both grades (78.75 MHz and `clk_w` at 10.582 ns for
 94.5 MHz). A search result now comes after the lower range's bins too
 (344 cycles after `avg_done` for the reset windows, against 252).
+Release 3.1 has the same RTL, and its layout left the project's clock-net
+check open at 0.458 ns against 0.45 ns. 3.2 changes only the clock-tree and
+routing scripts, and its layout passes that check at 0.432 ns.
 
 The search bench (`scripts/run_search.sh`, in CI) drives RRC-shaped noisy
 QPSK at roll-offs 0.2, 0.35 and 0.5 from the reset windows: 7 MBd at
@@ -43,70 +46,72 @@ step 0x5A05A05A, lines 2.2%, 10% and 18% below `bin_lo` of `HYP0` are found
 in `HYP1`, and 0.1 MBd on `clk_n` misses `HYP6` and is found in `HYP7` at
 bin 328 with log2 D 7 and step 0x63E7063E. Tone runs with log2 R fields 0, 9
 and 15 check word 0x00, `RESULT_CFG` and `RESULT_RATE`. On the 3.0 RTL 11 of
-its runs fail (run record R51 to R65), and on 3.1 all 13 pass. Its three
+its runs fail (run record R51 to R65), and on 3.1 and 3.2 all 13 pass. Its three
 failing cases plant the 3.0 rule, the unclamped field and a mutant of the
 new scan end.
 
-**3.1 is signed off by the sign-off command, with one own check open.** The
-release run (R65) started from a fresh clone with an empty build, which
-built the layout at the tree of commit f7ba9ff (the flow of R62). The clone was brought to
-commit 57adca2, where `make final` redid the stages from the clock tree on
-by their content checks and rebuilt R59's layout byte for byte, and `make
-views` wrote the views. It was then brought to commit 780f1df, whose later
-commits add only the committed views, the tools notes, the specification,
-the `make release` entry for 3.0, the record of R64 and the row of
-[signoff/pending](signoff/pending), none of them an input of a build stage,
-and `make signoff SIGNOFF_FLAGS=--release` found the build up to date and
-ran the sign-off. It ended in
+**3.2 is signed off by the sign-off command, and every own check passes.**
+The release run (R74) started from a fresh clone of commit c6667a9 with an
+empty build. `make signoff SIGNOFF_FLAGS=--release` built the layout, which
+came out as R68's `final.def` byte for byte, wrote the views and ran the
+sign-off. The later commits change only the documents. It ended in
 
     SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults
 
-with the goals (logic power 34.081 mW against 34.95 mW, estimate; frame
+with the goals (logic power 34.112 mW against 34.95 mW, estimate; frame
 cycles 8,192; retune cycles 8), electrical, slack in every mode and corner,
 clocks, crossings, DRC, LVS, coverage, mutants, IR, the views against a
-fresh build and the record (18 of 18 figures within 2% of R64's) all
-passing. Its own checks on the same build passed the four-state check, scan
-shift through 8 chains (5,738 flops), the 200-switch test at both grades,
-the tree measurement, 228 gating checks, the model check of the 9 views,
-the pin order, abstract and LEF against 1.0, the gates' idle windows (104)
-and hold rule (4,851 registers) on the workload and on all 12 bench runs,
-the soft-bus registers and the power breakdown by unit, and each failing
-case failed. The clock-net check (`tree-nets`) failed: it reads 0.458 ns on
-the sequencer gate's feed with the kit's maximum RC rules, against the
-specification's 0.45 ns, while sign-off reads no pin of the block over
-0.358 ns against the 0.5 ns limit. It stands in signoff/pending and under
-Open.
+fresh build and the record (18 of 18 figures within 2% of R72's) all
+passing. Its own checks on the same build passed: the four-state check,
+scan shift through 8 chains (5,738 flops), the 200-switch test at both
+grades, the tree measurement, the clock-net check (0.432 ns at most against
+0.45 ns), 228 gating checks, the model check of the 9 views, the pin order,
+abstract and LEF against 1.0, the gates' idle windows (104) and hold rule
+(4,851 registers) on the workload and on all 12 bench runs, the soft-bus
+registers and the power breakdown by unit, and each failing case failed.
+signoff/pending is empty.
 
-The table gives each figure of 3.1 with the run it comes from, and the 3.0
-figure. R59 is the 3.1 layout, R64 its recorded figures and R65 its release
-run; R49 and R50 are those of 3.0.
+The table gives each figure of 3.2 with the run it comes from, and the 3.1
+figure. R68 is the 3.2 layout, R72 its recorded figures and R74 its release
+run; R59, R64 and R65 are those of 3.1.
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates: every timing path through an SRAM, the power and the IR drop.
 
-| target | specification | measured (3.1) | release 3.0 | run |
+| target | specification | measured (3.2) | release 3.1 | run |
 |---|---|---|---|---|
-| function | no hypothesis passes on a line below its window; log2 R clamped for log2 D and `RESULT_RATE` | search bench 13 of 13 runs pass (11 of 12 fail on 3.0), its 3 failing cases fail; locked bench 12 of 12 | `HYP0` passed 7 MBd at bin 186 | CI, R65 |
-| clock | `clk_w` 10.582 ns at ss in every mode | setup +0.744 ns (func_w, ss), +3.259 / +4.009 ns (func_n / shift), every mode and corner met | +1.059 ns | R64, R65, R49 |
-| hold | at least 0.05 ns at ff in every mode | +0.085 / +0.085 / +0.067 ns (func_w / func_n / shift, ff) | +0.079 / +0.079 / +0.077 ns | R64, R65, R49 |
-| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.081 mW, `power_mw` 107.688 mW (estimate) | 34.526 mW | R64, R65, R49 |
+| function | no hypothesis passes on a line below its window; log2 R clamped for log2 D and `RESULT_RATE` | search bench 13 of 13 runs pass (11 of 12 fail on 3.0), its 3 failing cases fail; locked bench 12 of 12 | the same RTL | CI, R74 |
+| clock | `clk_w` 10.582 ns at ss in every mode | setup +1.042 ns (func_w, ss), +4.047 / +4.047 ns (func_n / shift), every mode and corner met | +0.744 ns | R72, R74 |
+| hold | at least 0.05 ns at ff in every mode | +0.091 / +0.091 / +0.067 ns (func_w / func_n / shift, ff) | +0.085 / +0.085 / +0.067 ns | R72, R74 |
+| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.112 mW, `power_mw` 107.719 mW (estimate) | 34.081 mW | R72, R74 |
 | frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 (bench at 12.698 ns; grade bench at 10.582 ns) | 8,192 | bench `test=workload`, `scripts/run_grade.sh` |
 | retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload` |
-| size | about 38,000 instances | 41,771 synthesized cells at 4 lanes (sign-off's count) | 41,618 | R65, R49 |
-| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um as 1.0, starting utilization 46.45% | 46.44% | R59, CI |
-| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R65 `pins-check` |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.432 / 3.446 / 2.998 ns, skew 0.524 ns at ss | 3.388 / 3.403 / 2.944 ns, 0.428 ns | R65 tree script |
-| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.193 / 0.193 / 0.177 ns at ss | 0.174 / 0.175 / 0.158 ns | R65 tree script |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.699 ns, skew 0.091 ns | 2.627 ns, 0.104 ns | R65 tree script |
-| clock nets | every transition at ss 10% below the 0.5 ns limit | **open**: 0.458 ns on the sequencer gate's feed (own check, maximum RC rules); no pin over 0.358 ns in sign-off | 0.437 ns | R65 `tree-nets`, R65 |
-| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.171 ns at a sink, 6.295 ns at the mux at 78.75 MHz; 5.113 ns and 5.237 ns at 94.5 MHz (slow corner) | 6.178 ns, 5.120 ns | R65 switch script |
-| SRAM reads | half a cycle at 10.582 ns | met in sign-off (estimate) | met | R65 |
-| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.180 ns (mux leg hold, ff), datapath gates 0.759 ns (setup, ss), lane gates 1.154 ns (hold, ff) and 1.985 ns (setup, ss); 104 idle windows met; hold rule on 4,851 registers in the workload and in each of the 12 bench runs | 228 checks, mux legs 0.186 ns | R65 gating script, `gate-activity`, `gate-hold-runs` |
-| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,738 flops; none unknown | 5,733 flops | R65 scan and four-state scripts |
-| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 87% (26 of 30) and 90% in control (18 of 20), IR drop 0.0589% (1.06 mV, estimate) | clean, 99.3% / 99.4%, 90% / 85%, 0.0589% | R65 |
+| size | about 38,000 instances | 41,771 synthesized cells at 4 lanes (sign-off's count) | 41,771 | R74 |
+| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um as 1.0, starting utilization 46.45% | 46.45% | R68, CI |
+| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R74 `pins-check` |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.437 / 3.450 / 3.008 ns, skew 0.552 ns at ss | 3.432 / 3.446 / 2.998 ns, 0.524 ns | R74 tree script |
+| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.183 / 0.182 / 0.171 ns at ss | 0.193 / 0.193 / 0.177 ns | R74 tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.704 ns, skew 0.150 ns | 2.699 ns, 0.091 ns | R74 tree script |
+| clock nets | every transition at ss 10% below the 0.5 ns limit | 0.432 ns on a region node of six leaves (own check, maximum RC rules), feeds at most 0.420 ns; no pin over 0.439 ns in sign-off (an SRAM address pin) | 0.458 ns, open | R74 `tree-nets`, R74 |
+| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.177 ns at a sink, 6.299 ns at the mux at 78.75 MHz; 5.119 ns and 5.241 ns at 94.5 MHz (slow corner) | 6.171 ns, 5.113 ns | R74 switch script |
+| SRAM reads | half a cycle at 10.582 ns | met in sign-off (estimate) | met | R74 |
+| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.180 ns (mux leg hold, ff), datapath gates 1.021 ns (hold, ff) and 1.335 ns (setup, ss), lane gates 1.157 ns (hold, ff) and 2.039 ns (setup, ss); 104 idle windows met; hold rule on 4,851 registers in the workload and in each of the 12 bench runs | 228 checks, mux legs 0.180 ns | R74 gating script, `gate-activity`, `gate-hold-runs` |
+| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,738 flops; none unknown | 5,738 flops | R74 scan and four-state scripts |
+| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 87% (26 of 30) and 90% in control (18 of 20), IR drop 0.0589% (1.06 mV, estimate) | the same | R74 |
 
-The runs and their records are in [runs/index.rst](runs/index.rst), and the
-release record of 3.1 in
-[runs/r51_r65_release_3_1.rst](runs/r51_r65_release_3_1.rst).
+The runs and their records are in [runs/index.rst](runs/index.rst), the
+release record of 3.2 in
+[runs/r66_r75_release_3_2.rst](runs/r66_r75_release_3_2.rst), and that of
+3.1 in [runs/r51_r65_release_3_1.rst](runs/r51_r65_release_3_1.rst).
+
+### Changed in 3.2
+
+- A gate tree's part inverter that would drive more than five nodes gets a
+  twin beside it on the same feed, which takes the nodes on one side of a
+  straight cut (the FFT's east part in this layout).
+- The part inverters stand a quarter of the way from their parts toward
+  the gate (15% in 3.1), which shortens the two-part feeds.
+- The wide clock nets are routed on met3 and met4 alone.
+- RTL, constraints, outline and every other stage are those of 3.1.
 
 ### Changed in 3.1
 
@@ -168,17 +173,20 @@ release record of 3.1 in
 
 ### Open
 
-[signoff/pending](signoff/pending) holds one row of the project's own:
+[signoff/pending](signoff/pending) is empty. These weaknesses are open and
+listed:
 
-- The clock-net check (`tree-nets`) reads 0.458 ns on the sequencer gate's
-  feed against the specification's bound of 0.45 ns, 10% under the 0.5 ns
-  limit, which sign-off's electrical check holds and which the feed meets
-  (R59). Eight wide clock feeds cross the north macro row through the 60 µm
-  channel between `u_fft0` and `u_env1`, and each of four further attempts
-  (R60 to R63) mended the sequencer's feed but took another clock net or a
-  hold buffer over its bound.
-
-Open and listed in 3.1:
+- The ECO stage can route a hold buffer's net round the packed soft-bus
+  stage 1 region, and no stage of the flow reads slews at ss after it, so
+  such a net shows first in sign-off. In R66 a net of 26 µm between two
+  cells of one row took 273 µm of wire and reached 0.743 ns against the
+  0.5 ns limit; holding the ECO's nets to twice their half perimeter
+  changed nothing (R70). The layout taken (R68) has no such net.
+- The clock-net margin rests on few layouts: the worst clock net of 3.2 is
+  a region node that drives six leaves at 0.432 ns, 18 ps under the bound,
+  and with the part inverters at 20% in place of a quarter the peak
+  search's feed, which gets no repeater under 1.7 mm from its gate, read
+  0.495 ns (R69).
 
 - At roll-off 0.2 the continuous spectrum of the envelope near `bin_lo` can
   exceed a line in the upper part of a window, which neither the
@@ -196,14 +204,14 @@ Open and listed in 3.1:
 - Sign-off's mutant check runs the locked testbench alone, which never
   uses a window from below bin 3, so the mutant that never ends such a scan
   survives there (26 of 30 caught); the search bench fails on it.
-- The logic power meets its goal by 0.87 mW (34.081 against 34.95 mW, R59),
+- The logic power meets its goal by 0.84 mW (34.112 against 34.95 mW, R72),
   an estimate on the SRAMs' typical views. The soft-bus repeater sizing's
   0.42 ns bound rests on the gap between the flow's extraction and the
   sign-off parasitics measured on R42 alone (at most 9%).
 - The repairs before detailed routing still size every cell of the block
   together, so the clock routes depend on the data cells around the
   corridor (R47), and a small change of the netlist moves the worst clock
-  net (R54 to R63).
+  net (R54 to R69).
 - The locked bench at 10.582 ns reads 8,189 frame cycles in the power run
   (its polling aim is set for 78.75 MHz); the grade bench reads 8,192.
 - The sign-off pulse-width items read the cells' own minimum widths; the
@@ -218,8 +226,8 @@ These weaknesses of 2.0 still stand:
 - The hold check compares D and Q in four states, so an unknown D against an
   unknown Q counts as equal; a register without reset is checked only once
   it has loaded.
-- The insertion of the core tree leaves 0.054 ns to the 3.5 ns target
-  (`func_n`, ss, R59).
+- The insertion of the core tree leaves 0.050 ns to the 3.5 ns target
+  (`func_n`, ss, R72).
 - The clock of the CIC's integrator gate inverted moves the CIC's output
   one cycle earlier with the same values, which no bench check measures;
   the specification gives the reason for each surviving mutant.
@@ -233,10 +241,10 @@ These weaknesses of 2.0 still stand:
 
 ## Releases
 
-Release 3.1 is the commit tagged `v3.1`. Its release run (R65, at commit
-780f1df; the later commits change only the README, the run record and
-index, the integration notes, the specification's figures and the picture)
-is given under Status. Release 3.0 is the commit tagged `v3.0`. Its release run (R50, commit
+Release 3.2 is the commit tagged `v3.2`. Its release run (R74) is given
+under Status. Release 3.1 is the commit tagged `v3.1`. Its release run
+(R65, at commit 780f1df) ended in SIGNOFF PASS with the project's
+clock-net check open at 0.458 ns (run record R51 to R65). Release 3.0 is the commit tagged `v3.0`. Its release run (R50, commit
 d4e3941; the later commits change only the record, the README, the
 specification's and review's figures, the integration notes, the tools notes and the
 picture) is given under Status and is a pass. The earlier 3.0 release runs
@@ -259,12 +267,13 @@ release's own make target there (`signoff` for 3.0 and 2.0, `eco2-signoff` for 1
 verdict and the status of the release's own checks in
 `build/release/1.2/result.txt`. The release's sources, flow and sign-off
 configuration are those of its commit. No lock lies beside that folder, so
-the sign-off command reports its lock check as not applicable there. The entry for 3.0 (commit d4e3941) has not been run yet.
+the sign-off command reports its lock check as not applicable there.
 
 | release | tag | commit | sign-off verdict |
 |---|---|---|---|
+| 3.2 | `v3.2` | c6667a9 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R74) |
 | 3.1 | `v3.1` | 780f1df | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R65), with the own clock-net check open |
-| 3.0 | `v3.0` | d4e3941 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R50); at ae6126d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults` (R45); at fb6275d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
+| 3.0 | `v3.0` | d4e3941 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R50); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=3.0`, every own check passing (R75); at ae6126d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults` (R45); at fb6275d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
 | 2.0 | `v2.0` | 27df46d | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R28); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=2.0` (R29) |
 | 1.2 | `v1.2` | 9b5272e | `SIGNOFF PASS clinker_acq_eco2: 32 passed; not applicable: levels, faults` (R25); `SIGNOFF PASS clinker_acq_eco2: 31 passed; not applicable: lock, levels, faults` from `make release RELEASE=1.2` (R26) |
 | 1.1 | `v1.1` | ecf5068 | `SIGNOFF PASS clinker_acq_eco1: 32 passed; not applicable: levels, faults` (R24) |

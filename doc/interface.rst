@@ -633,8 +633,9 @@ counts as finished only after the synchronized acknowledge has been low for
      - see the reset table: busy clears at once, and new commands are
        refused until the mailbox has settled
 
-A ``SPEC_DATA`` read waits at most one peak search. A full 512-bin search in
-mode N takes 12.8 µs, well inside the time-out. A ``SCORE_DATA`` read waits
+A ``SPEC_DATA`` read waits at most one peak search. The longest search (a
+512-bin window) makes 544 reads, 13.6 µs in mode N, well inside the
+time-out. A ``SCORE_DATA`` read waits
 only for the pending score writes, at most one cycle for each lane.
 
 Core registers
@@ -683,7 +684,7 @@ locked or not. Between these points they keep their values.
      - ``PTM_THRESH``
      - RW
      - 48
-     - [7:0] peak-to-mean threshold in sixteenths
+     - [7:0] peak-to-mean threshold in sixteenths, against the mean of the 16 bins around the peak
    * - 0x04
      - ``HYP_RANGE``
      - RW

@@ -73,7 +73,7 @@ Every unit is in the core clock domain unless the table says otherwise.
      - bin power, accumulated into the active average bank
    * - peak search
      - ``u_peak_search``
-     - largest bin in the hypothesis window, peak-to-mean test
+     - the bin of the hypothesis window that stands out most from its neighbours, peak-to-mean test
    * - reconfiguration
      - ``u_reconfig``
      - rate to decimation ratio, resampler step (sequential divider) and RRC
@@ -1563,43 +1563,74 @@ Peak search
 -----------
 
 The peak search runs on the held bank after each completed average. It
-reads one bin a cycle, first the window k = ``bin_lo`` to ``bin_hi`` and then
-the lower range k = ``floor(bin_lo / 2) + 1`` to ``bin_lo - 1``, which is
-empty when ``bin_lo`` is below 3. Over the window, ``peak`` is the largest
-``avg[k]``, the lowest k winning a tie, ``peak_bin`` is that k and ``sum`` is
-the sum of ``avg[k]`` (41 bits). ``lower_max`` is the largest ``avg[k]`` of
-the lower range (0 for an empty range). With ``width = bin_hi - bin_lo + 1``,
-the test passes when all three of these hold:
+takes as the line the bin of the window that stands out most from the bins
+four away on either side, and tests it against the mean of the bins around
+it. With bin indices taken modulo 512 throughout, bin k stands out when
+
+.. code-block:: text
+
+   avg[k] > 6 * max(avg[k - 4], avg[k + 4])
+
+and its excess is ``avg[k] - 6 * max(avg[k - 4], avg[k + 4])``. Over the
+window k = ``bin_lo`` to ``bin_hi``, ``peak_bin`` is the bin that stands out
+with the largest excess and ``peak`` is ``avg[peak_bin]``. A tie goes to the
+bin judged first in the order ``bin_lo``, ``bin_lo + 4``, ... then
+``bin_lo + 1``, ``bin_lo + 5``, ... then ``bin_lo + 2``, ... and
+``bin_lo + 3``, .... When no bin of the window stands out, ``peak`` is 0 and
+``peak_bin`` is ``bin_lo``. ``sum`` is the sum of ``avg[k]`` over the window
+(41 bits) and ``reference`` the sum of the 16 bins ``peak_bin +- d`` for d = 2
+to 9. The lower range is k = ``floor(bin_lo / 2) + 1`` to ``bin_lo - 1``,
+which is empty when ``bin_lo`` is below 3. The test passes when all three of
+these hold:
 
 .. code-block:: text
 
    peak != 0
-   16 * peak * width >= PTM_THRESH * sum
-   lower_max <= 4 * peak
+   256 * peak >= PTM_THRESH * reference
+   no bin k of the lower range stands out with avg[k] > 4 * peak
 
-With n bins read, the search gives its result (``ps_done``) n + 16 cycles
-after ``avg_done`` (344 cycles for the reset windows). An empty window
-(``bin_lo`` above ``bin_hi``) reads no bin and gives ``ps_done`` 16 cycles
-after ``avg_done``, with the test failed, ``peak``, ``sum`` and ``lower_max``
-0 and ``peak_bin`` equal to ``bin_lo``.
+The second condition is the peak-to-mean test, against the mean of the 16
+reference bins.
 
-The last condition keeps a hypothesis from passing on a line that lies below
-its window. The squared envelope has a continuous spectrum from 0 up to
-(1 + roll-off) times the symbol rate, so the part above a line just below
-``bin_lo`` enters the window, and its largest bin there passes the
-peak-to-mean test (7 MBd in ``HYP0``: bins 185 to 188, peak-to-mean 14 to
-100 against 3). That bin holds at most 1/9.5 of the line when the line lies
-1% below ``bin_lo``, 1/23 at 1.6% (7 MBd) and 1/29 at 3% or more. A line
-inside the window holds at least 2/3 of the largest bin of its lower range
-(roll-off 0.2), so the factor of 4 leaves a margin on both sides. A line
-below ``floor(bin_lo / 2)`` puts no spectrum into the window for roll-offs up
-to 1. The figures come from a floating-point model of the envelope, CIC,
-transform and average over four seeds and roll-offs of 0.2, 0.35 and 0.5
-(``scripts/skirt_margin.py``, run R51).
+The search reads one bin a cycle in nine passes. Passes 0 to 3 judge the
+window bins of one residue modulo 4 each, in the order above, and read from
+four bins before their first bin to four bins after their last. Passes 4 to 7
+do the same for the lower range, and pass 8 reads the 16 reference bins. A
+window of W bins and a lower range of L bins take n = W + L + 32 reads, and
+the search gives its result (``ps_done``) n + 42 cycles after ``avg_done``
+(402 cycles for the reset windows). An empty window (``bin_lo`` above
+``bin_hi``) reads no bin and gives ``ps_done`` 42 cycles after ``avg_done``,
+with the test failed, ``peak`` and ``sum`` 0 and ``peak_bin`` equal to
+``bin_lo``.
+
+The squared envelope has a continuous spectrum from 0 up to
+(1 + roll-off) times the symbol rate, and it falls with frequency. At
+roll-off 0.2 and with the CIC droop of a line high in the window (-9.5 dB at
+bin 410 of ``HYP3``), the continuum near ``bin_lo`` holds bins larger than
+the line, so the window's largest bin is not the line. A line holds its power
+in one bin or two, while neighbouring bins of the continuum differ by a
+small factor, so the line is found as the bin that stands out from the bins
+four away. Four bins away, a line half-way between two bins leaks 1/49 of its
+power, and the factor of 6 leaves room for the continuum under the line. The
+last condition keeps a hypothesis from passing on a line that lies below its
+window, whose continuum above it enters the window. Such a line stands out
+in the lower range, at many times the largest bin that stands out in the
+window, while the lower range of a line inside the window holds no bin that
+stands out above the line.
+
+The floating-point model of the envelope, CIC, transform and average
+(``scripts/skirt_margin.py``, run R76) applies the rule to 37 rates from
+0.1 to 15 MBd at roll-offs 0.2, 0.25, 0.35 and 0.5, eight seeds each (1,184
+cases), and every outcome is right. A line inside the window stands out by
+at least 1.43 times the factor of 6, its excess is at least 21 times that of
+any other bin of the window, it passes the peak-to-mean test by a factor of
+at least 4.0, and the largest lower bin that stands out holds at most 0.15
+of it. For a line below the window, the largest lower bin that stands out is
+at least 71 times 4 * ``peak``.
 
 A ``SPEC_DATA`` readback reads the held bank at ``SPEC_INDEX``. It waits
 until the search has made its reads, and with no search running its data
-returns 5 cycles after the request. One readback is outstanding at a time.
+returns 4 cycles after the request. One readback is outstanding at a time.
 
 Hypothesis start
 ----------------

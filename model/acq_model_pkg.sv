@@ -236,14 +236,26 @@ package acq_model_pkg;
     return (total > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : word_t'(total);
   endfunction
 
-  // an empty window (bin_lo above bin_hi) fails with bin = bin_lo and zero peak
-  // and sum. the lower range is empty for bin_lo below 3
+  // a bin stands out when it exceeds 6 times the larger bin four away on either
+  // side, bin indices modulo 512. the peak is the bin that stands out by the
+  // most, the first in the order bin_lo, bin_lo + 4, ... then bin_lo + 1,
+  // bin_lo + 5, ... and so on winning a tie. the mean is that of the 16 bins two
+  // to nine away from the peak bin. an empty window fails with bin = bin_lo and
+  // zero peak and sum
+  function automatic longint model_excess(input int unsigned avg[512], input int k);
+    longint unsigned left = avg[(k - 4) & 511];
+    longint unsigned right = avg[(k + 4) & 511];
+    longint unsigned neighbour = (left > right) ? left : right;
+    return longint'(avg[k & 511]) - 6 * longint'(neighbour);
+  endfunction
+
   function automatic void model_peak(input int unsigned avg[512], input int bin_lo, input int bin_hi, input int thresh,
                                      output bit pass, output int bin, output int unsigned peak, output longint unsigned sum);
     int lo = bin_lo & 511;
     int hi = bin_hi & 511;
-    int unsigned lower_max = 0;
-    int window;
+    longint best = 0;
+    longint unsigned reference = 0;
+    bit lower_above = 0;
     int level;
 
     pass = 1'b0;
@@ -253,22 +265,26 @@ package acq_model_pkg;
     if (lo > hi)
       return;
 
-    for (int k = lo / 2 + 1; k < lo; k++)
-      if (avg[k] > lower_max)
-        lower_max = avg[k];
-
-    for (int k = lo; k <= hi; k++) begin
-      if (avg[k] > peak) begin
-        peak = avg[k];
-        bin = k;
+    for (int first = lo; first <= lo + 3; first++)
+      for (int k = first; k <= hi; k += 4) begin
+        if (model_excess(avg, k) > best) begin
+          best = model_excess(avg, k);
+          bin = k;
+        end
+        sum += longint'(avg[k]);
       end
-      sum += longint'(avg[k]);
-    end
+    if (best > 0)
+      peak = avg[bin];
 
-    window = hi - lo + 1;
+    for (int distance = 2; distance <= 9; distance++)
+      reference += longint'(avg[(bin - distance) & 511]) + longint'(avg[(bin + distance) & 511]);
+
+    for (int k = lo / 2 + 1; k < lo; k++)
+      if (model_excess(avg, k) > 0 && longint'(avg[k]) > 4 * longint'(peak))
+        lower_above = 1'b1;
+
     level = thresh & 32'hFF;
-    pass = (peak != 0) && (64'd16 * peak * longint'(window) >= longint'(level) * sum)
-           && (longint'(lower_max) <= 64'd4 * peak);
+    pass = (peak != 0) && (64'd256 * peak >= longint'(level) * reference) && !lower_above;
   endfunction
 
   // rrc taps

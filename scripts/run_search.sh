@@ -25,20 +25,55 @@ build() {
         model/acq_model_pkg.sv $rtl $cells $srams $bench > "$2/build.log" 2>&1
 }
 
-# One run per line: name, then its plusargs. The mode N runs take longest and
+# One run per line: name, then its plusargs. The 0.1 MBd runs take longest and
 # go first. The lines of the below runs lie at bins 181.0 (2.2%), 166.4 (10.0%)
 # and 151.6 (18.0%) of HYP0, below its bin_lo of 185. At 20% the window of
 # HYP0 averages to 1 or 2 in its largest bin, and whether it passes the
 # peak-to-mean test depends on the symbols, so the far run lies at 18%.
 # low_window reads a window from bin 2, whose lower range is empty, so the
-# scan must end at bin_hi.
+# scan must end at bin_hi. lower_tone puts a tone's line below the window and
+# its weak second harmonic inside, so that the lower-range test alone fails
+# the window. At roll-offs 0.2 and 0.25 the continuous spectrum
+# near bin_lo can hold more than a line that lies high in the window. Most of
+# those runs use a seed on which it does.
 runs=(
     "found_n_r20 +test=found_n +rolloff=0 +lower_test=0"
     "found_n_r35 +test=found_n +rolloff=2"
     "found_n_r50 +test=found_n +rolloff=3"
+    # 0.1 MBd at 0.2 and 0.25 from HYP6
+    "found_n_r20_s3 +test=found_n +rolloff=0 +seed=3 +lower_test=0"
+    "found_n_r20_s6 +test=found_n +rolloff=0 +seed=6 +lower_test=0"
+    "found_n_r20_s7 +test=found_n +rolloff=0 +seed=7 +lower_test=0"
+    "found_n_r25_s2 +test=found_n +rolloff=1 +seed=2 +lower_test=0"
+    "found_n_r25_s3 +test=found_n +rolloff=1 +seed=3 +lower_test=0"
     "found_w_r20 +test=found_w +rolloff=0"
     "found_w_r35 +test=found_w +rolloff=2"
     "found_w_r50 +test=found_w +rolloff=3"
+    # 7 MBd at 0.2 and 0.25
+    "found_w_r20_s12 +test=found_w +rolloff=0 +seed=12"
+    "found_w_r20_s16 +test=found_w +rolloff=0 +seed=16"
+    "found_w_r25_s2 +test=found_w +rolloff=1 +seed=2"
+    "found_w_r25_s3 +test=found_w +rolloff=1 +seed=3"
+    # 2 MBd on clk_n, line at bin 409.6 of HYP3
+    "found_hyp3_r20_s2 +test=found_hyp3 +rolloff=0 +seed=2"
+    "found_hyp3_r20_s5 +test=found_hyp3 +rolloff=0 +seed=5"
+    "found_hyp3_r20_s9 +test=found_hyp3 +rolloff=0 +seed=9"
+    "found_hyp3_r25_s2 +test=found_hyp3 +rolloff=1 +seed=2"
+    "found_hyp3_r25_s5 +test=found_hyp3 +rolloff=1 +seed=5"
+    "found_hyp3_r25_s7 +test=found_hyp3 +rolloff=1 +seed=7"
+    # lines at bins 378.1, 380.9, 385.0, 393.2, 401.4, 405.5 and 409.0 of HYP3
+    "upper_378_r20 +test=upper +rate=1.846 +rolloff=0 +seed=3"
+    "upper_381_r20 +test=upper +rate=1.86 +rolloff=0 +seed=6"
+    "upper_385_r20 +test=upper +rate=1.88 +rolloff=0 +seed=4"
+    "upper_393_r20 +test=upper +rate=1.92 +rolloff=0 +seed=2"
+    "upper_401_r20 +test=upper +rate=1.96 +rolloff=0 +seed=1"
+    "upper_406_r20 +test=upper +rate=1.98 +rolloff=0 +seed=2"
+    "upper_409_r20 +test=upper +rate=1.997 +rolloff=0 +seed=2"
+    "upper_378_r25 +test=upper +rate=1.846 +rolloff=1 +seed=1"
+    "upper_393_r25 +test=upper +rate=1.92 +rolloff=1 +seed=4"
+    "upper_401_r25 +test=upper +rate=1.96 +rolloff=1 +seed=8"
+    "upper_406_r25 +test=upper +rate=1.98 +rolloff=1 +seed=9"
+    "upper_409_r25 +test=upper +rate=1.997 +rolloff=1 +seed=1"
     "below_2_r20 +test=below +rate=6.96 +rolloff=0"
     "below_10_r35 +test=below +rate=6.40 +rolloff=2"
     "below_18_r50 +test=below +rate=5.83 +rolloff=3"
@@ -46,6 +81,7 @@ runs=(
     "clamp_9 +test=clamp +field=9"
     "clamp_15 +test=clamp +field=15"
     "low_window +test=clamp +field=1 +bin_lo=2"
+    "lower_tone +test=lower_tone"
 )
 
 # Listed misses are run and reported, but neither fail the script nor count

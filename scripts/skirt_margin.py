@@ -1,28 +1,32 @@
 #!/usr/bin/env python3
 """Floating-point model of the envelope, CIC, transform and average behind the
-factor of the peak search's lower-range test."""
+factors of the peak search."""
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
-ROLLOFFS = (0.2, 0.35, 0.5)
-SEEDS = range(4)
+ROLLOFFS = (0.2, 0.25, 0.35, 0.5)
+SEEDS = range(8)
 FRAMES = 8
 BIN_LO = 185
 BIN_HI = 420
 PTM_THRESH = 48
 
-# (mode clock in MHz, log2 R, rate in MBd, line inside the window)
+# (mode clock in MHz, log2 R, rate in MBd); the walk of each mode takes the
+# first window that holds the line, so lines in the overlap of two windows
+# appear only in the first
 CASES = [
-    (78.75, 1, 6.0, False), (78.75, 1, 6.42, False), (78.75, 1, 6.8, False),
-    (78.75, 1, 6.9, False), (78.75, 1, 7.0, False), (78.75, 1, 7.05, False),
-    (40.0, 6, 0.1, False),
-    (78.75, 1, 7.2, True), (78.75, 1, 7.5, True), (78.75, 1, 10.0, True),
-    (78.75, 1, 12.0, True), (78.75, 1, 15.0, True),
-    (78.75, 2, 3.6, True), (78.75, 2, 5.5, True), (78.75, 2, 7.0, True),
-    (78.75, 3, 1.8, True), (78.75, 3, 2.0, True),
-    (40.0, 3, 1.0, True), (40.0, 3, 2.0, True),
-    (40.0, 6, 0.12, True), (40.0, 6, 0.2, True), (40.0, 7, 0.1, True),
+    (78.75, 1, 6.0), (78.75, 1, 6.42), (78.75, 1, 6.8), (78.75, 1, 6.9), (78.75, 1, 6.96),
+    (78.75, 1, 7.0), (78.75, 1, 7.05), (78.75, 1, 7.2), (78.75, 1, 7.5), (78.75, 1, 10.0),
+    (78.75, 1, 12.0), (78.75, 1, 15.0),
+    (78.75, 2, 3.6), (78.75, 2, 5.5), (78.75, 2, 7.0),
+    (78.75, 3, 1.8), (78.75, 3, 2.0), (78.75, 3, 3.0),
+    (40.0, 3, 0.92), (40.0, 3, 1.0), (40.0, 3, 1.3), (40.0, 3, 1.6), (40.0, 3, 1.8),
+    (40.0, 3, 1.846), (40.0, 3, 1.88), (40.0, 3, 1.92), (40.0, 3, 1.96), (40.0, 3, 1.98),
+    (40.0, 3, 2.0),
+    (40.0, 4, 0.5), (40.0, 5, 0.25), (40.0, 6, 0.12), (40.0, 6, 0.2), (40.0, 6, 0.242),
+    (40.0, 6, 0.1), (40.0, 6, 0.105), (40.0, 7, 0.1),
 ]
 
 
@@ -79,31 +83,65 @@ def average(rate, clock, log2r, beta, seed):
     return np.minimum(total, 2.0 ** 32 - 1)
 
 
+def search(avg):
+    """The specified rule: returns pass, peak bin and the figures behind it."""
+    index = np.arange(512)
+    neighbour = np.maximum(avg[(index - 4) % 512], avg[(index + 4) % 512])
+    excess = avg - 6 * neighbour
+    order = [k for first in range(BIN_LO, BIN_LO + 4) for k in range(first, BIN_HI + 1, 4)]
+    best = max(order, key=lambda k: (excess[k], -order.index(k)))
+    peak = avg[best] if excess[best] > 0 else 0
+    reference = sum(avg[(best + d) % 512] + avg[(best - d) % 512] for d in range(2, 10))
+    lower = [avg[k] for k in range(BIN_LO // 2 + 1, BIN_LO) if excess[k] > 0]
+    lower_max = max(lower, default=0)
+    passes = peak > 0 and 256 * peak >= PTM_THRESH * reference and lower_max <= 4 * peak
+    return passes, best, peak, reference, lower_max, excess
+
+
+def judge(case):
+    (clock, log2r, rate), beta, seed = case
+    return case, search(average(rate, clock, log2r, beta, seed))
+
+
 def main():
-    skirt_worst = 0.0
-    line_worst = float("inf")
-    for clock, log2r, rate, inside in CASES:
+    cases = [(c, beta, seed) for c in CASES for beta in ROLLOFFS for seed in SEEDS]
+    with Pool(8) as pool:
+        results = pool.map(judge, cases, chunksize=4)
+    wrong = 0
+    selection = standing = mean_ratio = float("inf")
+    lower_inside = 0.0
+    lower_below = float("inf")
+    rows = {}
+    for ((clock, log2r, rate), beta, seed), (passes, best, peak, reference, lower_max, excess) in results:
         line = rate / (clock / (1 << log2r) / 1024)
-        for beta in ROLLOFFS:
-            cells = []
-            for seed in SEEDS:
-                avg = average(rate, clock, log2r, beta, seed)
-                window = avg[BIN_LO:BIN_HI + 1]
-                peak = window.max()
-                lower_max = avg[BIN_LO // 2 + 1:BIN_LO].max()
-                passes = peak > 0 and 16 * peak * window.size >= PTM_THRESH * window.sum()
-                ratio = lower_max / peak if peak else float("inf")
-                if passes and inside:
-                    line_worst = min(line_worst, 1 / ratio)
-                if passes and not inside:
-                    skirt_worst = max(skirt_worst, 1 / ratio)
-                ptm = 16 * peak * window.size / (16 * window.sum()) if window.sum() else 0
-                cells.append(f"{BIN_LO + window.argmax()}:{ptm:5.1f}:{ratio:8.3f}")
-            print(f"{clock:6.2f} MHz R {1 << log2r:3d} {rate:6.3f} MBd line {line:6.1f} "
-                  f"roll-off {beta:4.2f}  " + "  ".join(cells))
-    print(f"largest skirt peak / line below, where the peak-to-mean test passes: {skirt_worst:.3f}")
-    print(f"smallest line / lower_max, where the peak-to-mean test passes: {line_worst:.3f}")
-    return 0
+        inside = BIN_LO <= line <= BIN_HI
+        if inside:
+            right = passes and abs(best - line) <= 1
+            others = [excess[k] for k in range(BIN_LO, BIN_HI + 1) if abs(k - line) > 2]
+            if right:
+                selection = min(selection, excess[best] / max(max(others), 1))
+                neighbour = (peak - excess[best]) / 6
+                standing = min(standing, peak / max(6 * neighbour, 1))
+                mean_ratio = min(mean_ratio, 256 * peak / max(PTM_THRESH * reference, 1))
+                lower_inside = max(lower_inside, lower_max / peak)
+        else:
+            right = not passes
+            if peak:
+                lower_below = min(lower_below, lower_max / (4 * peak))
+        wrong += not right
+        cell = f"{best}{'' if passes else 'x'}{'' if right else '!'}"
+        rows.setdefault((clock, log2r, rate, beta, line), []).append(cell)
+    for (clock, log2r, rate, beta, line), cells in rows.items():
+        print(f"{clock:6.2f} MHz R {1 << log2r:3d} {rate:6.3f} MBd line {line:6.1f} "
+              f"roll-off {beta:4.2f}  " + " ".join(f"{cell:>5}" for cell in cells))
+    print("bins: x failed the test, ! the wrong outcome")
+    print(f"smallest excess of a line over the largest other excess: {selection:.2f}")
+    print(f"smallest line over 6 times its larger neighbour four away: {standing:.2f}")
+    print(f"smallest 256 * peak over PTM_THRESH * reference: {mean_ratio:.2f}")
+    print(f"largest lower bin that stands out, over the peak of a line inside: {lower_inside:.2f}")
+    print(f"smallest lower bin that stands out over 4 * peak, for a line below: {lower_below:.2f}")
+    print(f"wrong outcomes: {wrong} of {len(results)}")
+    return 1 if wrong else 0
 
 
 if __name__ == "__main__":

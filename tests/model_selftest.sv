@@ -315,70 +315,145 @@ module model_selftest;
     check(model_accumulate(5, 7, 0) == 12, "later frames add");
     check(model_accumulate(32'hFFFF_FFF0, 100, 0) == 32'hFFFF_FFFF, "average saturates");
 
-    foreach (avg[k])
-      avg[k] = 1000;
-    avg[10] = 10;
-    avg[11] = 5;
-    avg[12] = 5;
-    avg[13] = 0;
-    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
-    check(!pass && bin == 10 && peak == 10 && sum == 20, "lower range above 4 * peak fails");
-
-    // lower range of bin_lo 10 is bins 6 to 9, and bin 5 is not read
-    for (int k = 6; k < 10; k++)
-      avg[k] = 1;
-    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
-    check(pass && bin == 10 && peak == 10 && sum == 20, "peak passes at equality");
-    avg[8] = 40;
-    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
-    check(pass, "lower_max of exactly 4 * peak passes");
-    avg[8] = 41;
-    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
-    check(!pass && bin == 10 && sum == 20, "lower_max of 4 * peak + 1 fails");
-    avg[8] = 1;
-    avg[12] = 6;
-    model_peak(avg, 10, 13, 32, pass, bin, peak, sum);
-    check(!pass && sum == 21, "peak fails one below equality");
-    avg[12] = 10;
-    model_peak(avg, 10, 13, 0, pass, bin, peak, sum);
-    check(pass && bin == 10, "lowest bin wins a tie");
-
-    foreach (avg[k])
-      avg[k] = 0;
-    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
-    check(!pass && bin == 185, "empty spectrum fails");
-
-    // line below bin_lo with its skirt in the window
+    // a bin stands out above 6 times the larger bin four away
     foreach (avg[k])
       avg[k] = 10;
-    avg[180] = 5000;
-    avg[185] = 1000;
+    avg[300] = 61;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(pass && bin == 300 && peak == 61 && sum == 235 * 10 + 61, "a bin of 6 * neighbour + 1 stands out");
+    avg[300] = 60;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(!pass && bin == 185 && peak == 0 && sum == 235 * 10 + 60, "a bin of 6 * neighbour does not stand out");
+    avg[300] = 1000;
+    avg[304] = 167;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(!pass && peak == 0, "the larger neighbour counts");
+    avg[304] = 10;
+    avg[298] = 150;
+    avg[302] = 150;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(pass && bin == 300, "bins two away do not count");
+
+    // the largest excess wins, not the largest bin
+    foreach (avg[k])
+      avg[k] = 1;
+    avg[200] = 2000;
+    avg[196] = 320;
+    avg[204] = 320;
+    avg[400] = 100;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(pass && bin == 400 && peak == 100, "a small line beats a large bin of small excess");
+    avg[400] = 90;
+    avg[396] = 0;
+    avg[404] = 0;
+    avg[200] = 1000;
+    avg[196] = 151;
+    avg[204] = 151;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(pass && bin == 200 && peak == 1000, "excess 94 beats excess 90");
+
+    // ties go to the first bin read: bin_lo, bin_lo + 4, ... then bin_lo + 1, ...
+    foreach (avg[k])
+      avg[k] = 0;
+    avg[186] = 7;
+    avg[193] = 7;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(pass && bin == 193, "the bin of bin_lo's residue wins a tie");
+    avg[185] = 7;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(pass && bin == 185, "the lower bin of one residue wins a tie");
+
+    // neighbours and the mean wrap modulo 512
+    foreach (avg[k])
+      avg[k] = 0;
+    avg[0] = 100;
+    avg[508] = 17;
+    model_peak(avg, 0, 3, 0, pass, bin, peak, sum);
+    check(!pass && peak == 0, "bin 508 is four below bin 0");
+    avg[508] = 16;
+    model_peak(avg, 0, 3, 0, pass, bin, peak, sum);
+    check(pass && bin == 0 && peak == 100, "bin 0 stands out above bin 508");
+    avg[503] = 90;
+    model_peak(avg, 0, 3, 255, pass, bin, peak, sum);
+    check(!pass, "bins 503 to 510 are in the mean of bin 0");
+
+    // 256 * peak >= PTM_THRESH * the sum of the 16 bins two to nine away
+    foreach (avg[k])
+      avg[k] = 0;
+    avg[300] = 96;
+    for (int distance = 2; distance <= 9; distance++) begin
+      avg[300 - distance] = 8;
+      avg[300 + distance] = 8;
+    end
+    avg[299] = 40;
+    avg[301] = 40;
+    avg[290] = 9;
+    avg[310] = 9;
+    model_peak(avg, 185, 420, 192, pass, bin, peak, sum);
+    check(pass && bin == 300 && peak == 96, "peak passes at equality");
+    model_peak(avg, 185, 420, 193, pass, bin, peak, sum);
+    check(!pass && bin == 300 && peak == 96, "peak fails one above equality");
+
+    // lower range: a bin that stands out above 4 * peak fails the window
+    foreach (avg[k])
+      avg[k] = 10;
+    avg[300] = 1000;
+    avg[180] = 4001;
     model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
-    check(!pass && bin == 185 && peak == 1000, "a line below bin_lo fails");
-    avg[180] = 3999;
+    check(!pass && bin == 300 && peak == 1000, "a lower line above 4 * peak fails");
+    avg[180] = 4000;
     model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
-    check(pass && bin == 185, "a lower bin above the peak but below 4 * peak passes");
+    check(pass, "a lower line of exactly 4 * peak passes");
+    avg[180] = 8000;
+    avg[176] = 2000;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(pass, "a lower bin above 4 * peak that does not stand out passes");
+    avg[176] = 10;
+    avg[180] = 10;
     avg[92] = 32'hFFFF_FFFF;
     model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
     check(pass, "bin 92 is below the lower range of bin_lo 185");
     avg[93] = 4001;
     model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
     check(!pass, "bin 93 is the first of the lower range of bin_lo 185");
+    avg[93] = 10;
+    avg[184] = 4001;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(!pass, "bin 184 is the last of the lower range of bin_lo 185");
+
+    // a line below bin_lo with its skirt in the window
+    foreach (avg[k])
+      avg[k] = 10;
+    avg[183] = 5000;
+    avg[190] = 1000;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(!pass && bin == 190 && peak == 1000, "a line below bin_lo fails");
+    avg[183] = 4000;
+    model_peak(avg, 185, 420, 48, pass, bin, peak, sum);
+    check(pass && bin == 190, "a line below bin_lo at 4 * peak passes");
+
+    // empty spectrum, empty window
+    foreach (avg[k])
+      avg[k] = 0;
+    model_peak(avg, 185, 420, 0, pass, bin, peak, sum);
+    check(!pass && bin == 185 && peak == 0, "empty spectrum fails");
+    avg[2] = 100;
+    model_peak(avg, 3, 2, 0, pass, bin, peak, sum);
+    check(!pass && bin == 3 && peak == 0 && sum == 0, "empty window fails");
 
     // bin_lo 0 to 2 have no lower range, and bin_lo 3 has bin 2 alone
     for (int lo = 0; lo <= 3; lo++) begin
       foreach (avg[k])
-        avg[k] = (k < lo) ? 401 : 0;
-      avg[lo + 1] = 100;
+        avg[k] = 0;
+      avg[(lo - 1) & 511] = 401;
+      avg[lo + 2] = 100;
       model_peak(avg, lo, lo + 3, 16, pass, bin, peak, sum);
-      check(pass == (lo < 3) && bin == lo + 1 && peak == 100 && sum == 100,
-            $sformatf("bin_lo %0d with the bins below at 4 * peak + 1", lo));
+      check(pass == (lo < 3) && bin == lo + 2 && peak == 100 && sum == 100,
+            $sformatf("bin_lo %0d with bin_lo - 1 standing out at 4 * peak + 1", lo));
     end
     avg[2] = 400;
     model_peak(avg, 3, 6, 16, pass, bin, peak, sum);
-    check(pass, "bin_lo 3 with bin 2 at 4 * peak and bins 0 and 1 above");
-    model_peak(avg, 3, 2, 0, pass, bin, peak, sum);
-    check(!pass && bin == 3 && peak == 0 && sum == 0, "empty window with a lower range fails");
+    check(pass, "bin_lo 3 with bin 2 at 4 * peak");
   endtask
 
   // lock lane

@@ -389,8 +389,8 @@ module clinker_acq_search_tb;
     check(lower_bin >= int'($floor(line)) - 1 && lower_bin <= int'($ceil(line)) + 1,
           $sformatf("stimulus: the lower range of HYP%0d peaks at bin %0d, the line lies at bin %.1f", hyp, lower_bin, line));
 
-    // at 0.1 MBd and roll-off 0.2 every bin of HYP6's window averages to 0,
-    // so that run checks the walk's outcome alone and reports why
+    // at 0.1 MBd and roll-offs 0.2 and 0.25 the bins of HYP6's window average
+    // to 2 or less, so those runs check the walk's outcome alone and report why
     if (option("lower_test", 1) == 0) begin
       note($sformatf("HYP%0d fails on its window alone (peak %0d), so this run does not reach the lower-range test", hyp, peak));
     end else begin
@@ -537,6 +537,145 @@ module clinker_acq_search_tb;
     stop_run();
   endtask
 
+  // part C: a line inside the window of the first hypothesis
+
+  // The line has to stand out of its own neighbourhood in the held average,
+  // or the run cannot tell a wrong bin from a weak stimulus.
+  task automatic check_line_average(int hyp, real line, int slack);
+    logic [31:0] value;
+    int nearest = int'($floor(line + 0.5));
+    int width = BIN_HI - BIN_LO + 1;
+    longint unsigned peak = 0;
+    int peak_bin = BIN_LO;
+    longint unsigned local_max = 0;
+    int local_bin = nearest;
+    longint unsigned line_value = 0;
+    longint unsigned sum = 0;
+
+    for (int k = BIN_LO; k <= BIN_HI; k++) begin
+      ring.core_write(SPEC_INDEX, k);
+      ring.core_read(SPEC_DATA, value);
+      sum += value;
+      if (value > peak) begin
+        peak = value;
+        peak_bin = k;
+      end
+      if (k >= nearest - 8 && k <= nearest + 8 && value > local_max) begin
+        local_max = value;
+        local_bin = k;
+      end
+      if (k == nearest)
+        line_value = value;
+    end
+
+    note($sformatf("HYP%0d held average: window peak %0d at bin %0d; bin %0d holds %0d, peak-to-mean %.1f; largest near the line %0d at bin %0d",
+                   hyp, peak, peak_bin, nearest, line_value, (sum == 0) ? 0.0 : real'(line_value) * width / real'(sum),
+                   local_max, local_bin));
+    $display("FIGURE line_to_peak %.2f", (peak == 0) ? 0.0 : real'(line_value) / real'(peak));
+    check(local_bin >= nearest - slack && local_bin <= nearest + slack,
+          $sformatf("stimulus: the held average of HYP%0d peaks at bin %0d near the line, which lies at bin %.1f",
+                    hyp, local_bin, line));
+  endtask
+
+  task automatic line_run(real rate_mbd, int found, int planned_bin, int slack,
+                          int fixed_log2d, int unsigned fixed_step, realtime limit);
+    logic [31:0] st;
+    logic [31:0] value;
+    int rolloff = option("rolloff", 0);
+    int log2r = hyp_log2r(found);
+    real line = line_bin(rate_mbd, log2r);
+    int bin;
+    int log2d;
+    int unsigned step;
+
+    signal.symbols_per_sample = rate_mbd / sample_mhz();
+    signal.rolloff = rolloff_value(rolloff);
+    signal.carrier_per_sample = real'(option("carrier_ppm", 3000)) * 1.0e-6;
+    signal.seed = option("seed", 1);
+    signal.prepare();
+    note($sformatf("%.4f MBd at %.4f MHz, roll-off %.2f, carrier %.4f of the sample rate, seed %0d",
+                   rate_mbd, sample_mhz(), signal.rolloff, signal.carrier_per_sample, signal.seed));
+    note($sformatf("line at bin %.2f of HYP%0d (R = %0d), expected at bin %0d%s",
+                   line, found, 1 << log2r, planned_bin, (slack == 0) ? "" : $sformatf(" +-%0d", slack)));
+    check(line > BIN_LO && line < BIN_HI,
+          $sformatf("stimulus: the line at bin %.1f of HYP%0d is not inside its window", line, found));
+
+    start(rolloff);
+    follow_walk(limit, st);
+    $display("FIGURE walk_us %0.0f", ($realtime - walk_start) / 1us);
+    check(walk_text() == $sformatf(" HYP%0d", found),
+          $sformatf("walk went through%s, expected HYP%0d alone", walk_text(), found));
+    check(st[8] && int'(st[6:4]) == found,
+          $sformatf("STATUS 0x%08h: expected the rate found in HYP%0d", st, found));
+
+    wait_configuration(100us);
+    ring.core_read(RESULT_RATE, value);
+    bin = int'(value[8:0]);
+    $display("FIGURE found_bin %0d", bin);
+    if (fixed_log2d >= 0) begin
+      log2d = fixed_log2d;
+      step = fixed_step;
+    end else if (int'(value[18:16]) == found && bin >= planned_bin - slack && bin <= planned_bin + slack) begin
+      reconfig(bin, log2r, log2d, step);
+    end else begin
+      reconfig(planned_bin, log2r, log2d, step);
+    end
+    check_configuration(log2d, step, rolloff);
+    check_results(planned_bin, slack, found, log2r, log2d, step);
+
+    // the held bank holds the last hypothesis that ran
+    if (walk_text() == $sformatf(" HYP%0d", found))
+      check_line_average(found, line, slack);
+    else
+      note($sformatf("held average not read: the walk went on past HYP%0d", found));
+    stop_run();
+  endtask
+
+  task automatic test_found_hyp3();
+    check_reset_values();
+    switch_to_n();
+    ring.write(PORT_HOLD, 0);
+    line_run(2.0, 3, 410, 0, 3, 32'h4FEC04FE, 6ms);
+  endtask
+
+  // Lines within 0.15 bin of a midpoint may land on either neighbour.
+  task automatic test_upper();
+    real rate_mbd = 0.0;
+    real line;
+    real fraction;
+    void'($value$plusargs("rate=%f", rate_mbd));
+    check(rate_mbd > 0.0, "+rate=MBd is missing");
+    check_reset_values();
+    switch_to_n();
+    ring.write(PORT_HOLD, 0);
+    line = line_bin(rate_mbd, hyp_log2r(3));
+    fraction = line - $floor(line);
+    line_run(rate_mbd, 3, int'($floor(line + 0.5)), (fraction > 0.35 && fraction < 0.65) ? 1 : 0, -1, 0, 6ms);
+  endtask
+
+  // part D: a line in the lower range above 4 * peak
+
+  // The envelope of the tone holds its line at bin 200, below the window, and
+  // a second harmonic of about 1/300 of its power at bin 400, inside it.
+  task automatic test_lower_tone();
+    logic [31:0] st;
+
+    tone.period = 2 * 1024;
+    tone.cycles = 200;
+    tone.phase = 0;
+    tone_on = 1'b1;
+    ring.core_write(HYP_RANGE, range_word(0, 0, 3, 7));
+    ring.core_write(HYP0, 32'd1 | (32'd300 << 4) | (32'd420 << 16));
+    ring.core_write(AVG_FRAMES, 1);
+
+    start(0);
+    follow_walk(8ms, st);
+    $display("FIGURE walk_us %0.0f", ($realtime - walk_start) / 1us);
+    check(int'(st[3:0]) == ST_FAILED && !st[8],
+          $sformatf("STATUS 0x%08h: HYP0 should fail, its line lies at bin 200 below its window", st));
+    stop_run();
+  endtask
+
   // run control
 
   string test_name = "";
@@ -558,6 +697,9 @@ module clinker_acq_search_tb;
       "below": test_below();
       "found_n": test_found_n();
       "clamp": test_clamp();
+      "lower_tone": test_lower_tone();
+      "found_hyp3": test_found_hyp3();
+      "upper": test_upper();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (signal.clipped != 0)

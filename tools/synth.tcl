@@ -40,7 +40,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # applies it to every path.
 set_layout_estimate -figures {derate 0.05}
 
-synthesize -stages [file join $report_dir stages]
+synthesize -effort high -stages [file join $report_dir stages]
 write_netlist $netlist
 
 # reports

@@ -98,30 +98,32 @@ proc rebuild_buffer_tree {net name {leaf 24} {branch 12}} {
 }
 
 # the bypass mux output behind a reset synchronizer
+# The placement repair may have split the net into a tree of buffers, so every
+# buffer output is searched until the mux turns up.
 proc synchronizer_output {sync} {
   set flops [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] "^${sync}\\.stage2_reg"]
   if {[llength $flops] != 1} {
     fail "expected one second stage in $sync, found [llength $flops]"
   }
-  set net [[[[ord::get_db_block] findInst [lindex $flops 0]] findITerm Q] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[buffer_kind [[$inst getMaster] getName]] == "buffer"} {
-        set next [[$inst findITerm X] getNet]
-      } elseif {[regexp {__mux2i?_} [[$inst getMaster] getName]]} {
-        return [[$inst findITerm [expr {[$inst findITerm X] != "NULL" ? "X" : "Y"}]] getNet]
+  set nets [list [[[[ord::get_db_block] findInst [lindex $flops 0]] findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[buffer_kind [[$inst getMaster] getName]] == "buffer"} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[regexp {__mux2i?_} [[$inst getMaster] getName]]} {
+          return [[$inst findITerm [expr {[$inst findITerm X] != "NULL" ? "X" : "Y"}]] getNet]
+        }
       }
     }
-    if {$next == ""} {
-      fail "no bypass mux behind $sync"
-    }
-    set net $next
+    set nets $next
   }
+  fail "no bypass mux behind $sync"
 }
 
 # reset and scan enable trees

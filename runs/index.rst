@@ -654,3 +654,53 @@ SRAM views are estimates.
      - 0
      - not read
      - ``r66_r75_release_3_2.rst``
+   * - R76
+     - 1c9e2fc
+     - floating-point model of the new rule (``scripts/skirt_margin.py``), 1,184 cases, no wrong outcome
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r76_r80_peak_search_rule.rst``
+   * - R77
+     - working clones
+     - synthesis of the rule's forms at medium and high effort
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,269,097 to 2,286,272 (SRAMs included)
+     - ``r76_r80_peak_search_rule.rst``
+   * - R78
+     - working clone
+     - neighbours two away, high effort: finish stage, 46.42%; a bench run failed, not kept
+     - +0.570 (func_w, ss)
+     - 0
+     - +0.019 (ff, flow)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r76_r80_peak_search_rule.rst``
+   * - R79
+     - working clone
+     - neighbours four away, unregistered judge: 46.56%, stopped at the finish stage (soft-bus run 0.425 ns)
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r76_r80_peak_search_rule.rst``
+   * - R80
+     - 136d07e
+     - main's layout; sign-off --only power, electrical, slack, clocks passed; whole sign-off not run
+     - +0.991 (func_w, ss, sign-off)
+     - 0
+     - +0.080 (ff, sign-off)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r76_r80_peak_search_rule.rst``

@@ -23,6 +23,32 @@ north macro row.
 
 ## Status
 
+Main holds release 3.3, which is not yet signed off. Its peak search takes
+as the line the window bin that stands out most above 6 times the larger bin
+four away on either side, and tests it against the mean of the 16 bins
+around it (specification, Peak search). At roll-offs 0.2 and 0.25 the search
+of 3.2 took the largest bin of the window, which the envelope's continuous
+spectrum near `bin_lo` can hold, and reported 2 MBd in mode N at about
+0.9 MBd. A search result now comes 402 cycles after `avg_done` for the reset
+windows (344 in 3.2), and a `SPEC_DATA` readback returns one cycle earlier.
+Synthesis runs at high effort to hold the outline's starting utilization.
+The 3.3 layout (run R80, commit 136d07e) places at 46.37%, and sign-off's
+power, electrical, slack and clocks checks pass on it (setup +0.991 ns,
+hold +0.080 ns). The whole sign-off, the release run and the own checks on
+that layout have not been run yet, so the table below still gives 3.2's
+figures, and release 3.2 (commit a69af1f) is the last one signed off. The
+record is [runs/r76_r80_peak_search_rule.rst](runs/r76_r80_peak_search_rule.rst).
+
+The search bench (`scripts/run_search.sh`, in CI) now also runs 2 MBd on
+`clk_n` (found in `HYP3` at bin 410 with log2 D 3 and step 0x4FEC04FE),
+lines at bins 378 to 409 of `HYP3`, 0.1 MBd from `HYP6` and 7 MBd at
+78.75 MHz, at roll-offs 0.2 and 0.25 on several seeds, and a tone whose line
+lies below the window and whose harmonic lies inside it. Its 41 runs pass on
+the 3.3 RTL; 21 of the new runs fail on 3.2's, and its failing case
+`search_largest_bin.patch` plants 3.2's rule.
+
+### Release 3.2
+
 Release 3.2 is release 3.0 with two function faults repaired, in a new
 layout from the RTL. A hypothesis no longer passes on the skirt of a line
 that lies below its window: the peak search also reads the bins from
@@ -188,22 +214,16 @@ listed:
   search's feed, which gets no repeater under 1.7 mm from its gate, read
   0.495 ns (R69).
 
-- At roll-off 0.2 the continuous spectrum of the envelope near `bin_lo` can
-  exceed a line in the upper part of a window, which neither the
-  peak-to-mean test nor the lower-range test tells from a line. In the
-  floating-point model of R51, 0.1 MBd in `HYP7` peaked at bins 187 to 204
-  in 5 of 16 seeds, and 2 MBd in mode N passed `HYP3` at bins 192 to 201
-  (about 0.95 MBd) in every seed. The search bench's seed finds 328 for
-  0.1 MBd. A test of each bin against its neighbours would mend both but
-  needs about 400 more registers, and the outline's starting utilization is
-  46.45% against its bar of 46.5%.
 - The lower-range test is not relative to the noise: with one frame and a
-  low `PTM_THRESH`, the largest noise bin of about 90 lower bins can exceed
-  4 times a weak peak, and with `bin_lo` of 3 to about 10 the lower range
-  lies next to DC. No bench run covers either.
-- Sign-off's mutant check runs the locked testbench alone, which never
-  uses a window from below bin 3, so the mutant that never ends such a scan
-  survives there (26 of 30 caught); the search bench fails on it.
+  low `PTM_THRESH`, a noise bin of the lower range that stands out can
+  exceed 4 times a weak peak, and with `bin_lo` of 3 to about 10 the lower
+  range lies next to DC. No bench run covers either.
+- The rule's margins come from a floating-point model and from the RTL's
+  averages of `HYP3` alone: a line stands out by at least 1.43 times the
+  factor of 6 in those cases. No search bench run reads the held averages
+  of `HYP1` or `HYP7`.
+- Sign-off's mutant check runs the locked testbench alone. Its survivors
+  on the 3.3 RTL are not known until the next whole sign-off.
 - The logic power meets its goal by 0.84 mW (34.112 against 34.95 mW, R72),
   an estimate on the SRAMs' typical views. The soft-bus repeater sizing's
   0.42 ns bound rests on the gap between the flow's extraction and the

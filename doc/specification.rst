@@ -2215,12 +2215,10 @@ drawn in control logic (18 caught, 90%). None lies in the enable logic of a
 clock gate, where an enable stuck at 1 and a ``~rst_n`` term stuck at 0 were
 proved equivalent. Four of the six change nothing at the ports for any
 input. The CIC clock mutant moves the CIC output one cycle earlier with
-unchanged contents, and the peak search mutant needs a window that starts
-below bin 3, which no run of the testbench uses, so both are weaknesses of
-the testbench. The search bench (``scripts/run_search.sh``, run in CI) fails
-on the second, which its failing case
-``tests/cases/search_short_window_unended.patch`` plants, but the sign-off
-runs only the testbench. The table gives the reason for each and the
+unchanged contents, and the peak search mutant of 3.1 and 3.2 needed a
+window that starts below bin 3, which no run of the testbench uses, so both
+are weaknesses of the testbench. The scan-end logic of that mutant is gone
+from the peak search of 3.3, whose mutants have not yet been drawn. The table gives the reason for each and the
 sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25
 for 1.2, R28 for 2.0).
 

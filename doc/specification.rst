@@ -867,8 +867,9 @@ Every event that starts work in a gated unit is a term of that unit's
 enable, so no gate adds a wake-up cycle:
 
 * ``SPEC_DATA``: the request in cycle c sets the peak search's pending flag
-  at the end of c, its read and tags keep the gate open, and the answer is
-  visible in c+5, which also opens the ``u_regs`` gate for ``rdata_reg``.
+  at the end of c, its read in c+1 and its tags keep the gate open, and the
+  answer is visible in c+4, which also opens the ``u_regs`` gate for
+  ``rdata_reg``.
 * ``SCORE_DATA``: the request in cycle c is answered in c+4 as before, with
   the score table held open by its pending flag and read tags.
 * Retune: edge 0 takes the dwell's last symbol with the sweep open, edges 1

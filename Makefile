@@ -159,7 +159,7 @@ $(eval $(call stage_inputs,5_detail_place,$(LAYOUT_DIR)/4_scan_stitch.odb $(FLOW
 $(eval $(call stage_inputs,6_cts,$(LAYOUT_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/core_tree.tcl flow/tree_report.tcl))
 $(eval $(call stage_inputs,7_cts_repair,$(LAYOUT_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts_repair.tcl flow/timing_report.tcl flow/tree_report.tcl))
 $(eval $(call stage_inputs,8_route,$(LAYOUT_DIR)/7_cts_repair.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_report.tcl $(ROUTE_HOOKS)))
-$(eval $(call stage_inputs,9_final,$(LAYOUT_DIR)/8_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/power_eco.tcl flow/timing_report.tcl flow/tree_report.tcl $(ROUTE_HOOKS)))
+$(eval $(call stage_inputs,9_final,$(LAYOUT_DIR)/8_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/finish.tcl flow/power_eco.tcl flow/tree_twins.tcl flow/timing_report.tcl flow/tree_report.tcl $(ROUTE_HOOKS)))
 
 # $(1) stage, $(2) script
 define run_stage

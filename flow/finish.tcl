@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 
 source [file join [file dirname [info script]] power_eco.tcl]
+source [file join [file dirname [info script]] tree_twins.tcl]
 
 load_stage 8_route
 set ::clock_tree_built 1
@@ -23,6 +24,14 @@ keep_clock_trees
 set max_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 size_down_and_route $max_rc_rules 0.4 0.42 1.0 [file join $report_dir 9_final.eco_drc.rpt] \
   [file join $report_dir 9_final.eco_antenna.rpt]
+
+# split feeds and part twins (flow/tree_twins.tcl)
+# This extraction read the FFT's west feed 5% above the clock-net check
+# (0.509 against 0.485 ns, R80) and its east part net 3% below it (0.439
+# against 0.451 ns, R86), so a part net is mended from 0.42 ns, and every
+# changed net must stay within 0.44 ns.
+split_feeds_and_twins $max_rc_rules 0.45 0.42 0.44 [file join $report_dir 9_final.twin_drc.rpt] \
+  [file join $report_dir 9_final.twin_antenna.rpt]
 
 # Fill may abut the padded cells, as in the ECO stage, so the padding of
 # the cell rules is taken off again.

@@ -13,7 +13,7 @@ from power_breakdown import default_libraries, read_liberty, read_netlist, unit_
 
 WINDOWS = ["run", "IDLE", "SPECTRUM", "PEAK", "CONFIG", "SWEEP", "LOCKED", "FAILED", "HOLD", "unknown"]
 GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
-TREE_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv)_\d+|clkdlybuf\w*)$")
+TREE_CELL = re.compile(r"^sky130_fd_sc_hd__((clk)?(buf|inv)_\d+|bufinv_\d+|clkdlybuf\w*)$")
 CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$|^\d+$")
 HOLD_SHOWN = 20
 FLOP_PINS = {"CLK", "D", "DE", "SCD", "SCE", "RESET_B", "SET_B"}
@@ -237,6 +237,11 @@ def main():
         clock = instances[gate][1].get("CLK", [None])[0]
         if gated[gate] and core_tree.get(clock) is not False:
             fail(f"{gate} has registers behind it but does not take the core clock's rising edge on CLK")
+    # Only the mux legs' gates end on logic. Any other cell in a gate's tree
+    # would hide the registers behind it from the hold check.
+    for gate in gate_names:
+        if other_loads[gate] and not gate.startswith("u_clock_mux."):
+            fail(f"{gate} drives {', '.join(sorted(other_loads[gate]))} in its tree, which is no tree cell")
     for gate in gate_names:
         for name, inverted in gated[gate]:
             if inverted:

@@ -10,12 +10,12 @@ die is a rectangle of 1.6:1 (within 0.01%) with the long side west to east,
 2,852.26 × 1,782.56 µm. The delivered LEF gives the outline, with its origin
 at the south-west corner of the die.
 
-Release 3.2 is a new layout from the RTL, with the outline, pins and pin order
-of release 1.0. Figures marked R72 were measured on its database after the
-hold ECO (``final.def``, the layout of R68) and on the hand-off views written
-from it; the release run R74 rebuilt that database byte for byte. Figures
+Release 3.3 is a new layout from the RTL, with the outline, pins and pin order
+of release 1.0. Figures marked R89 were measured on its database after the
+hold ECO (``final.def``, the layout of R88) and on the hand-off views written
+from it; the release run R90 rebuilt that database byte for byte. Figures
 marked R28 are those of release 2.0 and R23 those of release 1.0, and stand
-where 3.2 has no figure of its own. The views are rebuilt as a whole
+where 3.3 has no figure of its own. The views are rebuilt as a whole
 from whatever database ``FINAL_STAGE`` names (see Building the views).
 
 Pins and edges
@@ -335,7 +335,7 @@ with the 5% derates: the mean over the clock's registers, and the early and
 late arrival at the reference register, as the views' timing of the flat
 block gives them.
 
-.. list-table:: Core tree, R72
+.. list-table:: Core tree, R89
    :header-rows: 1
 
    * - mode
@@ -347,69 +347,69 @@ block gives them.
      - reference early / late (ns)
    * - ``func_w``
      - ss_100C_1v60
-     - 2.885
-     - 3.437
-     - 0.552
+     - 2.935
+     - 3.479
+     - 0.544
      - 3.115
-     - 2.954 / 3.276
+     - 2.954 / 3.275
    * - ``func_w``
      - tt_025C_1v80
-     - 1.587
-     - 1.921
+     - 1.625
+     - 1.959
      - 0.334
-     - 1.717
-     - 1.629 / 1.806
+     - 1.719
+     - 1.630 / 1.808
    * - ``func_w``
      - ff_n40C_1v95
-     - 1.059
-     - 1.292
-     - 0.233
-     - 1.148
-     - 1.089 / 1.208
+     - 1.087
+     - 1.312
+     - 0.225
+     - 1.150
+     - 1.090 / 1.209
    * - ``func_n``
      - ss_100C_1v60
-     - 2.899
-     - 3.450
-     - 0.552
-     - 3.128
-     - 2.967 / 3.290
+     - 2.926
+     - 3.470
+     - 0.544
+     - 3.106
+     - 2.946 / 3.266
    * - ``func_n``
      - tt_025C_1v80
-     - 1.595
-     - 1.929
+     - 1.622
+     - 1.956
      - 0.334
-     - 1.726
-     - 1.637 / 1.815
+     - 1.716
+     - 1.628 / 1.805
    * - ``func_n``
      - ff_n40C_1v95
-     - 1.066
-     - 1.298
-     - 0.233
-     - 1.155
-     - 1.095 / 1.214
+     - 1.086
+     - 1.311
+     - 0.225
+     - 1.149
+     - 1.090 / 1.208
    * - ``shift``
      - ss_100C_1v60
-     - 2.456
-     - 3.008
-     - 0.552
-     - 2.700
-     - 2.563 / 2.837
+     - 2.501
+     - 3.046
+     - 0.544
+     - 2.691
+     - 2.551 / 2.831
    * - ``shift``
      - tt_025C_1v80
-     - 1.358
-     - 1.692
+     - 1.395
+     - 1.729
      - 0.334
-     - 1.496
-     - 1.419 / 1.574
+     - 1.494
+     - 1.414 / 1.573
    * - ``shift``
      - ff_n40C_1v95
-     - 0.911
-     - 1.144
-     - 0.233
-     - 1.005
-     - 0.952 / 1.057
+     - 0.939
+     - 1.163
+     - 0.225
+     - 1.003
+     - 0.949 / 1.057
 
-.. list-table:: ``clk_fec`` tree and ring tree, R72, the same in every mode
+.. list-table:: ``clk_fec`` tree and ring tree, R89, the same in every mode
    :header-rows: 1
 
    * - clock
@@ -421,58 +421,58 @@ block gives them.
      - reference early / late (ns)
    * - ``clk_fec``
      - ss_100C_1v60
-     - 2.554
-     - 2.704
-     - 0.150
-     - 2.634
-     - 2.534 / 2.801
+     - 2.497
+     - 2.682
+     - 0.185
+     - 2.595
+     - 2.494 / 2.756
    * - ``clk_fec``
      - tt_025C_1v80
-     - 1.440
-     - 1.540
-     - 0.099
-     - 1.493
-     - 1.439 / 1.591
+     - 1.420
+     - 1.521
+     - 0.101
+     - 1.474
+     - 1.409 / 1.558
    * - ``clk_fec``
      - ff_n40C_1v95
-     - 0.962
-     - 1.035
-     - 0.073
-     - 1.000
-     - 0.966 / 1.068
+     - 0.949
+     - 1.023
+     - 0.074
+     - 0.988
+     - 0.945 / 1.044
    * - ``clk_ring``
      - ss_100C_1v60
      -
      -
      -
-     - 2.701
-     - 2.559 / 2.833
+     - 2.649
+     - 2.513 / 2.784
    * - ``clk_ring``
      - tt_025C_1v80
      -
      -
      -
-     - 1.514
-     - 1.434 / 1.589
+     - 1.479
+     - 1.403 / 1.555
    * - ``clk_ring``
      - ff_n40C_1v95
      -
      -
      -
-     - 1.007
-     - 0.952 / 1.055
+     - 0.976
+     - 0.926 / 1.026
 
 The core tree meets its targets of 3.5 ns insertion and 0.6 ns skew in every
-mode at every corner (at most 3.450 ns and 0.552 ns, ``func_n`` at the slow
-corner), and its duty-cycle distortion from pin to sink is at most 0.183 ns
+mode at every corner (at most 3.479 ns and 0.544 ns, ``func_w`` at the slow
+corner), and its duty-cycle distortion from pin to sink is at most 0.176 ns
 against the 94.5 MHz grade's 0.208 ns (``func_w``, slow corner). The top balances its
 registers on the core ports to the core arrivals above. In ``shift`` the
 ring registers also run on ``scan_clk``, and ``clk_ring`` reaches no register.
 
-The ``clk_fec`` registers sit at a mean of 2.634 ns at the slow corner
-(2.704 ns at the latest), against the decoder's 3.0 ns. At that corner the
-top should bring ``clk_fec`` to the block's pin 0.37 ns later than to the
-decoder's clock root, or count those 0.37 ns as skew on the soft bus. At the
+The ``clk_fec`` registers sit at a mean of 2.595 ns at the slow corner
+(2.682 ns at the latest), against the decoder's 3.0 ns. At that corner the
+top should bring ``clk_fec`` to the block's pin 0.41 ns later than to the
+decoder's clock root, or count those 0.41 ns as skew on the soft bus. At the
 typical and fast corners it compares the table with the decoder's own
 figures.
 
@@ -521,13 +521,13 @@ clock, and the table lookups add a few picoseconds, so inputs must agree
 within 0.03 ns. An output budget ends at the reference register, and the flat
 block takes the reconvergence credit that register shares with the launching
 one. A top register shares no part of the block's tree, so the model rightly
-reads up to the early-to-late spread at the reference register (0.322 ns in
-``func_w`` at the slow corner in R72) lower, and never more than 0.03 ns higher. The
+reads up to the early-to-late spread at the reference register (0.321 ns in
+``func_w`` at the slow corner in R89) lower, and never more than 0.03 ns higher. The
 longest tree path must lie within 0.015 ns of the measured insertion. The
 shortest may be shorter, and in ``shift`` the longest may be longer, because
 of the extra registers named above.
 
-.. list-table:: Worst port slack, flat block against model, R72 (ns)
+.. list-table:: Worst port slack, flat block against model, R89 (ns)
    :header-rows: 1
 
    * - mode
@@ -539,52 +539,52 @@ of the extra registers named above.
      - largest input difference
    * - ``func_w``
      - ss_100C_1v60
-     - 1.292 / 1.296
-     - 0.417 / 0.426
-     - 2.458 / 2.418
-     - 0.810 / 0.723
-     - +0.023
+     - 1.031 / 1.040
+     - 0.388 / 0.400
+     - 2.386 / 2.348
+     - 0.940 / 0.831
+     - +0.025
    * - ``func_w``
      - ff_n40C_1v95
-     - 4.085 / 4.086
-     - 0.093 / 0.097
-     - 4.095 / 4.078
-     - 0.208 / 0.170
-     - +0.009
+     - 4.002 / 4.005
+     - 0.081 / 0.086
+     - 4.106 / 4.089
+     - 0.271 / 0.226
+     - +0.010
    * - ``func_n``
      - ss_100C_1v60
-     - 4.045 / 4.057
-     - 0.417 / 0.426
-     - 4.103 / 4.046
-     - 0.810 / 0.723
-     - +0.018
+     - 4.168 / 4.179
+     - 0.388 / 0.400
+     - 4.248 / 4.186
+     - 0.940 / 0.836
+     - +0.020
    * - ``func_n``
      - ff_n40C_1v95
-     - 5.240 / 5.243
-     - 0.093 / 0.097
-     - 5.277 / 5.249
-     - 0.208 / 0.170
+     - 5.275 / 5.279
+     - 0.081 / 0.086
+     - 5.292 / 5.265
+     - 0.271 / 0.228
      - +0.008
    * - ``shift``
      - ss_100C_1v60
-     - 4.045 / 4.057
-     - 0.417 / 0.426
-     - 4.103 / 4.046
-     - 0.810 / 0.723
-     - +0.017
+     - 4.168 / 4.179
+     - 0.308 / 0.324
+     - 4.248 / 4.186
+     - 0.932 / 0.845
+     - +0.021
    * - ``shift``
      - ff_n40C_1v95
-     - 5.240 / 5.243
-     - 0.093 / 0.097
-     - 5.277 / 5.249
-     - 0.208 / 0.170
-     - +0.010
+     - 5.275 / 5.279
+     - 0.068 / 0.079
+     - 5.292 / 5.265
+     - 0.267 / 0.227
+     - +0.013
 
-Every model passed. The outputs read 0.09 to 0.12 ns lower at the slow corner
-and 0.04 to 0.05 ns lower at the fast corner, as derived above, and none reads
-higher. The models' longest tree paths lay within 0.007 ns of the measured
+Every model passed. The outputs read 0.09 to 0.11 ns lower at the slow corner
+and 0.03 to 0.04 ns lower at the fast corner, as derived above, and none reads
+higher. The models' longest tree paths lay within 0.008 ns of the measured
 insertion in the functional modes. Because the models read input hold up to
-0.023 ns (slow) and 0.010 ns (fast) above the flat block, the top keeps
+0.025 ns (slow) and 0.013 ns (fast) above the flat block, the top keeps
 0.03 ns of hold margin on its paths into the block. The check fails, as it
 must, when the fast corner is timed with the slow model (``make
 model-check-views-case``, input hold -1.354 ns against 0.029 ns in R28).
@@ -600,9 +600,9 @@ west and east edges or by straps of its own laid exactly over them.
 
 The block's power is measured by sign-off from the activity of the workload
 run. In R28 it is 100.75 mW, of which 30.06 mW is logic power, the rest being
-the SRAMs (112.25 mW and 41.56 mW in release 1.2). Release 3.2, with the
-workload at 94.5 MHz, takes 107.72 mW, of which 34.11 mW is logic power
-(R72; 3.0 took 108.13 mW and 34.53 mW). The figures are estimates, because the SRAMs have typical views only
+the SRAMs (112.25 mW and 41.56 mW in release 1.2). Release 3.3, with the
+workload at 94.5 MHz, takes 107.66 mW, of which 34.05 mW is logic power
+(R89; 3.2 took 107.72 mW and 34.11 mW, 3.0 108.13 mW and 34.53 mW). The figures are estimates, because the SRAMs have typical views only
 and each is taken as 8 mW.
 
 The block keeps its static IR drop within 3% on each rail, counted from its
@@ -610,8 +610,8 @@ own supply pins, with each SRAM taken as 8 mW. Its own worst drop was
 0.0565% (1.02 mV at 1.80 V, on ``VGND``) at 112.2 mW in R23, with the whole
 met5 straps held as ideal supplies. The 2.0 layout keeps the grid of 1.0 and
 draws less power, and R23's figure stands for it until its own drop is
-measured. The 3.2 layout's own drop is 0.0589% (1.06 mV) at 107.7 mW
-(R72, estimate). The drops of the levels add, so the top may use the rest of the 3%
+measured. The 3.3 layout's own drop is 0.0589% (1.06 mV) at 107.7 mW
+(R89, estimate). The drops of the levels add, so the top may use the rest of the 3%
 on each rail up to the block's pins, 2.94% (53 mV at 1.80 V), less the margin
 it keeps for the block's figure to move.
 
@@ -660,10 +660,10 @@ sign-off checks that they equal a fresh build. The other views are build
 products. The views of each release come from its own commit, as Building the
 views describes.
 
-The 3.2 LEF equals that of release 1.0 except for the antenna figures of the
+The 3.3 LEF equals that of release 1.0 except for the antenna figures of the
 port pins, which change with the new routing of the port nets. The pin order
 file equals 1.0's. A top built on the 1.0 views therefore keeps its pins, but
-must run its antenna check again with the 3.2 LEF. ``make pins-check``
+must run its antenna check again with the 3.3 LEF. ``make pins-check``
 compares the LEF and the pin order with the copies of 1.0 kept in
 ``views/1.0/``.
 
@@ -693,7 +693,7 @@ routed database of 1.0 (runs R24 and R25) and keep its pins, outline and clock
 trees. The views committed with a release can also be taken from its tag. At
 the tags of 1.1 and 1.2 the models lie in ``views/1.1/`` and ``views/1.2/``,
 and the LEF and pin order, which equal those of 1.0, in ``views/``. Release
-3.2 is built from this checkout with ``make final`` and ``make views``.
+3.3 is built from this checkout with ``make final`` and ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +716,12 @@ and the LEF and pin order, which equal those of 1.0, in ``views/``. Release
    * - 3.0
      - ``v3.0``
      - ``build/release/3.0/source/build/layout/handoff``
+   * - 3.1
+     - ``v3.1``
+     - ``build/release/3.1/source/build/layout/handoff``
+   * - 3.2
+     - ``v3.2``
+     - ``build/release/3.2/source/build/layout/handoff``
 
 ``make views`` also checks the abstract (``scripts/abstract_lef.py check``)
 and the pin order. ``make model-check-views`` runs the model check, with the

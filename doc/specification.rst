@@ -541,7 +541,8 @@ earliest sink arrives at 2.967 ns, and the skew is 0.460 ns in every mode. In
 3.0 at 10.582 ns (R42) the core tree reaches 3.387 / 3.402 / 2.944 ns in
 ``func_w`` / ``func_n`` / ``shift`` with 0.427 ns of skew, and its latest
 sink is again a peak-search register. In 3.2 (R68, R72) it reaches 3.437 /
-3.450 / 3.008 ns with 0.552 ns of skew, and its latest sink is a sequencer
+3.450 / 3.008 ns with 0.552 ns of skew, and in 3.3 (R88, R89) 3.479 / 3.470 /
+3.046 ns with 0.544 ns of skew, and its latest sink is a sequencer
 register.
 Release 1.2 had no gate on these paths and reached 3.330 ns with six
 inverters below the mux. A gate costs its own 0.56 ns and a feed driven from
@@ -662,6 +663,20 @@ where those of inverters alternate. With buffers there the duty-cycle
 distortion reached 0.31 ns. The gate outputs keep their RTL net names and
 are kept from repair with the tree's own nets.
 
+The finish stage mends the FFT's split feeds on the routed block
+(``flow/tree_twins.tcl``). Where a twin's feed reads over 0.45 ns at ss,
+each first cell of the gate's feeds becomes a ``bufinv_16`` and the twin a
+``clkinv_8``, and a part whose net reads over 0.42 ns gets a twin on its
+feed. In the 3.3 layout the west feed of 1,376 µm, with the part inverter
+and a ``clkinv_16`` twin at its end, reached 0.485 ns from its ``clkinv_8``
+(R80), and a ``clkinv_16`` there slowed the gate's output to 0.32 ns and
+took the duty-cycle distortion to 0.23 ns (R83). The ``bufinv_16`` loads the
+gate with 0.007 pF, and its rising delay exceeds its falling delay by about
+0.13 ns, against the rest of the path, so the FFT's sinks have +0.11 to
++0.13 ns of distortion where the other sinks have about -0.17 ns (R88).
+The changed nets are routed again and must stay within 0.44 ns on that
+stage's extraction.
+
 On a trial global route of the placed tree, each region root and the first
 inverter of each gate tree are balanced: an early branch gets clock buffers
 in front of its root, each of the size that brings the median arrival of its
@@ -717,13 +732,13 @@ registers that they gate, which costs the fault coverage of those cones.
 ``test_mode`` is a constant in every mode, so the test enable is not timed
 as a path.
 
-The idle fractions below are the share of the 91,227 core cycles of the
+The idle fractions below are the share of the 91,375 core cycles of the
 workload run (from the release of the core reset to the end of the run) in
 which the gate passes no edge, measured on the synthesized netlist by
 ``make gate-activity``. The windows are the sequencer's states. The run
-spends 65,369 cycles in ``SPECTRUM``, 252 in ``PEAK``, 56 in ``CONFIG``,
+spends 65,369 cycles in ``SPECTRUM``, 402 in ``PEAK``, 56 in ``CONFIG``,
 21,675 in ``SWEEP`` (64 dwells of 32 symbols with a gap of 148 cycles) and
-2,918 in ``LOCKED``. The check holds each gate to a closed fraction 0.02
+2,916 in ``LOCKED``. The check holds each gate to a closed fraction 0.02
 below the measured one in every window where it is closed for 70% of the
 cycles or more (``tests/power/gate_windows.txt``).
 
@@ -759,14 +774,14 @@ cycles or more (``tests/power/gate_windows.txt``).
      - 31, all
      - ``cic_valid``, ``hyp_start``, ``env_release``
      - a CIC output
-     - 0.611
+     - 0.610
      - ``SWEEP`` 0.87, ``LOCKED``
    * - ``u_fft``
      - 843, all
      - ``busy``, the full flag of the next envelope bank, ``bin_valid``,
        ``hyp_start``
      - a full envelope bank
-     - 0.500
+     - 0.501
      - ``PEAK``, ``CONFIG``, ``SWEEP``, ``LOCKED``
    * - ``u_averager``
      - 238, all
@@ -776,12 +791,12 @@ cycles or more (``tests/power/gate_windows.txt``).
      - 0.910
      - ``SPECTRUM`` 0.87, ``SWEEP``, ``LOCKED``
    * - ``u_peak_search``
-     - 360, all
+     - 364, all
      - ``avg_done``, ``hyp_start``, the scan and its tags,
        ``spec_rd_req``, the readback and its tags, ``spec_rd_ack``, the
        threshold test, ``ps_done``
      - an average done, a ``SPEC_DATA`` request
-     - 0.995
+     - 0.994
      - ``SPECTRUM``, ``SWEEP``, ``LOCKED``
    * - ``u_reconfig``
      - 85, all
@@ -799,14 +814,14 @@ cycles or more (``tests/power/gate_windows.txt``).
      - 317, all but ``symbol_valid``
      - state not idle, ``sweep_start``, ``carrier_abort``, ``nco_load``
      - a sweep start
-     - 0.762
+     - 0.763
      - all but ``SWEEP``
    * - ``gen_lane[l]``
      - 309 each
      - ``sweep_start``, ``lane_begin``, ``lane_accept``, stage valids,
        score load
      - a dwell's first symbol
-     - 0.886
+     - 0.887
      - all but ``SWEEP``; ``SWEEP`` 0.52
    * - ``u_score_table``
      - 90, all
@@ -1446,9 +1461,9 @@ over 0.4 ns gets its first sizes back (up to three rounds), and the stage
 fails if a run is then over 0.42 ns. A run that keeps all its sizes keeps
 the slew that routing gave it, which may lie a little over 0.4 ns. On R42's routed block the sign-off slews of the
 soft-bus pins were at most 9% above the same pins read on these rules, so
-0.42 ns stays under the 0.5 ns limit. In the 3.2 layout (R68), 397 of the
-815 repeaters stay sized down, the worst soft-bus run reads 0.406 ns on
-these rules, and the logic power is 34.112 mW (estimate).
+0.42 ns stays under the 0.5 ns limit. In the 3.3 layout (R88), 415 of the
+838 repeaters stay sized down, the worst soft-bus run reads 0.407 ns on
+these rules, and the logic power is 34.049 mW (R89, estimate).
 
 Power grid
 ----------
@@ -1983,11 +1998,11 @@ over R31's. The finish stage sizes the soft-bus repeaters down where slew
 and slack allow (see Soft-bus band); before that step the same layout took
 35.115 mW (R42). The 1.2 and 2.0 columns are at 78.75 MHz and the 3.0
 column at 94.5 MHz, so the columns show where the power lies, not what the
-period costs. Release 3.2 keeps the goal: its layout takes 34.112 mW
-(R72, estimate), of which the clock takes 7.780 mW, the sequential class
-10.564 mW and the combinational class 15.768 mW. The unit columns above are
-those of 3.0, and the sign-off run's own power breakdown gives 3.2's (the
-peak search 0.022 mW, the soft bus 10.187 mW).
+period costs. Release 3.3 keeps the goal: its layout takes 34.049 mW
+(R89, estimate), of which the clock takes 7.824 mW, the sequential class
+10.576 mW and the combinational class 15.649 mW. The unit columns above are
+those of 3.0, and the sign-off run's own power breakdown gives 3.3's (the
+peak search 0.021 mW, the soft bus 10.334 mW).
 
 Verification
 ============
@@ -2209,19 +2224,17 @@ written are listed as such, and their targets are unchecked until they are.
 Mutants that no test sees
 -------------------------
 
-Four of the thirty mutants drawn in the sign-off of runs R65 and R72
-(releases 3.1 and 3.2)
-survive every run of the testbench (26 caught, 87%), and two of the twenty
-drawn in control logic (18 caught, 90%). None lies in the enable logic of a
+Three of the thirty mutants drawn in the sign-off of runs R81 and R89
+(release 3.3)
+survive every run of the testbench (27 caught, 90%), and one of the twenty
+drawn in control logic (19 caught, 95%). None lies in the enable logic of a
 clock gate, where an enable stuck at 1 and a ``~rst_n`` term stuck at 0 were
-proved equivalent. Four of the six change nothing at the ports for any
+proved equivalent. Three of the four change nothing at the ports for any
 input. The CIC clock mutant moves the CIC output one cycle earlier with
-unchanged contents, and the peak search mutant of 3.1 and 3.2 needed a
-window that starts below bin 3, which no run of the testbench uses, so both
-are weaknesses of the testbench. The scan-end logic of that mutant is gone
-from the peak search of 3.3, whose mutants have not yet been drawn. The table gives the reason for each and the
-sign-off runs in which it survived (R23 for release 1.0, R24 for 1.1, R25
-for 1.2, R28 for 2.0).
+unchanged contents, which is a weakness of the testbench. The table gives
+the reason for each and the sign-off runs in which it survived (R23 for
+release 1.0, R24 for 1.1, R25 for 1.2, R28 for 2.0, R65 for 3.1, R72 for
+3.2).
 
 .. list-table::
    :header-rows: 1
@@ -2232,13 +2245,13 @@ for 1.2, R28 for 2.0).
      - why no port shows it
    * - the CIC overflow case for log2 R = 2 stuck at 0 (``ratio_select``
        3'd1 in the logic of ``u_cic.overflow``)
-     - R23, R24, R25, R28, R65, R72
+     - R23, R24, R25, R28, R65, R72, R81, R89
      - With cleared state the CIC is a 13-tap filter of non-negative
        weights summing to R^4 = 2^8, and every envelope value is at most
        2^23, so the comb output never exceeds 2^31. Bits 56 to 32 are always
        0, the overflow flag is 0 and ``cic_data`` is unchanged.
    * - the clock of ``u_cic.u_clock_gate`` inverted at its ``CLK`` pin
-     - R28, R65, R72
+     - R28, R65, R72, R81, R89
      - The CIC integrator group then loads on the falling edge, with the
        same values, and the CIC output leaves one cycle earlier with
        unchanged contents. No check of the testbench measures the absolute
@@ -2246,28 +2259,17 @@ for 1.2, R28 for 2.0).
        timing flags it, because the group's paths become half-cycle paths.
    * - lane 3's ``phase_increment`` loaded on every enabled edge
        (``sweep_start_reg`` stuck at 1 as its load condition)
-     - R23, R24, R25, R28, R65, R72
+     - R23, R24, R25, R28, R65, R72, R81, R89
      - The load value depends only on the sequencer's lane step register,
        which loads on the edge that starts a sweep or clears in a core reset,
        after which no dwell begins before the next sweep start. Every extra
        load writes the value already held, and the increment is read only
        after a sweep start.
-   * - ``window_last & ~lower_present`` stuck at 0 in the peak search's
-       ``scan_last``
-     - R65, R72
-     - With ``bin_lo`` below 3 the lower range is empty and the scan never
-       ends, so the search gives no result. Every window of the testbench
-       starts above bin 2. The search bench's ``low_window`` run fails on it.
    * - ``sweep_start`` inverted as the load condition of the sweep's
        ``dwell_increment`` (control)
-     - R28, R65, R72
+     - R28, R65, R72, R81, R89
      - ``dwell_increment`` is read only after its load, and the value it
        loads is the one a sweep start gives it.
-   * - ``carrier_abort_reg`` stuck at 0 as the condition of ``state <= IDLE``
-       in the logic of ``rolloff_index`` (control)
-     - R28, R65, R72
-     - An abort and a configuration start are never high in the same cycle,
-       so the dropped term never decides the next state.
 
 Sign-off names
 --------------

@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis that decided something.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares later runs against.
-Its rows were written on the 3.2 layout of R68 by the whole sign-off with
-``--record`` (R72); the release run R74 rebuilt that layout from the RTL. The rows of
+Its rows were written on the 3.3 layout of R88 by the whole sign-off with
+``--record`` (R89); the release run R90 rebuilt that layout from the RTL. The rows of
 the 1.x configurations stay in their own commits. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, the corner derate on
 the SRAM views and the specified uncertainty. Before the clock tree, clocks are
 ideal, so hold figures are placeholders. Figures resting on the typical-only
@@ -704,3 +704,103 @@ SRAM views are estimates.
      - not run
      - not read
      - ``r76_r80_peak_search_rule.rst``
+   * - R81
+     - c94e532
+     - whole sign-off with --record on R80's layout: passed; own clock-net check failed (FFT west feed 0.485 ns)
+     - +0.991 (func_w, ss, sign-off)
+     - 0
+     - +0.080 (ff, sign-off)
+     - 0 (detailed route)
+     - 0
+     - 519,168
+     - ``r81_r90_release_3_3.rst``
+   * - R82
+     - b748f67
+     - release run from a fresh clone, stopped at the ECO stage after R81's clock-net check
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R83
+     - working clone
+     - clock-tree stage: clkinv_16 on the FFT feed with the twin; distortion 0.230 ns, not kept
+     - +0.023 (func_w, ss, flow)
+     - 0
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R84
+     - working clone
+     - clock-tree stage: repeater on the FFT feed with the twin; stopped after the tree
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R85
+     - working clone
+     - finish stage: clkinv_4 twin; the stage failed at 0.480 ns
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R86
+     - working clone
+     - finish stage: the twin buffered behind its part inverter; insertion 3.630 ns, not kept
+     - +0.549 (func_w, ss, flow)
+     - 0
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R87
+     - working clone
+     - finish stage: clkinv_16 and bufinv_16 on the FFT feeds; skew 0.634 ns, not kept
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R88
+     - working clone
+     - finish stage: bufinv_16 on both FFT feeds, clkinv_8 twin, east twin; clock-net check and tree measurement passed; sign-off --only power, electrical, slack, clocks passed
+     - +1.012 (func_w, ss, sign-off)
+     - 0
+     - +0.073 (ff, sign-off)
+     - 0 (detailed route)
+     - not run
+     - not read
+     - ``r81_r90_release_3_3.rst``
+   * - R89
+     - 79606c9
+     - whole sign-off with --record on R88's layout: passed but rebuilt (views of R80); own checks passed after the gates' hold check was mended
+     - +1.012 (func_w, ss, sign-off)
+     - 0
+     - +0.073 (ff, sign-off)
+     - 0 (detailed route)
+     - 0
+     - 519,316
+     - ``r81_r90_release_3_3.rst``
+   * - R90
+     - 69d5453
+     - release run from a fresh clone beside the lock: SIGNOFF PASS, 31 passed; every own check passed
+     - +1.012 (func_w, ss, sign-off)
+     - 0
+     - +0.073 (ff, sign-off)
+     - 0 (detailed route)
+     - 0
+     - 519,316
+     - ``r81_r90_release_3_3.rst``

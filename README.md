@@ -15,119 +15,113 @@ sky130hd at 78.75 MHz (ss, 1.60 V, 100 C) with seven SRAMs and three modes
 
 ![routed block](doc/images/routed.png)
 
-The routed block of release 3.2 (run R68, the layout of the release run
-R74): two SRAM rows facing the corridor, the soft-bus band on met3 through
+The routed block of release 3.3 (run R88, the layout of the release run
+R90): two SRAM rows facing the corridor, the soft-bus band on met3 through
 the middle of the corridor, the clock pins and the clock gates at the middle
 of the north edge, and the gate feeds to the south half in the gaps of the
 north macro row.
 
 ## Status
 
-Main holds release 3.3, which is not yet signed off. Its peak search takes
-as the line the window bin that stands out most above 6 times the larger bin
-four away on either side, and tests it against the mean of the 16 bins
-around it (specification, Peak search). At roll-offs 0.2 and 0.25 the search
-of 3.2 took the largest bin of the window, which the envelope's continuous
-spectrum near `bin_lo` can hold, and reported 2 MBd in mode N at about
-0.9 MBd. A search result now comes 402 cycles after `avg_done` for the reset
-windows (344 in 3.2), and a `SPEC_DATA` readback returns one cycle earlier.
-Synthesis runs at high effort to hold the outline's starting utilization.
-The 3.3 layout (run R80, commit 136d07e) places at 46.37%, and sign-off's
-power, electrical, slack and clocks checks pass on it (setup +0.991 ns,
-hold +0.080 ns). The whole sign-off, the release run and the own checks on
-that layout have not been run yet, so the table below still gives 3.2's
-figures, and release 3.2 (commit a69af1f) is the last one signed off. The
-record is [runs/r76_r80_peak_search_rule.rst](runs/r76_r80_peak_search_rule.rst).
-
-The search bench (`scripts/run_search.sh`, in CI) now also runs 2 MBd on
-`clk_n` (found in `HYP3` at bin 410 with log2 D 3 and step 0x4FEC04FE),
-lines at bins 378 to 409 of `HYP3`, 0.1 MBd from `HYP6` and 7 MBd at
-78.75 MHz, at roll-offs 0.2 and 0.25 on several seeds, and a tone whose line
-lies below the window and whose harmonic lies inside it. Its 41 runs pass on
-the 3.3 RTL; 21 of the new runs fail on 3.2's, and its failing case
-`search_largest_bin.patch` plants 3.2's rule.
-
-### Release 3.2
-
-Release 3.2 is release 3.0 with two function faults repaired, in a new
-layout from the RTL. A hypothesis no longer passes on the skirt of a line
-that lies below its window: the peak search also reads the bins from
-floor(`bin_lo` / 2) + 1 to `bin_lo` - 1 and fails when one of them holds
-more than 4 times the window's peak (specification, Peak search). A log2 R
-outside 1 to 8 is clamped once, where the sequencer samples the hypothesis,
-so that log2 D and `RESULT_RATE` follow the R that the CIC and the frame
-writer use. The function otherwise, the ports, pins, pin order, outline,
-memories, `LANES` 4, host registers and cycle counts are those of 3.0, and
-the block serves both grades (78.75 MHz and `clk_w` at 10.582 ns for
-94.5 MHz). A search result now comes after the lower range's bins too
-(344 cycles after `avg_done` for the reset windows, against 252).
-Release 3.1 has the same RTL, and its layout left the project's clock-net
-check open at 0.458 ns against 0.45 ns. 3.2 changes only the clock-tree and
-routing scripts, and its layout passes that check at 0.432 ns.
+Main holds release 3.3. Its peak search takes as the line the window bin
+that stands out most above 6 times the larger bin four away on either side,
+and tests it against the mean of the 16 bins around it (specification, Peak
+search). At roll-offs 0.2 and 0.25 the search of 3.2 took the largest bin of
+the window, which the envelope's continuous spectrum near `bin_lo` can hold,
+and reported 2 MBd in mode N at about 0.9 MBd. A search result now comes
+402 cycles after `avg_done` for the reset windows (344 in 3.2), and a
+`SPEC_DATA` readback returns 4 cycles after its request (5 in 3.2). The
+ports, pins, pin order, outline, memories, `LANES` 4, host registers and the
+other cycle counts are those of 3.2, and the block serves both grades
+(78.75 MHz and `clk_w` at 10.582 ns for 94.5 MHz). Synthesis runs at high
+effort to hold the outline's starting utilization, and the finish stage
+starts the FFT's two clock feeds at a `bufinv_16` and gives its east part a
+twin (specification, Clock trees as built). The records are
+[runs/r76_r80_peak_search_rule.rst](runs/r76_r80_peak_search_rule.rst) and
+[runs/r81_r90_release_3_3.rst](runs/r81_r90_release_3_3.rst).
 
 The search bench (`scripts/run_search.sh`, in CI) drives RRC-shaped noisy
-QPSK at roll-offs 0.2, 0.35 and 0.5 from the reset windows: 7 MBd at
-78.75 MHz misses `HYP0` and is found in `HYP1` at bin 364 with log2 D 2 and
-step 0x5A05A05A, lines 2.2%, 10% and 18% below `bin_lo` of `HYP0` are found
-in `HYP1`, and 0.1 MBd on `clk_n` misses `HYP6` and is found in `HYP7` at
-bin 328 with log2 D 7 and step 0x63E7063E. Tone runs with log2 R fields 0, 9
-and 15 check word 0x00, `RESULT_CFG` and `RESULT_RATE`. On the 3.0 RTL 11 of
-its runs fail (run record R51 to R65), and on 3.1 and 3.2 all 13 pass. Its three
-failing cases plant the 3.0 rule, the unclamped field and a mutant of the
-new scan end.
+QPSK from the reset windows at roll-offs 0.2, 0.25, 0.35 and 0.5: 2 MBd on
+`clk_n` is found in `HYP3` at bin 410 with log2 D 3 and step 0x4FEC04FE,
+lines at bins 378 to 409 of `HYP3` are found there, 0.1 MBd from `HYP6` in
+`HYP7` at bin 328 with log2 D 7 and step 0x63E7063E, and 7 MBd at 78.75 MHz in
+`HYP1` at bin 364 with log2 D 2 and step 0x5A05A05A, on several seeds. Lines
+2.2%, 10% and 18% below `bin_lo` of `HYP0` are found in `HYP1`, a tone whose
+line lies below the window and whose harmonic lies inside it fails the
+window, and tone runs with log2 R fields 0, 9 and 15 check word 0x00,
+`RESULT_CFG` and `RESULT_RATE`. Its 41 runs pass on the 3.3 RTL, and 21 of
+the 28 runs added for 3.3 fail on the 3.2 RTL. Its failing cases plant 3.2's
+rule (`search_largest_bin.patch`), a lower-range test that ignores the
+lower bins and the unclamped log2 R field, and each fails.
 
-**3.2 is signed off by the sign-off command, and every own check passes.**
-The release run (R74) started from a fresh clone of commit c6667a9 with an
-empty build. `make signoff SIGNOFF_FLAGS=--release` built the layout, which
-came out as R68's `final.def` byte for byte, wrote the views and ran the
-sign-off. The later commits change only the documents. It ended in
+**3.3 is signed off by the sign-off command, and every own check passes.**
+The release run (R90) started from a fresh clone of commit 69d5453 beside
+the project's lock, with an empty build. `make signoff
+SIGNOFF_FLAGS=--release` built the layout, which came out as R88's
+`final.def` byte for byte, wrote the views and ran the sign-off. The later
+commits change only the documents. It ended in
 
     SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults
 
-with the goals (logic power 34.112 mW against 34.95 mW, estimate; frame
+with the goals (logic power 34.049 mW against 34.95 mW, estimate; frame
 cycles 8,192; retune cycles 8), electrical, slack in every mode and corner,
 clocks, crossings, DRC, LVS, coverage, mutants, IR, the views against a
-fresh build and the record (18 of 18 figures within 2% of R72's) all
+fresh build and the record (18 of 18 figures within 2% of R89's) all
 passing. Its own checks on the same build passed: the four-state check,
-scan shift through 8 chains (5,738 flops), the 200-switch test at both
-grades, the tree measurement, the clock-net check (0.432 ns at most against
+scan shift through 8 chains (5,737 flops), the 200-switch test at both
+grades, the tree measurement, the clock-net check (0.426 ns at most against
 0.45 ns), 228 gating checks, the model check of the 9 views, the pin order,
 abstract and LEF against 1.0, the gates' idle windows (104) and hold rule
-(4,851 registers) on the workload and on all 12 bench runs, the soft-bus
+(4,850 registers) on the workload and on all 12 bench runs, the soft-bus
 registers and the power breakdown by unit, and each failing case failed.
 signoff/pending is empty.
 
-The table gives each figure of 3.2 with the run it comes from, and the 3.1
-figure. R68 is the 3.2 layout, R72 its recorded figures and R74 its release
-run; R59, R64 and R65 are those of 3.1.
-Figures that rest on the SRAMs' typical-only timing and power views are
-estimates: every timing path through an SRAM, the power and the IR drop.
+The table gives each figure of 3.3 with the run it comes from, and the 3.2
+figure. R88 is the 3.3 layout, R89 its recorded figures and R90 its release
+run; R68, R72 and R74 are those of 3.2. Figures that rest on the SRAMs'
+typical-only timing and power views are estimates: every timing path
+through an SRAM, the power and the IR drop.
 
-| target | specification | measured (3.2) | release 3.1 | run |
+| target | specification | measured (3.3) | release 3.2 | run |
 |---|---|---|---|---|
-| function | no hypothesis passes on a line below its window; log2 R clamped for log2 D and `RESULT_RATE` | search bench 13 of 13 runs pass (11 of 12 fail on 3.0), its 3 failing cases fail; locked bench 12 of 12 | the same RTL | CI, R74 |
-| clock | `clk_w` 10.582 ns at ss in every mode | setup +1.042 ns (func_w, ss), +4.047 / +4.047 ns (func_n / shift), every mode and corner met | +0.744 ns | R72, R74 |
-| hold | at least 0.05 ns at ff in every mode | +0.091 / +0.091 / +0.067 ns (func_w / func_n / shift, ff) | +0.085 / +0.085 / +0.067 ns | R72, R74 |
-| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.112 mW, `power_mw` 107.719 mW (estimate) | 34.081 mW | R72, R74 |
+| function | the line found at every roll-off that `CTRL` names; no hypothesis passes on a line below its window; log2 R clamped for log2 D and `RESULT_RATE` | search bench 41 of 41 runs pass (21 of the 28 new runs fail on 3.2), its 3 failing cases fail; locked bench passes in sign-off | search bench 13 of 13 | CI, R90 |
+| clock | `clk_w` 10.582 ns at ss in every mode | setup +1.012 ns (func_w, ss), +4.174 / +4.174 ns (func_n / shift), every mode and corner met | +1.042 ns | R89, R90 |
+| hold | at least 0.05 ns at ff in every mode | +0.074 / +0.074 / +0.073 ns (func_w / func_n / shift, ff) | +0.091 / +0.091 / +0.067 ns | R89, R90 |
+| logic power | at most 105% of 2.0's at 94.5 MHz (34.95 mW) | 34.049 mW, `power_mw` 107.657 mW (estimate) | 34.112 mW | R89, R90 |
 | frame rate | one averaged frame per 8,192 cycles at R = 2 | `frame_cycles` 8,192 (bench at 12.698 ns; grade bench at 10.582 ns) | 8,192 | bench `test=workload`, `scripts/run_grade.sh` |
 | retune latency | at most 9 cycles | `retune_cycles` 8 | 8 | bench `test=workload` |
-| size | about 38,000 instances | 41,771 synthesized cells at 4 lanes (sign-off's count) | 41,771 | R74 |
-| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um as 1.0, starting utilization 46.45% | 46.45% | R68, CI |
-| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R74 `pins-check` |
-| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.437 / 3.450 / 3.008 ns, skew 0.552 ns at ss | 3.432 / 3.446 / 2.998 ns, 0.524 ns | R74 tree script |
-| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.183 / 0.182 / 0.171 ns at ss | 0.193 / 0.193 / 0.177 ns | R74 tree script |
-| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.704 ns, skew 0.150 ns | 2.699 ns, 0.091 ns | R74 tree script |
-| clock nets | every transition at ss 10% below the 0.5 ns limit | 0.432 ns on a region node of six leaves (own check, maximum RC rules), feeds at most 0.420 ns; no pin over 0.439 ns in sign-off (an SRAM address pin) | 0.458 ns, open | R74 `tree-nets`, R74 |
-| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.177 ns at a sink, 6.299 ns at the mux at 78.75 MHz; 5.119 ns and 5.241 ns at 94.5 MHz (slow corner) | 6.171 ns, 5.113 ns | R74 switch script |
-| SRAM reads | half a cycle at 10.582 ns | met in sign-off (estimate) | met | R74 |
-| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.180 ns (mux leg hold, ff), datapath gates 1.021 ns (hold, ff) and 1.335 ns (setup, ss), lane gates 1.157 ns (hold, ff) and 2.039 ns (setup, ss); 104 idle windows met; hold rule on 4,851 registers in the workload and in each of the 12 bench runs | 228 checks, mux legs 0.180 ns | R74 gating script, `gate-activity`, `gate-hold-runs` |
-| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,738 flops; none unknown | 5,738 flops | R74 scan and four-state scripts |
-| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 87% (26 of 30) and 90% in control (18 of 20), IR drop 0.0589% (1.06 mV, estimate) | the same | R74 |
+| size | about 38,000 instances | 40,834 synthesized cells at 4 lanes (sign-off's count) | 41,771 | R90 |
+| outline | 1.6:1, 46% starting utilization (at most 46.5%) | die 2,852.26 x 1,782.56 um as 1.0, starting utilization 46.37% | 46.45% | R80, CI |
+| pins | the 1.0 pin order and LEF | pin order equal to 1.0's, LEF equal outside the antenna figures | equal | R90 `pins-check` |
+| core tree | skew 0.6 ns, insertion 3.5 ns in each mode | insertion 3.479 / 3.470 / 3.046 ns, skew 0.544 ns at ss | 3.437 / 3.450 / 3.008 ns, 0.552 ns | R90 tree script |
+| duty-cycle distortion | at most 0.208 ns pin to sink (the grade's budget) | 0.176 / 0.171 / 0.164 ns at ss | 0.183 / 0.182 / 0.171 ns | R90 tree script |
+| `clk_fec` tree | skew 0.5 ns, insertion 3.0 ns | insertion 2.682 ns, skew 0.185 ns | 2.704 ns, 0.150 ns | R90 tree script |
+| clock nets | every transition at ss 10% below the 0.5 ns limit | 0.426 ns on a lane's part net (own check, maximum RC rules), feeds at most 0.408 ns; no pin over 0.367 ns in sign-off (an SRAM address pin) | 0.432 ns | R90 `tree-nets`, R90 |
+| live switches | 200 each way; no phase under 6 ns at 78.75 MHz, under 5.0 ns at 94.5 MHz | shortest phase 6.185 ns at a sink, 6.297 ns at the mux at 78.75 MHz; 5.127 ns and 5.239 ns at 94.5 MHz (slow corner) | 6.177 ns, 5.119 ns | R90 switch script |
+| SRAM reads | half a cycle at 10.582 ns | met in sign-off (estimate) | met | R90 |
+| gating | every gate's check in every mode at both corners | 228 checks met; worst 0.184 ns (mux leg hold, ff), datapath gates 1.095 ns (hold, ff) and 1.129 ns (setup, ss), lane gates 1.101 ns (hold, ff) and 1.626 ns (setup, ss); 104 idle windows met; hold rule on 4,850 registers in the workload and in each of the 12 bench runs | 228 checks, mux legs 0.180 ns | R90 gating script, `gate-activity`, `gate-hold-runs` |
+| scan, reset state | 8 chains shift; no control output unknown | 8 chains, 5,737 flops; none unknown | 5,738 flops | R90 scan and four-state scripts |
+| DRC, LVS, coverage, mutants, IR | clean; 90%; 85% and 70%; 3% | DRC 0 violations, LVS clean, 99.3% lines and 99.4% branches, mutants 90% (27 of 30) and 95% in control (19 of 20), IR drop 0.0589% (1.06 mV, estimate) | mutants 87% and 90% | R90 |
 
 The runs and their records are in [runs/index.rst](runs/index.rst), the
-release record of 3.2 in
-[runs/r66_r75_release_3_2.rst](runs/r66_r75_release_3_2.rst), and that of
-3.1 in [runs/r51_r65_release_3_1.rst](runs/r51_r65_release_3_1.rst).
+release record of 3.3 in
+[runs/r81_r90_release_3_3.rst](runs/r81_r90_release_3_3.rst), and those of
+3.2 and 3.1 in [runs/r66_r75_release_3_2.rst](runs/r66_r75_release_3_2.rst)
+and [runs/r51_r65_release_3_1.rst](runs/r51_r65_release_3_1.rst).
+
+### Changed in 3.3
+
+- The peak search takes the window bin that stands out most above 6 times
+  the larger bin four away, tests it against the mean of the 16 bins two to
+  nine away, and counts only lower bins that stand out. The reference model,
+  its self-test, the specification and the interface description follow.
+- The search bench runs 2 MBd on `clk_n`, lines high in `HYP3`, 0.1 MBd and
+  7 MBd at roll-offs 0.2 and 0.25 on several seeds, and a lower-range tone.
+- Synthesis runs at high effort. The clock-tree stage finds a reset
+  synchronizer's bypass mux behind every buffer branch.
+- The finish stage starts the FFT's feeds at a `bufinv_16`, makes the west
+  twin a `clkinv_8` and gives the east part a twin, and the gates' hold
+  check walks through inverting buffers.
 
 ### Changed in 3.2
 
@@ -207,13 +201,14 @@ listed:
   such a net shows first in sign-off. In R66 a net of 26 µm between two
   cells of one row took 273 µm of wire and reached 0.743 ns against the
   0.5 ns limit; holding the ECO's nets to twice their half perimeter
-  changed nothing (R70). The layout taken (R68) has no such net.
-- The clock-net margin rests on few layouts: the worst clock net of 3.2 is
-  a region node that drives six leaves at 0.432 ns, 18 ps under the bound,
-  and with the part inverters at 20% in place of a quarter the peak
-  search's feed, which gets no repeater under 1.7 mm from its gate, read
-  0.495 ns (R69).
-
+  changed nothing (R70). The layouts taken (R68, R88) have no such net.
+- The clock-net margin rests on few layouts. The worst clock net of 3.3 is
+  a lane's part net at 0.426 ns, 24 ps under the bound. The FFT's feeds
+  are mended in the finish stage on the routed block, a step judged on one
+  layout (R88): the clock-tree stage still starts them at a `clkinv_8` with
+  a `clkinv_16` twin, which reached 0.485 ns in R80, and the FFT's sinks
+  now have +0.11 to +0.13 ns of duty-cycle distortion where the others
+  have about -0.17 ns.
 - The lower-range test is not relative to the noise: with one frame and a
   low `PTM_THRESH`, a noise bin of the lower range that stands out can
   exceed 4 times a weak peak, and with `bin_lo` of 3 to about 10 the lower
@@ -222,16 +217,14 @@ listed:
   averages of `HYP3` alone: a line stands out by at least 1.43 times the
   factor of 6 in those cases. No search bench run reads the held averages
   of `HYP1` or `HYP7`.
-- Sign-off's mutant check runs the locked testbench alone. Its survivors
-  on the 3.3 RTL are not known until the next whole sign-off.
-- The logic power meets its goal by 0.84 mW (34.112 against 34.95 mW, R72),
+- The logic power meets its goal by 0.90 mW (34.049 against 34.95 mW, R89),
   an estimate on the SRAMs' typical views. The soft-bus repeater sizing's
   0.42 ns bound rests on the gap between the flow's extraction and the
   sign-off parasitics measured on R42 alone (at most 9%).
 - The repairs before detailed routing still size every cell of the block
   together, so the clock routes depend on the data cells around the
   corridor (R47), and a small change of the netlist moves the worst clock
-  net (R54 to R69).
+  net (R54 to R80).
 - The locked bench at 10.582 ns reads 8,189 frame cycles in the power run
   (its polling aim is set for 78.75 MHz); the grade bench reads 8,192.
 - The sign-off pulse-width items read the cells' own minimum widths; the
@@ -246,8 +239,8 @@ These weaknesses of 2.0 still stand:
 - The hold check compares D and Q in four states, so an unknown D against an
   unknown Q counts as equal; a register without reset is checked only once
   it has loaded.
-- The insertion of the core tree leaves 0.050 ns to the 3.5 ns target
-  (`func_n`, ss, R72).
+- The insertion of the core tree leaves 0.021 ns to the 3.5 ns target
+  (`func_w`, ss, R89).
 - The clock of the CIC's integrator gate inverted moves the CIC's output
   one cycle earlier with the same values, which no bench check measures;
   the specification gives the reason for each surviving mutant.
@@ -261,13 +254,15 @@ These weaknesses of 2.0 still stand:
 
 ## Releases
 
-Release 3.2 is the commit tagged `v3.2`. Its release run (R74) is given
-under Status. Release 3.1 is the commit tagged `v3.1`. Its release run
+Release 3.3 is the commit tagged `v3.3`. Its release run (R90) is given
+under Status. Release 3.2 is the commit tagged `v3.2`. Its release run
+(R74, at commit c6667a9) ended in SIGNOFF PASS with every own check passing
+(run record R66 to R75). Release 3.1 is the commit tagged `v3.1`. Its release run
 (R65, at commit 780f1df) ended in SIGNOFF PASS with the project's
 clock-net check open at 0.458 ns (run record R51 to R65). Release 3.0 is the commit tagged `v3.0`. Its release run (R50, commit
 d4e3941; the later commits change only the record, the README, the
 specification's and review's figures, the integration notes, the tools notes and the
-picture) is given under Status and is a pass. The earlier 3.0 release runs
+picture) is a pass. The earlier 3.0 release runs
 failed: R39 (commit fb6275d) on a 0.507 ns clock pin, and R45 (commit
 ae6126d) on the logic power. Release 2.0 is the commit
 tagged `v2.0`. Its sign-off verdict, from
@@ -282,7 +277,7 @@ Each earlier release is built from its own commit by
     make release RELEASE=1.2
 
 which unpacks the commit into `build/release/1.2/source`, runs that
-release's own make target there (`signoff` for 3.0 and 2.0, `eco2-signoff` for 1.2,
+release's own make target there (`signoff` for 3.0 to 3.3 and 2.0, `eco2-signoff` for 1.2,
 `eco1-signoff` for 1.1, `signoff` for 1.0) with `SIGNOFF_FLAGS=--release`, and ends with the
 verdict and the status of the release's own checks in
 `build/release/1.2/result.txt`. The release's sources, flow and sign-off
@@ -291,6 +286,7 @@ the sign-off command reports its lock check as not applicable there.
 
 | release | tag | commit | sign-off verdict |
 |---|---|---|---|
+| 3.3 | `v3.3` | 69d5453 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R90) |
 | 3.2 | `v3.2` | c6667a9 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R74) |
 | 3.1 | `v3.1` | 780f1df | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R65), with the own clock-net check open |
 | 3.0 | `v3.0` | d4e3941 | `SIGNOFF PASS clinker_acq: 31 passed; not applicable: frozen, levels, faults` (R50); `SIGNOFF PASS clinker_acq: 30 passed; not applicable: lock, frozen, levels, faults` from `make release RELEASE=3.0`, every own check passing (R75); at ae6126d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults` (R45); at fb6275d `SIGNOFF FAIL clinker_acq (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults` (R39) |
